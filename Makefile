@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test-model function sim-lanes cases bound
+.PHONY: ci test-model function sim-lanes cases bound signoff
 
 include flow/flow.mk
 
@@ -30,3 +30,12 @@ cases:
 # Print the rate bound of every case
 bound:
 	python3 model/bevp_model.py bound
+
+# Rebuild the block to GDS and sign it off
+# The sign-off run and the project's own checks all run before the target
+# fails, so one miss does not hide another.
+signoff: finish
+	status=0; \
+	signoff run signoff/bevp.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status

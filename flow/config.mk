@@ -93,3 +93,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # Port delays follow the built tree, so the SDC is read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BEVP_FLOW)/cts_repair.tcl
+
+# Routing
+# Clock nets stay on M5 to M7 in global and detailed routing too.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Final report
+# M8 and M9 get a resistance for the power grid analysis.
+export PRE_FINAL_REPORT_TCL = $(BEVP_FLOW)/final_report.tcl

@@ -99,3 +99,100 @@ $aclk_gate setOrient R0
 $aclk_gate setLocation $x $y
 $aclk_gate setPlacementStatus FIRM
 puts [format "cts_setup: %s at (%.3f, %.3f)" [$aclk_gate getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+
+# Give the clock gates a tree of their own
+# Every register behind a gate is reached through the gate (about 50 ps at
+# the slow corner) and the gate's own subtree (two or three levels). With
+# the gates as sinks of the register tree, gated registers arrived 60 to
+# 140 ps after ungated ones, which broke the skew at the port registers and
+# hold on scan paths between ungated and gated registers. The clk port
+# therefore drives two buffers at the root: one for the ungated registers,
+# whose tree the tree builder makes, and one for the clock pins of the
+# gates. The gate tree is built here with two levels: the root buffer drives
+# one buffer for each sixth of the core, placed at the middle of its gates,
+# and that buffer drives the gates. cts_repair.tcl then delays each gate
+# whose registers would still arrive early.
+set port_net [$clock_port getNet]
+set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set root_width [$root_master getWidth]
+proc bevp_clock_buffer {block master name input x y} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set root_nets {}
+foreach {name row} {bevp_clk_regs 1 bevp_clk_gates 2} {
+    set y [expr {[$core yMin] + $row * $row_height}]
+    set x [bevp_legal_x $block [expr {$port_x - $root_width / 2}] $y $root_width]
+    set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / $site_width)) * $site_width}]
+    dict set root_nets $name [bevp_clock_buffer $block $root_master $name $port_net $x $y]
+}
+
+# Split the port's loads between the two root buffers
+set gates {}
+set register_count 0
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match bevp_clk_* [$inst getName]]} {
+        continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        $iterm disconnect
+        $iterm connect [dict get $root_nets bevp_clk_regs]
+        incr register_count
+    }
+}
+
+# Group the gates by sixth of the core and give each group its buffer
+set regions {}
+foreach gate $gates {
+    set box [$gate getBBox]
+    set column [expr {min(2, 3 * (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / [$core dx])}]
+    set band [expr {min(1, 2 * (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / [$core dy])}]
+    dict lappend regions ${band}_${column} $gate
+}
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+if {$branch_master eq "NULL"} {
+    set branch_master $root_master
+}
+foreach region [lsort [dict keys $regions]] {
+    set members [dict get $regions $region]
+    set sum_x 0
+    set sum_y 0
+    foreach gate $members {
+        set box [$gate getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {[$core xMin] + (($sum_x / [llength $members] - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($sum_y / [llength $members] - [$core yMin]) / $row_height) * $row_height}]
+    set net [bevp_clock_buffer $block $branch_master bevp_clk_gates_$region [dict get $root_nets bevp_clk_gates] $x $y]
+    foreach gate $members {
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "cts_setup: gate branch %s at (%.1f, %.1f) drives %d gates" $region [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $members]]
+}
+puts "cts_setup: clk drives $register_count ungated clock pins and [llength $gates] gates through two root buffers"
+
+# Build a tree on the register root net and on each gated net
+# Only listed nets get trees, so the gate tree above stands as built, and
+# the trees are not balanced against each other.
+set tree_nets [list bevp_clk_regs_net]
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+    }
+}
+# The tree builder splits the list at spaces, so it gets a plain string.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
+puts "cts_setup: trees on [llength $tree_nets] nets"

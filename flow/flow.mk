@@ -35,9 +35,15 @@ bevp_stale = for hook in $(2); do \
 	if [ -e $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed, rerunning $(notdir $(1))"; rm -f $(1); fi; \
 	done
 
+# Give unchanged inputs the date of their last build
+# A fresh checkout dates every file now, which would rebuild every stage.
+BEVP_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc flow/*.tcl flow/*.mk design.json))
+bevp_dates = $(BEVP_PYTHON) scripts/keep_dates.py $(BEVP_WORK)/input-dates.json $(BEVP_INPUTS)
+
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow picture
 
 synth:
+	$(bevp_dates)
 	$(call bevp_stale,$(BEVP_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/synth_stall.tcl)
 	$(BEVP_ORFS) synth
 
@@ -77,6 +83,7 @@ ci-flow: floorplan
 	$(BEVP_ORFS) 3_3_place_gp
 	$(BEVP_CHECK) $(BEVP_RESULTS)/3_3_place_gp.odb --config flow/config.mk
 	$(call bevp_check_bad,$(BEVP_RESULTS)/3_3_place_gp.odb)
+	$(MAKE) --no-print-directory check-cells-bad
 	signoff run signoff/bevp.toml -j 8 --early $(BEVP_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 # Run any other ORFS step in the project's build folder (cts, grt, route, finish)
@@ -108,6 +115,7 @@ clock-report:
 	status=0; \
 	for corner in slow fast; do \
 		BEVP_CLOCK_CORNER=$$corner BEVP_CLK_LIMIT=$(BEVP_CLK_LIMIT) BEVP_ACLK_LIMIT=$(BEVP_ACLK_LIMIT) \
+			BEVP_CLOCK_ODB=$(BEVP_CLOCK_ODB) BEVP_CLOCK_SPEF=$(BEVP_CLOCK_SPEF) \
 			$(BEVP_CLOCK_REPORT) || status=1; \
 	done; \
 	exit $$status
@@ -160,4 +168,39 @@ reset-x-bad:
 		echo "reset-x-bad: failed as expected"; \
 	else \
 		echo "reset-x-bad: failed before the check"; exit 1; \
+	fi
+
+.PHONY: route finish
+
+# Route and write the GDS
+route: cts
+	$(BEVP_ORFS) route
+
+finish: route
+	$(call bevp_stale,$(BEVP_WORK)/logs/asap7/bevp/base/6_report.log,flow/final_report.tcl)
+	$(BEVP_ORFS) finish
+
+.PHONY: final-checks check-cells-bad
+
+# Run the project's own checks on the final database
+# Every check runs before the target fails, so one miss does not hide another.
+BEVP_FINAL = $(BEVP_RESULTS)/6_final.odb
+
+final-checks:
+	status=0; \
+	$(BEVP_CHECK) $(BEVP_FINAL) --config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory clock-report BEVP_CLOCK_ODB=$(BEVP_FINAL) BEVP_CLOCK_SPEF=$(BEVP_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory scan-shift BEVP_SCAN_ODB=$(BEVP_FINAL) || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
+
+# Show the SLVT share check failing on a limit of 1%
+check-cells-bad:
+	set -o pipefail; if $(BEVP_CHECK) $(BEVP_RESULTS)/3_3_place_gp.odb --config flow/config.mk --slvt-limit 1 \
+		| tee $(BEVP_WORK)/check-cells-bad.log; then \
+		echo "check-cells-bad: the check passed a 1% SLVT limit"; exit 1; \
+	elif grep -q '^FAIL SLVT share' $(BEVP_WORK)/check-cells-bad.log; then \
+		echo "check-cells-bad: failed as expected"; \
+	else \
+		echo "check-cells-bad: failed before the SLVT check"; exit 1; \
 	fi

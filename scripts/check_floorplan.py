@@ -17,6 +17,7 @@ BANK_ORDER = ["u_depth0", "u_depth1", "u_feature0", "u_feature1",
 FIFO = "u_list_ram"
 SYNCHRONIZERS = re.compile(r"^u_clocks\.u_(compute|register)_sync\.sync_q")
 LATCHES = re.compile(r"^DLL|^DHL")
+SLVT_LIMIT = 35.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
@@ -270,6 +271,34 @@ def check_power(block):
     report(not signal_above, "no signal wire above M7", " ".join(signal_above[:5]))
 
 
+def check_cells(block, limit):
+    print("Cells", flush=True)
+    count = 0
+    slvt = 0
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP_POST"):
+            continue
+        if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        count += 1
+        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.getName().endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    if not count:
+        report(False, "SLVT share", "no standard cells found")
+        return
+    share = 100.0 * slvt / count
+    report(share <= limit, "SLVT share", f"{slvt} of {count} cells, {share:.1f} % (limit {limit:g} %)")
+    core = box_um(block, block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+                     for inst in macros(block).values())
+    note("utilization", f"standard cells {area:.0f} um2 and macros {macro_area:.0f} um2 "
+         f"over a core of {core_area:.0f} um2, {100.0 * (area + macro_area) / core_area:.1f} %")
+
+
 def driver_of(net):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
@@ -353,6 +382,7 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--floorplan-odb", required=True, help="database after the floorplan step")
     parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="SLVT share limit in percent")
     args = parser.parse_args()
 
     for path in (args.odb, args.floorplan_odb, args.config):
@@ -366,6 +396,7 @@ def main():
     check_outline(floorplan)
     _, placed = load(args.odb)
     check_macros(placed)
+    check_cells(placed, args.slvt_limit)
     check_pins(placed)
     check_power(placed)
     check_scan(placed)

@@ -59,9 +59,19 @@ puts "clock_report: timing func mode with the built tree"
 set ::BEVP_MODE func
 set ::clock_tree_built 1
 source $::env(BEVP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set spef_file [setting BEVP_CLOCK_SPEF ""]
+if {$spef_file ne ""} {
+    if {![file exists $spef_file]} {
+        fail "parasitics '$spef_file' not found"
+    }
+    puts "clock_report: reading extracted parasitics from $spef_file"
+    read_spef $spef_file
+} else {
+    puts "clock_report: estimating parasitics from placement"
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # Collect the clock pins of flops and SRAMs
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && name == clk"]
@@ -99,7 +109,17 @@ foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1
     dict set port_names [get_full_name [[$end pin] instance]] 1
 }
 foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 20] {
-    set start [lindex [[$end path] pins] end]
+    # The path's pins run from the end back to the clock source, so the
+    # launching register is the one whose clock pin comes last before it.
+    set start ""
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin is_register_clock]} {
+            set start $pin
+        }
+    }
+    if {$start eq ""} {
+        continue
+    }
     dict set port_names [get_full_name [$start instance]] 1
 }
 puts "clock_report: [dict size $port_names] port registers"
