@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 
 # Run what CI runs
-ci: test-model function sim-lanes reset-x reset-x-bad ci-flow
+ci: test-model function sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flow
 
 # Test the reference model
 test-model:

@@ -90,13 +90,21 @@ ci-flow: floorplan
 orfs-%:
 	$(BEVP_ORFS) $*
 
-# Draw the placed layout for the run records (needs Xvfb: apt-get install xvfb)
-BEVP_PICTURE = BEVP_ROOT=$(BEVP_ROOT) BEVP_PICTURE_ODB=$(BEVP_RESULTS)/3_place.odb \
-	xvfb-run -a openroad -exit -no_splash flow/save_picture.tcl
+# Draw the layout for the run records (needs Xvfb: apt-get install xvfb)
+# Arguments: database, picture, width in pixels, more settings
+bevp_picture = BEVP_ROOT=$(BEVP_ROOT) BEVP_PICTURE_ODB=$(1) BEVP_PICTURE_PNG=$(BEVP_ROOT)/runs/$(2) \
+	BEVP_PICTURE_PIXELS=$(3) $(4) xvfb-run -a openroad -exit -no_splash -threads 4 flow/save_picture.tcl
 
 picture: place
-	BEVP_PICTURE_PNG=$(BEVP_ROOT)/runs/placed.png BEVP_PICTURE_PIXELS=1000 $(BEVP_PICTURE)
-	BEVP_PICTURE_PNG=$(BEVP_ROOT)/runs/placed-small.png BEVP_PICTURE_PIXELS=480 $(BEVP_PICTURE)
+	$(call bevp_picture,$(BEVP_RESULTS)/3_place.odb,placed.png,1000)
+	$(call bevp_picture,$(BEVP_RESULTS)/3_place.odb,placed-small.png,480)
+
+# Draw the routed layout and the global router's congestion
+.PHONY: picture-routed
+picture-routed:
+	$(call bevp_picture,$(BEVP_RESULTS)/6_final.odb,routed.png,1000)
+	$(call bevp_picture,$(BEVP_RESULTS)/6_final.odb,routed-small.png,480)
+	$(call bevp_picture,$(BEVP_RESULTS)/5_1_grt.odb,congestion.png,1000,BEVP_PICTURE_CONGESTION=1)
 
 .PHONY: cts clock-report clock-report-bad
 
@@ -192,6 +200,7 @@ final-checks:
 	$(MAKE) --no-print-directory clock-report BEVP_CLOCK_ODB=$(BEVP_FINAL) BEVP_CLOCK_SPEF=$(BEVP_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory scan-shift BEVP_SCAN_ODB=$(BEVP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory issue-latency || status=1; \
 	exit $$status
 
 # Show the SLVT share check failing on a limit of 1%
@@ -203,4 +212,22 @@ check-cells-bad:
 		echo "check-cells-bad: failed as expected"; \
 	else \
 		echo "check-cells-bad: failed before the SLVT check"; exit 1; \
+	fi
+
+.PHONY: issue-latency issue-latency-bad
+
+# Measure the issue-to-accumulator latency on the RTL
+issue-latency:
+	$(BEVP_PYTHON) scripts/issue_latency.py --build $(BEVP_ROOT)/build/latency/run
+
+# Show the latency check failing on RTL with five stages added before the accumulator
+issue-latency-bad:
+	mkdir -p $(BEVP_ROOT)/build/latency
+	set -o pipefail; if $(BEVP_PYTHON) scripts/issue_latency.py --extra-stages 5 --build $(BEVP_ROOT)/build/latency/bad \
+		| tee $(BEVP_ROOT)/build/latency/bad.log; then \
+		echo "issue-latency-bad: RTL with five added stages passed"; exit 1; \
+	elif grep -q '^issue_latency: 10 cycles .*limit 9: FAIL$$' $(BEVP_ROOT)/build/latency/bad.log; then \
+		echo "issue-latency-bad: failed as expected"; \
+	else \
+		echo "issue-latency-bad: failed before the check"; exit 1; \
 	fi

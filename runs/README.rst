@@ -79,6 +79,15 @@ Every run that decided something is listed here, failed ones too, with the commi
      - not run
      - not run
      - not measured
+   * - ``cts-gates``
+     - 1af4edd
+     - Own clock tree with a gate tree, chains stitched
+     - -3.9
+     - -31.7
+     - +9.7
+     - not run
+     - not run
+     - 18,958 (55%)
 
 
 The records below give the reasons and the figures behind each decision.
@@ -87,4 +96,5 @@ The records below give the reasons and the figures behind each decision.
 - `Trial clock tree with the stock tree builder <trial-cts.rst>`_: why the clock tree needs the project's own script.
 - `Scan chains after global placement <scan-stitch.rst>`_: the stitch, its effect on placed timing, and the shift and reset simulations.
 - `Clock tree of the project's own <own-cts.rst>`_: gates on the register tree, bank gates at their macros, insertion and skew at both corners.
+- `Clock gates on a tree of their own <gate-tree.rst>`_: the gate tree and gate trimming that took insertion to 303 ps and closed hold on the stitched block.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.
