@@ -17,6 +17,9 @@ gui::set_display_controls "Misc/Detailed view" visible true
 if {[info exists ::env(BEVP_PICTURE_CONGESTION)]} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_heatmap Routing rebuild
+    gui::set_heatmap Routing ShowLegend 1
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 }
 

@@ -71,5 +71,11 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make sim-lanes` | The bench at LANES = 2 and 3 |
 | `make cases`, `make bound` | Regenerate the bench's cases, print each list's rate bound |
 | `make picture` | Draw the placed layout into `runs/` |
+| `make cts`, `make route`, `make finish` | Build the clock tree, route, and write the GDS and final reports |
+| `make clock-report` | Insertion, skew at port registers, SRAM clock slew and `stall_enable` slack, one corner a session |
+| `make signoff` | Rebuild the block to GDS, run `signoff run signoff/bevp.toml --record` and then `make final-checks` |
+| `make final-checks` | The project's own checks on the final database: floorplan, cells and scan, clock report with extracted parasitics, scan shift, four-state reset, issue latency |
+| `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
+| `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/` |
 
 `build/` holds every result and can be a link to a folder elsewhere.
