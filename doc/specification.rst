@@ -158,6 +158,8 @@ The power grid uses M1 and M2 rails, M5 and M6 straps, M7 to join them and M8 an
 
 The clock root is at the middle of the south edge, with the ``aclk`` gate beside it. Each bank's clock gate is placed within about 20 um of its macro's clock pin, because an 84 um leaf from the channel mouth would break the 60 ps clock slew limit and make the SRAM clock late against its 50 ps input hold. The ungated clock runs up the channel as a tree net. Clock nets use M5 and above, with a non-default rule on the trunk.
 
+Two buffers beside the ``clk`` pin split the tree. One drives the tree of the ungated registers. The other drives the 44 clock gates through one buffer for each sixth of the core, so that a gate's clock pin is reached one to two levels earlier than an ungated register. This takes the gate and its own subtree out of the gated registers' insertion, which otherwise put them 60 to 140 ps after the ungated ones. A gate whose registers still arrive more than half a buffer before the mean of the ungated registers gets delay buffers in front of its clock pin. The gates of the channel slices and the list FIFO are the usual ones, because their subtrees are shallow.
+
 Budgets
 -------
 

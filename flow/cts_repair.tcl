@@ -96,16 +96,19 @@ global_connect
 
 # Put the clk trunk on a double width and spacing rule
 # The trunk is every clk net from the port down to the last level of buffers
-# that drives only buffers. Leaf nets keep the default rule.
+# that drives only buffers. Leaf nets keep the default rule. M5 keeps its
+# own width and takes double spacing only, because a double-width M5 wire
+# meeting a via from M4 is not a rectangle, which the RECTONLY rule of M5
+# forbids (30 markers left after detailed routing in the first full pass).
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set widths {}
 set spacings {}
-foreach name {M5 M6 M7} {
+foreach {name factor} {M5 1 M6 2 M7 2} {
     set layer [$tech findLayer $name]
     set width [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
     set spacing [expr {[$layer getPitch] / double([$tech getDbUnitsPerMicron]) - $width}]
-    lappend widths $name [expr {2 * $width}]
+    lappend widths $name [expr {$factor * $width}]
     lappend spacings $name [expr {2 * $spacing}]
 }
 create_ndr -name bevp_clock_trunk -width $widths -spacing $spacings
