@@ -227,6 +227,19 @@ def check_pins(block):
            "south pins near the middle")
 
 
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
+
+
 def check_power(block):
     print("Power", flush=True)
     for net_name in ("VDD", "VSS"):
@@ -265,9 +278,8 @@ def check_power(block):
         wire = net.getWire()
         if wire is None:
             continue
-        for layer in {shape.getTechLayer().getName() for shape in wire.getShapes() if not shape.isVia()}:
-            if layer not in SIGNAL_LAYERS:
-                signal_above.append(net.getName())
+        if not wire_layers(wire) <= set(SIGNAL_LAYERS):
+            signal_above.append(net.getName())
     report(not signal_above, "no signal wire above M7", " ".join(signal_above[:5]))
 
 

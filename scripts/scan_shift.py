@@ -163,6 +163,13 @@ def write_models(cells, path):
             break
         for name, block in cell_blocks(open_text(library), missing).items():
             models[name] = cell_model(name, block)
+    # Model the other clock gate sizes and flavors from the own model
+    # The tree step moves gates to SLVT and the bank gates to ICGx5, and
+    # Liberty gives no function for a clock gate.
+    gate_model = OWN_MODELS[0].read_text()
+    for name in sorted(wanted):
+        if models.get(name) is None and re.match(r"ICGx[0-9]+_ASAP7_75t_(L|R|SL)$", name):
+            models[name] = gate_model.replace(f"module {OWN_MODELS[0].stem} ", f"module {name} ", 1)
     physical = {name for name in wanted - set(models) if re.match(r"(TAPCELL|FILLER|DECAP)", name)}
     unmodelled = sorted(name for name in wanted - physical if models.get(name) is None)
     if unmodelled:
