@@ -34,7 +34,7 @@ bound:
 # Rebuild the block to GDS and sign it off
 # The sign-off run and the project's own checks all run before the target
 # fails, so one miss does not hide another.
-signoff: finish
+signoff: eco
 	status=0; \
 	signoff run signoff/bevp.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

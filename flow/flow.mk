@@ -102,8 +102,8 @@ picture: place
 # Draw the routed layout and the global router's congestion
 .PHONY: picture-routed
 picture-routed:
-	$(call bevp_picture,$(BEVP_RESULTS)/6_final.odb,routed.png,1000)
-	$(call bevp_picture,$(BEVP_RESULTS)/6_final.odb,routed-small.png,480)
+	$(call bevp_picture,$(BEVP_ECO)/6_final.odb,routed.png,1000)
+	$(call bevp_picture,$(BEVP_ECO)/6_final.odb,routed-small.png,480)
 	$(call bevp_picture,$(BEVP_RESULTS)/5_1_grt.odb,congestion.png,1000,BEVP_PICTURE_CONGESTION=1)
 
 .PHONY: cts clock-report clock-report-bad
@@ -188,16 +188,38 @@ finish: route
 	$(call bevp_stale,$(BEVP_WORK)/logs/asap7/bevp/base/6_report.log,flow/final_report.tcl)
 	$(BEVP_ORFS) finish
 
+# Run the electrical ECO on the routed block
+# It takes the final database, its SPEF and SDC as the input of the flow
+# variant eco, and writes that variant's 6_1_fill.odb, from which the final
+# report and the GDS are made again. The sign-off reads the eco variant.
+BEVP_ECO = $(BEVP_WORK)/results/asap7/bevp/eco
+BEVP_ECO_INPUTS = $(BEVP_RESULTS)/6_final.odb $(BEVP_RESULTS)/6_final.sdc $(BEVP_RESULTS)/6_final.spef
+
+.PHONY: eco
+eco: finish
+	$(call bevp_stale,$(BEVP_ECO)/6_final.gds,flow/eco.tcl flow/final_report.tcl $(BEVP_ECO_INPUTS))
+	if [ ! -e $(BEVP_ECO)/6_final.gds ]; then \
+		rm -rf $(BEVP_ECO) $(BEVP_WORK)/logs/asap7/bevp/eco $(BEVP_WORK)/reports/asap7/bevp/eco; \
+		mkdir -p $(BEVP_ECO); \
+		cp $(BEVP_RESULTS)/6_final.odb $(BEVP_ECO)/5_9_eco_in.odb; \
+		cp $(BEVP_RESULTS)/6_final.sdc $(BEVP_ECO)/5_9_eco_in.sdc; \
+		cp $(BEVP_RESULTS)/6_final.spef $(BEVP_ECO)/5_9_eco_in.spef; \
+		set -o pipefail; \
+		$(BEVP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
+		cp $(BEVP_ECO)/5_9_eco_in.sdc $(BEVP_ECO)/6_1_fill.sdc && \
+		$(BEVP_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+
 .PHONY: final-checks check-cells-bad
 
 # Run the project's own checks on the final database
 # Every check runs before the target fails, so one miss does not hide another.
-BEVP_FINAL = $(BEVP_RESULTS)/6_final.odb
+BEVP_FINAL = $(BEVP_ECO)/6_final.odb
 
 final-checks:
 	status=0; \
 	$(BEVP_CHECK) $(BEVP_FINAL) --config flow/config.mk || status=1; \
-	$(MAKE) --no-print-directory clock-report BEVP_CLOCK_ODB=$(BEVP_FINAL) BEVP_CLOCK_SPEF=$(BEVP_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report BEVP_CLOCK_ODB=$(BEVP_FINAL) BEVP_CLOCK_SPEF=$(BEVP_ECO)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory scan-shift BEVP_SCAN_ODB=$(BEVP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory issue-latency || status=1; \

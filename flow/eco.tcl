@@ -1,0 +1,228 @@
+# Electrical ECO on the routed block
+
+# Load the routed block and its extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_eco_in.odb 5_9_eco_in.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_9_eco_in.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Record each cell's master and place
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Count each net's pins before the edits
+foreach net [$block getNets] {
+    set pins_before([$net getName]) [llength [$net getITerms]]
+}
+
+# Find the pins over their slew limit
+# The flow's repair judged slew with estimated wires. The extracted ones are
+# longer on a few nets, so the limits are checked again here.
+set report [sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+}]
+set slow_drivers {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set slow_drivers [get_full_name [$driver instance]] 1
+    }
+}
+puts "eco: [dict size $slow_drivers] drivers of nets over their slew limit"
+
+# Find the clock leaf nets with slow edges
+# The limit on register clock pins is 60 ps at the typical corner. The slew
+# at the slow corner is higher on every net, so it is held to 60 ps here.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > 60.0} {
+        set net [get_nets -of_objects $pin]
+        dict set slow_leaves [get_full_name $net] 1
+    }
+}
+puts "eco: [dict size $slow_leaves] clock nets with a register clock pin over 60 ps"
+
+# Start incremental routing before any edit
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Size up each slow driver three steps
+# A drive strength at least three times the old one is taken from the same
+# family and threshold voltage.
+foreach name [dict keys $slow_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> stem size flavor]} {
+        puts "eco: no larger size for $name ($master)"
+        continue
+    }
+    set chosen ""
+    foreach larger {3 4 5 6 8 10 12} {
+        if {$larger < 3 * $size} {
+            continue
+        }
+        set candidate [$db findMaster ${stem}${larger}${flavor}]
+        if {$candidate ne "NULL"} {
+            set chosen $candidate
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts "eco: no larger size for $name ($master)"
+        continue
+    }
+    $inst swapMaster $chosen
+    puts "eco: $name from $master to [$chosen getName]"
+}
+
+# Split each slow clock leaf in two
+# A copy of the leaf buffer, fed from the same net and placed at the middle
+# of its sinks, takes the half of the sinks farther along the net's longer
+# side.
+set split_count 0
+foreach name [dict keys $slow_leaves] {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [$box xMin] [$box yMin]]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$across >= $up ? 1 : 2}] $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$split_count]
+    set copy_net [odb::dbNet_create $block eco_clock_split_${split_count}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: $name split, [llength $moved] of [llength $sinks] sinks to [$copy getName]"
+    incr split_count
+}
+
+# Buffer the inputs that reach logic directly
+# Every digital port needs a buffer at its pin. Scan inputs whose first flop
+# needed no hold buffer reach the flop's SI pin directly.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set direct {}
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend direct $iterm
+        }
+    }
+    if {![llength $direct]} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ suffix
+    set buffer [odb::dbInst_create $block $buffer_master eco_input_buffer_$suffix]
+    set buffered [odb::dbNet_create $block eco_input_buffer_${suffix}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $direct {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - $micron, [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $micron, [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer on [$bterm getName] for [llength $direct] pins"
+}
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists pins_before($name)] && $pins_before($name) != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
+# Fill and tie supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
