@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Medium
      - Each bank's gate stands within about 20 um of its macro's clock pin, and the ungated clock runs up the channel as a tree net.
      - Clock tree stage report and the sign-off clocks check
-     - Open: the clock tree is not built yet
+     - Closed: the gates stand 2.7 to 2.8 um from the clock pins, and the SRAM clock pins see 45.9 ps of slew at SS on the routed block (run ``full-2``)
    * - R10
      - While the list macro drains, the DMA keeps sending a word every cycle, but the single port is busy reading, so words are lost. At the end of the drain a new word can bypass the last word read.
      - High

@@ -88,7 +88,36 @@ Every run that decided something is listed here, failed ones too, with the commi
      - not run
      - not run
      - 18,958 (55%)
+   * - ``full-1``
+     - 1af4edd
+     - Detailed routing, stopped at 30 markers
+     - +0.5 (global route, estimated)
+     - 0
+     - not judged
+     - 0
+     - 30 (router, RECTONLY on M5)
+     - 18,980 (56%)
+   * - ``full-2``
+     - ae2881e
+     - GDS and the whole sign-off run: FAIL on structure, clocks and electrical
+     - +12.7
+     - 0
+     - +0.5
+     - 0
+     - 0 (router and deck)
+     - 18,980 (56%)
+   * - ``full-2-eco``
+     - ed5f694
+     - Electrical ECO on ``full-2``, GDS and the whole sign-off run: SIGNOFF PASS
+     - +12.7
+     - 0
+     - +5.2
+     - 0
+     - 0 (router and deck)
+     - 18,981 (56%)
 
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``full-2-eco``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 
@@ -97,4 +126,5 @@ The records below give the reasons and the figures behind each decision.
 - `Scan chains after global placement <scan-stitch.rst>`_: the stitch, its effect on placed timing, and the shift and reset simulations.
 - `Clock tree of the project's own <own-cts.rst>`_: gates on the register tree, bank gates at their macros, insertion and skew at both corners.
 - `Clock gates on a tree of their own <gate-tree.rst>`_: the gate tree and gate trimming that took insertion to 303 ps and closed hold on the stitched block.
+- `First full pass <full-pass.rst>`_: routing, the GDS and the whole sign-off run from a clean checkout, the RECTONLY fix and the electrical ECO.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.

@@ -2,35 +2,51 @@
 
 Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surround-view ADAS SoC. It takes a tile of 256 camera pixels into eight SRAM banks, streams a list of (pixel, depth bin) pairs sorted by BEV cell through four gather lanes, multiplies each unsigned 8-bit depth weight by 16 signed INT8 features, sums every channel exactly in 32 bits and returns each cell's sums requantized to INT8. It is hardened as one flat ASAP7 block at 1,066 MHz (938 ps) with nine SRAM macros.
 
-<img src="runs/placed-small.png" alt="Placed bevp: eight banks along the north edge, the list FIFO at the west, the logic band below" width="480">
+<img src="runs/routed-small.png" alt="Routed bevp: eight banks along the north edge, the list FIFO at the west, the logic band below" width="480">
 
-The block is placed with its clock tree built in a trial, not yet routed or signed off. The picture is the placed layout of run `place-l4` (commit de2c42c).
+The block is routed to GDS and has been through the whole sign-off run, in both modes (`func` and `shift`) at every corner. The run `full-2-eco` of `make signoff` gave SIGNOFF PASS, and the project's own checks passed on the same database. It ran in a fresh clone whose build folder started empty: the first pass built everything from synthesis, and the later passes, after `git pull`, rebuilt only the stages whose inputs had changed (the clock tree onwards, then the ECO). The targets below are all met, with thin margins on hold and on port-register skew. The picture is the routed layout of run `full-2-eco` (commit ed5f694).
+
+The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
 ## Targets and measured results
 
+Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates.
+
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | 938 ps (1,066 MHz) | placed at 938 ps, ideal clocks | `place-l4` (de2c42c) |
-| Setup slack at SS, 5% OCV, 28 ps uncertainty | >= 0 after sign-off; within 5% of the period (-47 ps) at placement | +2.1 ps at placement with scan chains (+31.7 ps without) | `scan-l4` (114a08d) |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +0.6 ps at placement; -55.3 ps on scan inputs after the clock tree | `scan-l4` (114a08d), own tree on it (0fac083) |
-| `stall_enable` group slack | reported at SS and FF | setup +436 ps (SS), +636 ps (FF); hold +92 ps (SS), +28 ps (FF), after the clock tree | `cts-own` (3ba24bf) |
-| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload` (58922ef) |
-| Issue to accumulator | <= 9 cycles | 5 cycles by design | specification, Pipeline |
-| Placed cells | about 50,000 | 52,044 with the macros, chains stitched | `scan-l4` (114a08d) |
-| Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts in simulation | `scan-l4` (114a08d) |
-| Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x` (114a08d) |
-| SLVT share | <= 35% of cells | 6.9% | `place-l4` (de2c42c) |
-| Utilization | 54% at start | 54.6% at floorplan, taps included | `place-l4` (de2c42c) |
-| Outline | 1.3:1, long side east-west | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um | `place-l4` (de2c42c) |
-| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk 350.6 ps at SS with the 5% derate (0.6 ps over), 239 ps at FF; aclk 285 ps at SS; estimated parasitics | `cts-own` (3ba24bf) |
-| Skew at port registers | within the sign-off bar | 123 ps at SS, 86 ps at FF (gated branches late) | `cts-own` (3ba24bf) |
-| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | not measured | |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow and checked at placement; not routed | `place-l4` (de2c42c) |
-| Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | `signoff --only coverage` (de2c42c) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors 20 and 23 listed in the run records) | `signoff --only mutants` (f486535) |
-| Sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `full-2-eco` (ed5f694) |
+| Clock | 938 ps (1,066 MHz) | signed off at 938 ps in `func`, 10 ns in `shift` | `full-2-eco` (ed5f694) |
+| Setup slack at SS | >= 0 | +12.7 ps (`u_requant.shift_q[1]` to `u_requant.g_saturate[14].value[5]`) | `full-2-eco` (ed5f694) |
+| Hold slack at FF | >= 0 | +5.2 ps (a scan path in `u_fill`) | `full-2-eco` (ed5f694) |
+| `stall_enable` group slack | reported at SS and FF | setup +454.3 ps (SS), +637.0 ps (FF); hold +127.1 ps (SS), +73.3 ps (FF) | `make clock-report`, `full-2-eco` (ed5f694) |
+| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk 282.3 ps at SS (mean 222.7), 198.1 ps at FF; aclk 216.9 ps at SS, 143.7 ps at FF | `make clock-report`, `full-2-eco` (ed5f694) |
+| Skew at port registers | within the sign-off bar (46.9 ps) | 46.4 ps at SS, 37.2 ps at FF (largest distance from the mean) | `full-2-eco` (ed5f694) |
+| Clock pin slew | 60 ps at TT (sign-off) | 47.5 ps at TT; SRAM clock pins 45.9 ps at SS | `full-2-eco` (ed5f694) |
+| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload`, `full-2-eco` (ed5f694) |
+| Issue to accumulator | <= 9 cycles | 5 cycles over 192 pairs, with an add on every cycle | `make issue-latency`, `full-2-eco` (ed5f694) |
+| Placed cells | about 50,000 | 55,207 placed (taps and fill left out), 53,157 after synthesis | `full-2-eco` (ed5f694) |
+| Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts through the final netlist | `make scan-shift`, `full-2-eco` (ed5f694) |
+| Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x`, `full-2-eco` (ed5f694) |
+| SLVT share | <= 35% of cells | 7.8% (4,322 of 55,207) | `make final-checks`, `full-2-eco` (ed5f694) |
+| Utilization | 54% at start | 54.6% at floorplan (taps included), 55.6% at sign-off | `full-2-eco` (ed5f694) |
+| Outline | 1.3:1, long side east-west | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um | `full-2-eco` (ed5f694) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (361 mm), supply straps up to M9 | `full-2-eco` (ed5f694) |
+| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.85% (VSS), estimate | `full-2-eco` (ed5f694) |
+| Power on the workload | reported | 38.6 mW at SS, 26.0 mW of it the SRAMs at 2.0 mW each (estimate) | `full-2-eco` (ed5f694) |
+| DRC and LVS | clean | no marker outside the 16 rules that stock blocks break; LVS clean | `full-2-eco` (ed5f694) |
+| Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | `full-2-eco` (ed5f694) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors 20 and 23 listed in the run records) | `full-2-eco` (ed5f694) |
 
-The block is not signed off. The RTL is not frozen, so the outline above is the current one, not a fixed one.
+## RTL freeze
+
+The RTL is frozen at commit ae2881e, whose RTL is that of commit 58922ef. The outline is fixed from then on:
+
+| Outline | Width (um) | Height (um) | Area (um²) |
+|---|---|---|---|
+| Die | 216.108 | 167.130 | 36,118 |
+| Core | 211.788 | 162.810 | 34,481 |
+
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Contents
 
@@ -73,6 +89,7 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make picture` | Draw the placed layout into `runs/` |
 | `make cts`, `make route`, `make finish` | Build the clock tree, route, and write the GDS and final reports |
 | `make clock-report` | Insertion, skew at port registers, SRAM clock slew and `stall_enable` slack, one corner a session |
+| `make eco` | The electrical ECO on the routed block (flow variant `eco`), then its final report and GDS |
 | `make signoff` | Rebuild the block to GDS, run `signoff run signoff/bevp.toml --record` and then `make final-checks` |
 | `make final-checks` | The project's own checks on the final database: floorplan, cells and scan, clock report with extracted parasitics, scan shift, four-state reset, issue latency |
 | `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
