@@ -55,10 +55,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | `rtl/` | SystemVerilog, one module per file |
 | `tests/bench/` | Self-checking top-level testbench, twelve runs |
 | `tests/cases/` | Lists, tiles and expected results written by the model, with their generator |
+| `tests/latency/` | Probe that times each pair from the issue register to the accumulator |
+| `tests/models/` | Simulation model of the clock gate cell |
 | `model/` | Bit-exact reference model and offline list sort |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `scripts/` | Floorplan and scan check, simulation at other lane counts |
+| `flow/` | OpenROAD-flow-scripts settings, the project's hook scripts (floorplan, scan, clock tree, repair) and the electrical ECO |
+| `scripts/` | Floorplan, cells and scan check, clock report, scan shift, four-state reset and issue latency simulations, simulation at other lane counts |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface and design review |
 | `runs/` | Runs table and run records |
