@@ -42,11 +42,11 @@ export SYNTH_CANONICALIZE_TCL = $(BEVP_FLOW)/synth_stall.tcl
 export ABC_AREA = 0
 
 # Floorplan
-# The core is sized from the synthesized area by floorplan_size.tcl.
-export PRE_FLOORPLAN_TCL = $(BEVP_FLOW)/floorplan_size.tcl
+# The outline is fixed at RTL freeze: die 216.108 x 167.130 um, and a core
+# at a 2.16 um margin, sized then for 54% utilization at a 1.3 aspect ratio.
+export DIE_AREA = 0 0 216.108 167.130
+export CORE_AREA = 2.16 2.16 213.948 164.970
 export BEVP_UTILIZATION = 54
-export BEVP_ASPECT = 1.3
-export BEVP_CORE_MARGIN = 2.16
 export FOOTPRINT_TCL = $(BEVP_FLOW)/floorplan_pins.tcl
 export POST_FLOORPLAN_TCL = $(BEVP_FLOW)/floorplan_scan.tcl
 export MACRO_PLACEMENT_TCL = $(BEVP_FLOW)/floorplan_macros.tcl

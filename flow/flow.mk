@@ -48,7 +48,7 @@ synth:
 	$(BEVP_ORFS) synth
 
 floorplan: synth
-	$(call bevp_stale,$(BEVP_RESULTS)/2_1_floorplan.odb,flow/floorplan_size.tcl flow/floorplan_scan.tcl)
+	$(call bevp_stale,$(BEVP_RESULTS)/2_1_floorplan.odb,flow/floorplan_scan.tcl)
 	$(BEVP_ORFS) floorplan
 
 place: floorplan
@@ -63,12 +63,15 @@ BEVP_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py \
 check-floorplan: place
 	$(BEVP_CHECK) $(BEVP_RESULTS)/3_place.odb --config flow/config.mk
 
-# Show the check failing on settings with a square core
-bevp_check_bad = sed 's/^export BEVP_ASPECT = .*/export BEVP_ASPECT = 1.0/' flow/config.mk > $(BEVP_WORK)/config-square.mk; \
-	if $(BEVP_CHECK) $(1) --config $(BEVP_WORK)/config-square.mk; then \
-		echo "check-floorplan-bad: the check passed a square core"; exit 1; \
-	else \
+# Show the check failing on a floorplan whose die is 2 um wider
+bevp_check_bad = openroad -python -exit -no_splash scripts/move_outline.py $(BEVP_RESULTS)/2_1_floorplan.odb $(BEVP_WORK)/floorplan-moved.odb; \
+	set -o pipefail; if openroad -python -exit -no_splash scripts/check_floorplan.py --floorplan-odb $(BEVP_WORK)/floorplan-moved.odb \
+		--odb $(1) --config flow/config.mk | tee $(BEVP_WORK)/check-floorplan-bad.log; then \
+		echo "check-floorplan-bad: the check passed a moved outline"; exit 1; \
+	elif grep -q '^FAIL die outline' $(BEVP_WORK)/check-floorplan-bad.log; then \
 		echo "check-floorplan-bad: failed as expected"; \
+	else \
+		echo "check-floorplan-bad: failed before the outline check"; exit 1; \
 	fi
 
 check-floorplan-bad: place

@@ -11,6 +11,9 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
+DIE_UM = [0.0, 0.0, 216.108, 167.130]
+CORE_UM = [2.16, 2.16, 213.948, 164.970]
+OUTLINE_TOLERANCE_UM = 0.0005
 HALO_UM = 2.0
 BANK_ORDER = ["u_depth0", "u_depth1", "u_feature0", "u_feature1",
               "u_feature2", "u_feature3", "u_depth2", "u_depth3"]
@@ -67,16 +70,29 @@ def check_settings(settings):
     print("Settings", flush=True)
     utilization = float(settings.get("BEVP_UTILIZATION", "nan"))
     report(utilization == UTILIZATION, "utilization setting", f"{utilization} %")
-    aspect = float(settings.get("BEVP_ASPECT", "nan"))
-    report(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, "aspect setting", f"{aspect}")
+    for name, frozen in (("DIE_AREA", DIE_UM), ("CORE_AREA", CORE_UM)):
+        try:
+            values = [float(value) for value in settings.get(name, "").split()]
+        except ValueError:
+            values = []
+        report(same_box(values, frozen), f"{name} setting", settings.get(name, "missing"))
     low = settings.get("MIN_ROUTING_LAYER", "")
     high = settings.get("MAX_ROUTING_LAYER", "")
     report(low in ("M1", "M2") and high == "M7", "signal layers", f"{low} to {high}")
 
 
+def same_box(box, frozen):
+    return len(box) == 4 and all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(box, frozen))
+
+
 def check_outline(block):
     print("Outline", flush=True)
+    die = box_um(block, block.getDieArea())
+    report(same_box(die, DIE_UM), "die outline",
+           f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um at ({die[0]:.3f}, {die[1]:.3f})")
     core = box_um(block, block.getCoreArea())
+    report(same_box(core, CORE_UM), "core outline",
+           f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um at ({core[0]:.3f}, {core[1]:.3f})")
     width = core[2] - core[0]
     height = core[3] - core[1]
     aspect = width / height

@@ -103,3 +103,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pairs_per_lane"
 min = 0.8
+
+# outline fixed at RTL freeze: die 216.108 x 167.130 um (core 211.788 x 162.810 um, 54% utilization, 1.3:1)
+[[goal]]
+figure = "die_area_um2"
+min = 36115
+max = 36121
