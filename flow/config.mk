@@ -69,24 +69,31 @@ export POST_GLOBAL_PLACE_TCL = $(BEVP_FLOW)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(BEVP_FLOW)/place_repair.tcl
 
 # Timing repair
-# Repair hold to 10 ps, since hold inside a block reads 4 to 6 ps worse in
-# flat timing at the SoC level than the block alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold must keep 10 ps after extraction, since hold inside a block reads 4 to
+# 6 ps worse in flat timing at the SoC level than the block alone. Repair
+# judges hold on estimated wires, which read about 5 ps better than the
+# extracted ones at the fast corner, so it repairs to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# Repair slew to 80% of the limits, because a net that passed on global
+# routing wires can read 14% slower once extracted (an INVx1 driving 60 um
+# from a depth bank reached 365 ps against the 320 ps limit).
+export SLEW_MARGIN = 20
 
 # Clock tree
 # Every clock gate is a sink of the register tree, so -no_insertion_delay
 # keeps the builder from putting the gates on a macro tree of their own. The
 # tree is built in SLVT, which takes the slow-corner insertion 30 to 40 ps
 # lower than LVT for some 500 cells, well inside the SLVT share. Leaf
-# clusters of up to 30 sinks within 60 um take a level out of the register
-# tree (three or four buffers from the pin, not four or five), which is
-# about 20 ps off the mean at the slow corner. The trunk rule is set after
-# repair by cts_repair.tcl, so the builder applies none.
+# clusters hold up to 24 sinks within 40 um, since a leaf of 21 sinks across
+# 60 um gave 70.9 ps of clock pin slew at the typical corner against the
+# 60 ps limit. The trunk rule is set after repair by cts_repair.tcl, so the
+# builder applies none.
 export PRE_CTS_TCL = $(BEVP_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -apply_ndr none -root_buf BUFx24_ASAP7_75t_SL \
                   -buf_list BUFx12_ASAP7_75t_SL \
-                  -sink_clustering_size 30 -sink_clustering_max_diameter 60
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 40
 # The clock nets are kept on M5 to M7 by cts_setup.tcl, on the placed
 # database, so the floorplan settings stay those of the signal nets.
 

@@ -61,6 +61,15 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Repair hold to 10 ps on the extracted wires
+# The flow repairs hold to 15 ps on estimated wires. What extraction leaves
+# under 10 ps at either corner gets delay cells here.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_before < 10.0} {
+    repair_timing -hold -hold_margin 10 -verbose
+}
+puts [format "eco: worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Size up each slow driver three steps
 # A drive strength at least three times the old one is taken from the same
 # family and threshold voltage.
@@ -134,37 +143,54 @@ foreach name [dict keys $slow_leaves] {
     incr split_count
 }
 
-# Buffer the inputs that reach logic directly
-# Every digital port needs a buffer at its pin. Scan inputs whose first flop
-# needed no hold buffer reach the flop's SI pin directly.
+# Buffer the ports that reach logic directly
+# Every port that switches needs a buffer at its pin. A cell counts as a
+# buffer by its Liberty function, so a hold buffer at a port serves too.
+proc bevp_is_buffer {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    return [expr {$cell ne "" && [get_property [lindex $cell 0] is_buffer]}]
+}
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
-        continue
-    }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
+    # An input's loads must be buffers, and an output must have one
+    # buffer as its driver and no other pin. Tied outputs never switch.
+    set iterms [$net getITerms]
     set direct {}
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            set direct {}
+            break
+        }
+        if {[$bterm getIoType] eq "INPUT" && ![bevp_is_buffer $inst]} {
             lappend direct $iterm
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && ([llength $iterms] > 1 || ![bevp_is_buffer $inst])} {
+            set direct $iterms
         }
     }
     if {![llength $direct]} {
         continue
     }
     regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ suffix
-    set buffer [odb::dbInst_create $block $buffer_master eco_input_buffer_$suffix]
-    set buffered [odb::dbNet_create $block eco_input_buffer_${suffix}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    set buffer [odb::dbInst_create $block $buffer_master eco_port_buffer_$suffix]
+    set buffered [odb::dbNet_create $block eco_port_buffer_${suffix}_net]
     foreach iterm $direct {
         $iterm disconnect
         $iterm connect $buffered
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+    } else {
+        [$buffer findITerm A] connect $buffered
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - $micron, [$pin xMin]))}]

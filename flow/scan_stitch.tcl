@@ -100,8 +100,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr start $length
     lappend lengths $length
 
-    # Start from the scan_in port
-    set scan_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Start from the scan_in port through a buffer
+    # Port buffering runs before the chains exist, so the scan inputs get
+    # their buffers here, beside the pin.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    set scan_net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $scan_net
+    set pin [$port getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - $micron, [$pin xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax] - $micron, [$pin yMin]))}]
+    $buffer setPlacementStatus PLACED
     set previous ""
     foreach flop $members {
         lassign $flop inst x y clock
