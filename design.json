@@ -60,10 +60,10 @@
       "+test=reset_compute +seed=1",
       "+test=reset_register +seed=1",
       "+test=registers",
-      "+test=malformed",
-      "+test=requant",
-      "+test=bigcell",
-      "+test=backpressure +seed=2"
+      "+test=cases",
+      "+test=backpressure +seed=2",
+      "+test=clash",
+      "+test=samepixel"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An 8-bit word count cannot describe a cell of more than 255 pair words, which a tile allows.
      - Medium
      - The count is 15 bits, enough for 16,384 words of one pair each.
-     - Bench run ``bigcell``
+     - Bench run ``cases`` (the case ``bigcell``)
      - Passes
    * - R13
      - The plan called the reset assertion both synchronous and asynchronous. With asynchronous assertion, SHIFT can take only part of its reset value near a clock edge, and the path is checked by neither timing nor RTL simulation.

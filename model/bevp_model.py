@@ -204,6 +204,82 @@ def list_bound(words, lanes_set=LANES_ACCEPTED):
     return ListBound(cells=len(cells), pairs=sum(len(cell.pairs) for cell in cells), slots=slots)
 
 
+# Issue schedule
+
+def cell_words(words):
+    items = [decode_word(word) for word in words]
+    cells = []
+    position = 0
+    while position < len(items):
+        header = items[position]
+        body = items[position + 1:position + 1 + (header.count if isinstance(header, Header) else 0)]
+        if not isinstance(header, Header) or len(body) < header.count or \
+                not all(isinstance(item, PairWord) for item in body):
+            raise ModelError(f"word {position} does not start a whole cell; the issue schedule needs a well-formed list")
+        cells.append([item.slots for item in body])
+        position += 1 + header.count
+    return cells
+
+
+def cell_issue_cycles(words, lanes, next_in_first_cycle, retire_both, clash=conflict):
+    # Replay the issue rule cycle by cycle on one cell's pair words, header cycle included
+    done = [set() for _ in words]
+
+    def finished(index):
+        return all(pair is None or slot in done[index] for slot, pair in enumerate(words[index]))
+
+    cycles = 1
+    head = 0
+    first = True
+    while head < len(words):
+        cycles += 1
+        visible = [head]
+        if head + 1 < len(words) and (next_in_first_cycle or not first):
+            visible.append(head + 1)
+
+        # Take pairs in slot order, skipping any that meet a taken pair in a bank at another address
+        taken = []
+        for index in visible:
+            for slot, pair in enumerate(words[index]):
+                if pair is None or slot in done[index] or len(taken) == lanes:
+                    continue
+                if any(clash(other, pair) for other in taken):
+                    continue
+                taken.append(pair)
+                done[index].add(slot)
+
+        # Retire the head once every valid slot is issued
+        first = False
+        if finished(head):
+            head += 1
+            first = True
+            if retire_both and head in visible and finished(head):
+                head += 1
+    return cycles
+
+
+def issue_cycles(words, lanes, next_in_first_cycle=False, retire_both=False, clash=conflict):
+    return [cell_issue_cycles(cell, lanes, next_in_first_cycle, retire_both, clash) for cell in cell_words(words)]
+
+
+def determined_issue_cycles(words, lanes, clash=conflict):
+    # The issue rule leaves open whether a head word sees the next word in its first cycle, and whether
+    # a next word issued in full retires with the head. Return the counts only where neither matters.
+    readings = {tuple(issue_cycles(words, lanes, first, both, clash)) for first in (False, True) for both in (False, True)}
+    return list(readings.pop()) if len(readings) == 1 else None
+
+
+def packed_issue_cycles(words):
+    # Pack each cell's issue cycles at LANES 2, 3 and 4, 16 bits each from the bottom
+    counts = {}
+    for lanes in LANES_ACCEPTED:
+        counts[lanes] = determined_issue_cycles(words, lanes)
+        if counts[lanes] is None:
+            raise ModelError(f"the issue rule leaves the cycle count of this list open at LANES {lanes}")
+    return [sum(counts[lanes][index] << (16 * position) for position, lanes in enumerate(LANES_ACCEPTED))
+            for index in range(len(counts[LANES_PLANNED]))]
+
+
 # List reader
 
 @dataclass
@@ -389,6 +465,8 @@ def check_case(case_dir):
             mismatches.append(f"{label}: meta {observed} against {meta}")
         if model.words - start_words != len(words):
             mismatches.append(f"{label}: WORDS moved by {model.words - start_words}")
+        if (part / "cycles.hex").exists() and read_hex(part / "cycles.hex") != packed_issue_cycles(words):
+            mismatches.append(f"{label}: cycles.hex differs from the issue schedule")
         for index, (got, want) in enumerate(zip(results, expect)):
             if got != want:
                 mismatches.append(f"{label}: result {index} is {got:040x}, expected {want:040x}")

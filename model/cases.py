@@ -15,6 +15,7 @@ from bevp_model import (
     list_bound,
     list_words,
     pack_cell,
+    packed_issue_cycles,
     shift_round,
     sort_pairs,
     write_hex,
@@ -24,6 +25,9 @@ GENERATOR_COMMAND = "python3 model/bevp_model.py cases"
 
 SATURATION_LIMIT = 0.10
 REQUANT_CAP = 1 << 24
+
+CLASH_CELLS = 8
+CLASH_LEAD = 16
 
 
 @dataclass
@@ -39,6 +43,7 @@ class Case:
     summary: str
     parts: list
     outputs: list = field(default_factory=list)
+    cycles: bool = False
 
 
 # Tile data
@@ -201,6 +206,114 @@ def malformed_case():
     return Case("malformed", "reserved kinds, orphan pair words, a short cell, a count of zero, an empty pair word", [part])
 
 
+# Cross-word clashes
+
+def bank_pixel(rng, bank, avoid=()):
+    return rng.choice([pixel for pixel in range(bank, 256, 4) if pixel not in avoid])
+
+
+def bank_bin(rng, bank):
+    return rng.choice(range(bank, 64, 4))
+
+
+def clash_words(rng, aim, kind, extra):
+    # Build a head word and a next word whose slot aim meets head slot 0 in the feature bank
+    # (kind 0), the depth bank (1) or both (2), at another address. The head's other pairs use
+    # banks of their own, and every pair of the next word is one pixel in one depth bank, so
+    # that only head slot 0 can hold the aimed slot back.
+    head_pixel = rng.randrange(256)
+    head_bin = rng.randrange(64)
+    head = [(head_pixel, head_bin), None, None, None]
+    feature_banks = [head_pixel % 4]
+    depth_banks = [head_bin % 4]
+    for slot in rng.sample(range(1, 4), extra):
+        feature_bank = rng.choice([bank for bank in range(4) if bank not in feature_banks])
+        depth_bank = rng.choice([bank for bank in range(4) if bank not in depth_banks])
+        head[slot] = (bank_pixel(rng, feature_bank), bank_bin(rng, depth_bank))
+        feature_banks.append(feature_bank)
+        depth_banks.append(depth_bank)
+
+    if kind == 1:
+        pixel = bank_pixel(rng, rng.choice([bank for bank in range(4) if bank not in feature_banks]))
+    else:
+        pixel = bank_pixel(rng, head_pixel % 4, avoid=(head_pixel,))
+    if kind == 0:
+        depth_bank = rng.choice([bank for bank in range(4) if bank not in depth_banks])
+    else:
+        depth_bank = head_bin % 4
+
+    bins = rng.sample(range(depth_bank, 64, 4), 4)
+    following = [None] * 4
+    for slot in range(4):
+        if slot == aim or rng.random() < (0.5 if slot < aim else 0.3):
+            following[slot] = (pixel, bins[slot])
+    return [head, following]
+
+
+def pooled_shift(words, fill):
+    # Pick the smallest SHIFT at which at most 10% of the bytes of cells with pairs saturate
+    model = BevpModel()
+    for bank, address, data in fill:
+        model.fill(bank, address, data)
+    for word in words:
+        model.accept(word)
+    totals = [total for result in model.results if any(result.totals) for total in result.totals]
+    for shift in range(32):
+        if sum(1 for total in totals if not -128 <= shift_round(total, shift) <= 127) <= SATURATION_LIMIT * len(totals):
+            return shift
+    return 31
+
+
+def clash_case():
+    rng = random.Random(0x5709)
+    features, weights = random_tile(rng)
+    words = []
+    for number in range(CLASH_CELLS):
+        words += [encode_header(rng.randrange(1 << 16), rng.randrange(4), 0) for _ in range(CLASH_LEAD)]
+        cell = []
+        for index in range(4):
+            cell += clash_words(rng, (number + index) % 4, (number + index) % 3, rng.randrange(3))
+        words.append(encode_header(rng.randrange(1 << 16), rng.randrange(4), len(cell)))
+        words += [encode_pairs(slots) for slots in cell]
+    fill = tile_fill(features, weights)
+    part = Part(fill, words, pooled_shift(words, fill))
+    return Case("clash", f"{CLASH_CELLS} cells of four word pairs in which a slot of the next word meets head slot 0, "
+                f"each behind {CLASH_LEAD} empty cells", [part])
+
+
+def samepixel_cell(rng, head_slot, next_slot, shared_depth):
+    # Make head slot head_slot and next slot next_slot one pixel with two bins. Head slot 0 and
+    # another slot of the next word use other pixels of the same feature bank, so the head takes
+    # two cycles and the shared pixel can issue from both words in the second.
+    first, shared, other = rng.sample(range(rng.randrange(4), 256, 4), 3)
+    shared_bins = rng.sample(range(64), 64)
+    head_bin = shared_bins[0]
+    next_bin = next(depth_bin for depth_bin in shared_bins[1:] if (depth_bin % 4 == head_bin % 4) == shared_depth)
+    head = [(first, rng.randrange(64)), None, None, None]
+    head[head_slot] = (shared, head_bin)
+    following = [None] * 4
+    following[next_slot] = (shared, next_bin)
+    following[rng.choice([slot for slot in range(4) if slot != next_slot])] = (other, rng.randrange(64))
+    return [head, following]
+
+
+def samepixel_case():
+    rng = random.Random(0x570A)
+    features, weights = random_tile(rng)
+    cells = rng.sample(range(1 << 16), 25)
+    words = [encode_header(cells.pop(), rng.randrange(4), 0)]
+    for shared_depth in (False, True):
+        for head_slot in range(1, 4):
+            for next_slot in range(4):
+                pair_words = samepixel_cell(rng, head_slot, next_slot, shared_depth)
+                words.append(encode_header(cells.pop(), rng.randrange(4), len(pair_words)))
+                words += [encode_pairs(slots) for slots in pair_words]
+    fill = tile_fill(features, weights)
+    part = Part(fill, words, pooled_shift(words, fill))
+    return Case("samepixel", "24 cells whose two words share a pixel across head slots 1 to 3 and next slots 0 to 3, "
+                "with the bins in one or two depth banks", [part], cycles=True)
+
+
 # Requantizer corners
 
 def unit_ladder(targets):
@@ -318,10 +431,13 @@ def choose_shift(case):
 
 # Files
 
-def write_part(folder, label, part, output):
+def write_part(folder, label, part, output, cycles=False):
     folder.mkdir(parents=True, exist_ok=True)
     bound = list_bound(part.words, (LANES_PLANNED,))
     note = f"{label}, SHIFT {output['shift']}"
+    if cycles:
+        write_hex(folder / "cycles.hex", GENERATOR_COMMAND, packed_issue_cycles(part.words), 12,
+                  [note, "issue cycles of each cell in the order cells close, [15:0] at LANES 2, [31:16] at 3, [47:32] at 4"])
 
     fill = [(bank << 136) | (address << 128) | data for bank, address, data in part.fill]
     write_hex(folder / "fill.hex", GENERATOR_COMMAND, fill, 36, [note])
@@ -340,9 +456,9 @@ def write_case(out_dir, case):
         shutil.rmtree(case_dir)
     for index, (part, output) in enumerate(zip(case.parts, case.outputs)):
         if len(case.parts) == 1:
-            write_part(case_dir, case.name, part, output)
+            write_part(case_dir, case.name, part, output, case.cycles)
         else:
-            write_part(case_dir / f"tile{index}", f"{case.name} tile{index}", part, output)
+            write_part(case_dir / f"tile{index}", f"{case.name} tile{index}", part, output, case.cycles)
 
 
 def readme_text(cases):
@@ -363,7 +479,8 @@ def readme_text(cases):
         "Files",
         "-----",
         "",
-        "Each case folder contains four files for ``$readmemh``.",
+        "Each case folder contains four files for ``$readmemh``, and a fifth (``cycles.hex``) where the",
+        "issue rule alone fixes the number of issue cycles.",
         "Every value is hexadecimal, one a line, after ``//`` comment lines that name the generator.",
         "",
         ".. list-table::",
@@ -385,6 +502,9 @@ def readme_text(cases):
         "     - eight 32-bit values",
         "     - fill beats, list words, results, SHIFT, valid pairs (PAIRS), STATUS[2:0],"
         " bound issue slots at LANES = 4 (header slots included), cells (headers)",
+        "   * - ``cycles.hex``",
+        "     - issue cycles of one cell, header cycle included, in the order cells close",
+        "     - [15:0] at LANES = 2, [31:16] at LANES = 3, [47:32] at LANES = 4",
         "",
         "Run a part by programming SHIFT, sending every fill beat, then sending every list word.",
         "A case with more than one part keeps them in ``tile0``, ``tile1`` and so on, to be run in that order",
@@ -398,6 +518,16 @@ def readme_text(cases):
         "The parts of ``requant`` each have their own SHIFT, so every result of a part must have left",
         "before you write SHIFT for the next one.",
         "The ``requant`` parts fill only the words that their lists read.",
+        "",
+        "The issue rule leaves two things open: whether a head word sees the next word in its first cycle,",
+        "and whether a next word whose pairs have all been issued retires in the same cycle as the head.",
+        "The model replays the rule under each of the four readings, and ``cycles.hex`` is written only",
+        "when all four give the same count for every cell, with the list sent without gaps.",
+        "With ``result_ready`` held high, the count of a cell is then the number of cycles between",
+        "its result and the one before it.",
+        "",
+        "``clash`` and ``samepixel`` apply the SHIFT rule below to the cells that hold pairs only,",
+        "so that the many empty cells of ``clash`` do not pull SHIFT down to 0 and hide wrong sums in saturation.",
         "",
         "Cases",
         "-----",
@@ -484,6 +614,8 @@ def build_cases():
         bigcell_case(),
         twotile_case(),
         counters_case(),
+        clash_case(),
+        samepixel_case(),
     ]
 
 

@@ -14,7 +14,7 @@ cd "$(dirname "$0")/.."
 work=build/sim-lanes/lanes$lanes
 mkdir -p "$work"
 
-# Twelve runs of the bench
+# Every run of the bench, and the three cases that the run cases combines
 runs=(
   "+test=workload"
   "+test=nearfield"
@@ -28,6 +28,8 @@ runs=(
   "+test=requant"
   "+test=bigcell"
   "+test=backpressure +seed=2"
+  "+test=clash"
+  "+test=samepixel"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -246,6 +246,11 @@ module bevp_tb;
   int           boundary_offset = 0;
   int unsigned  boundary_hold = 0;
 
+  // Result stall timing, started by the first list word after arming
+  bit           stall_armed = 0;
+  int unsigned  stall_offset = 0;
+  int unsigned  stall_hold = 0;
+
   function automatic void drive_list();
     if (list_valid && !list_fire)
       return;
@@ -618,6 +623,11 @@ module bevp_tb;
       result_low_from = int'(inject_cycle) + boundary_offset;
       result_low_until = result_low_from + boundary_hold;
     end
+    if (list_fire && stall_armed) begin
+      stall_armed = 0;
+      result_low_from = cycle + stall_offset;
+      result_low_until = result_low_from + stall_hold;
+    end
     if (fill_fire) begin
       model.fill(fill_bank, fill_addr, fill_data);
       void'(fill_queue.pop_front());
@@ -857,6 +867,8 @@ module bevp_tb;
   logic [63:0]  list_mem [LIST_DEPTH];
   logic [159:0] expect_mem [EXPECT_DEPTH];
   logic [31:0]  meta_mem [META_DEPTH];
+  logic [47:0]  cycles_mem [EXPECT_DEPTH];
+  bit           case_has_cycles;
   string        case_name;
   int unsigned  case_fills;
   int unsigned  case_words;
@@ -888,8 +900,10 @@ module bevp_tb;
       list_mem[i] = '0;
     foreach (expect_mem[i])
       expect_mem[i] = '0;
+    foreach (cycles_mem[i])
+      cycles_mem[i] = '1;
 
-    // Read the four files
+    // Read the case files
     case_name = directory;
     if (!file_exists({directory, "/meta.hex"}) || !file_exists({directory, "/fill.hex"}) ||
         !file_exists({directory, "/list.hex"}) || !file_exists({directory, "/expect.hex"}))
@@ -911,6 +925,13 @@ module bevp_tb;
       $readmemh({directory, "/list.hex"}, list_mem);
     if (case_results > 0)
       $readmemh({directory, "/expect.hex"}, expect_mem);
+    case_has_cycles = file_exists({directory, "/cycles.hex"});
+    if (case_has_cycles) begin
+      $readmemh({directory, "/cycles.hex"}, cycles_mem);
+      if (case_results == 0 || cycles_mem[case_results - 1] === '1 ||
+          (case_results < EXPECT_DEPTH && cycles_mem[case_results] !== '1))
+        fail($sformatf("%s: cycles.hex does not hold one line per result", directory));
+    end
 
     // Cross-check the case against the bench model
     check = new(lanes);
@@ -1831,10 +1852,9 @@ module bevp_tb;
     expect_idle_registers();
   endtask
 
-  task automatic test_requant();
+  task automatic run_requant();
     string directory;
     int    found = 0;
-    start_block();
     for (int i = 0; i < 64; i++) begin
       directory = $sformatf("%s/requant/tile%0d", case_root, i);
       if (file_exists({directory, "/meta.hex"})) begin
@@ -1845,6 +1865,128 @@ module bevp_tb;
     if (found == 0)
       stop("no requant part found");
     note($sformatf("%0d requant parts run", found));
+  endtask
+
+  task automatic test_requant();
+    start_block();
+    run_requant();
+    expect_idle_registers();
+  endtask
+
+  // Replay the malformed, bigcell and requant cases in turn, without a reset between them
+  task automatic test_cases();
+    start_block();
+    run_case({case_root, "/malformed"}, "");
+    expect_idle_registers();
+    run_case({case_root, "/bigcell"}, "");
+    expect_idle_registers();
+    run_requant();
+    expect_idle_registers();
+  endtask
+
+  // Stream one segment of the loaded list with result_ready low for a few cycles from a
+  // fixed offset after its first word, and check every result
+  task automatic stall_segment(int unsigned first, int unsigned last, int unsigned offset, int unsigned hold);
+    int unsigned results;
+    int unsigned results_before;
+    results = 0;
+    for (int unsigned i = first; i <= last; i++)
+      if (list_mem[i][63:62] == 2'b01)
+        results++;
+    results_before = results_seen;
+    result_low_from = '1;
+    result_low_until = '1;
+    result_mode = 4;
+    stall_offset = offset;
+    stall_hold = hold;
+    stall_armed = 1;
+    queue_list(first, last - first + 1);
+    wait_drained();
+    check_count($sformatf("results of words %0d to %0d with a stall from offset %0d", first, last, offset),
+                results_seen - results_before, results);
+  endtask
+
+  // Sweep the start of a result stall over every cycle of each clash cell. Head slot 0 meets the
+  // next word only when a stall starts in the head word's first cycle, which the ports do not show,
+  // so the stall moves one cycle at a time across the empty cells and the clash cell behind them.
+  // The empty cells keep results arriving, so the buffer fills as soon as result_ready falls.
+  task automatic test_clash();
+    int unsigned firsts [$];
+    int unsigned lasts [$];
+    int unsigned first;
+    int unsigned count;
+    int unsigned runs;
+    start_block();
+    run_case({case_root, "/clash"}, "");
+    expect_idle_registers();
+
+    // Cut the list after each cell with pairs
+    first = 0;
+    for (int unsigned i = 0; i < case_words; i++) begin
+      if (list_mem[i][63:62] == 2'b01 && list_mem[i][32:18] != 0) begin
+        count = list_mem[i][32:18];
+        firsts.push_back(first);
+        lasts.push_back(i + count);
+        i += count;
+        first = i + 1;
+      end
+    end
+    if (firsts.size() == 0)
+      stop("clash case holds no cell with pairs");
+
+    runs = 0;
+    foreach (firsts[segment]) begin
+      for (int unsigned offset = 0; offset < lasts[segment] - firsts[segment] + 16; offset++) begin
+        stall_segment(firsts[segment], lasts[segment], offset, 1 + offset % 4);
+        runs++;
+      end
+      note($sformatf("clash cell %0d of %0d: stall swept over %0d cycles", segment + 1, firsts.size(),
+                     lasts[segment] - firsts[segment] + 16));
+    end
+    result_mode = 0;
+    note($sformatf("%0d stalled passes, every result checked", runs));
+    expect_idle_registers();
+  endtask
+
+  // Stream the samepixel case with no list gap and result_ready high, so that each result
+  // follows the one before it by exactly the issue cycles of its cell
+  task automatic test_samepixel();
+    int unsigned seen;
+    int unsigned want;
+    int unsigned total_seen;
+    int unsigned total_want;
+    int unsigned results_before;
+    start_block();
+    load_case({case_root, "/samepixel"});
+    if (!case_has_cycles)
+      stop("samepixel case has no cycles.hex");
+    note($sformatf("filling %s/samepixel", case_root));
+    send_fill(0);
+    write_shift(case_shift);
+    result_mode = 0;
+    list_gap_percent = 0;
+    results_before = results_seen;
+    result_fire_cycles.delete();
+    record_fires = 1;
+    note($sformatf("streaming %0d list words with result_ready high", case_words));
+    queue_list(0, case_words);
+    wait_drained();
+    record_fires = 0;
+    check_count("samepixel results", results_seen - results_before, case_results);
+
+    // Compare each gap between results with the model's issue cycles of the later cell
+    total_seen = 0;
+    total_want = 0;
+    for (int i = 1; i < result_fire_cycles.size() && i < case_results; i++) begin
+      seen = result_fire_cycles[i] - result_fire_cycles[i - 1];
+      want = cycles_mem[i][16 * (lanes - 2) +: 16];
+      total_seen += seen;
+      total_want += want;
+      if (seen != want)
+        fail($sformatf("cell %0d (cell index %h) took %0d issue cycles, the model %0d at %0d lanes",
+                       i, expect_mem[i][159:144], seen, want, lanes));
+    end
+    note($sformatf("cells 1 to %0d: %0d issue cycles, the model %0d", case_results - 1, total_seen, total_want));
     expect_idle_registers();
   endtask
 
@@ -1869,6 +2011,9 @@ module bevp_tb;
   initial begin wait (test_started); if (test_name == "malformed") begin test_case("malformed"); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "requant") begin test_requant(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "bigcell") begin test_case("bigcell"); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "cases") begin test_cases(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "clash") begin test_clash(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "samepixel") begin test_samepixel(); test_finished = 1; end end
 
   initial begin
     rst_n = 1'b0;
@@ -1903,7 +2048,8 @@ module bevp_tb;
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
 
     if (!(test_name inside {"workload", "nearfield", "random", "backpressure", "fill", "reset_compute",
-                            "reset_register", "registers", "malformed", "requant", "bigcell"}))
+                            "reset_register", "registers", "malformed", "requant", "bigcell", "cases", "clash",
+                            "samepixel"}))
       stop($sformatf("unknown test %s", test_name));
     test_started = 1;
     wait (test_finished);

@@ -2,6 +2,7 @@
 
 import filecmp
 import random
+import shutil
 import sys
 from collections import Counter
 from fractions import Fraction
@@ -256,7 +257,7 @@ def test_requant_sums_hit_targets():
 
 def test_case_files_replay():
     names = bevp.case_names()
-    assert len(names) == 8
+    assert len(names) == 10
     for name in names:
         mismatches = bevp.check_case(bevp.CASES_DIR / name)
         print(f"{name}: {len(mismatches)} mismatches")
@@ -276,3 +277,87 @@ def test_case_files_regenerate_exactly(tmp_path):
     collect(comparison, "")
     assert not differences, differences[:10]
     print("tests/cases matches a fresh generation")
+
+
+# Issue schedule
+
+def no_pixel_exception(first, second):
+    return bevp.feature_bank(first[0]) == bevp.feature_bank(second[0]) or bevp.depth_bank(first[1]) == bevp.depth_bank(second[1])
+
+
+def cell_list(pairs_of_words):
+    return [bevp.encode_header(1, 0, len(pairs_of_words))] + [bevp.encode_pairs(slots) for slots in pairs_of_words]
+
+
+def test_issue_schedule_meets_plan_figures():
+    rng = random.Random(18)
+    far_field = bevp.pack_cell([(pixel, start + k) for pixel in rng.sample(range(256), 16)
+                                for start in [rng.randrange(61)] for k in range(4)])
+    near_field = bevp.pack_cell([(pixel, 20 + k) for pixel in rng.sample(range(256), 32) for k in range(2)])
+    single_bin = bevp.pack_cell([(pixel, 33) for pixel in rng.sample(range(256), 64)])
+    assert bevp.determined_issue_cycles(cell_list(far_field), 4) == [17]
+    assert bevp.determined_issue_cycles(cell_list(far_field), 2) == [33]
+    assert bevp.determined_issue_cycles(cell_list(near_field), 4) == [33]
+    assert bevp.determined_issue_cycles(cell_list(single_bin), 4) == [65]
+    assert bevp.determined_issue_cycles([bevp.encode_header(1, 0, 0)], 4) == [1]
+
+
+def test_issue_schedule_shares_a_pixel_across_words():
+    # Pixels 4, 8 and 12 share feature bank 0, so the head takes two cycles and pixel 8 issues
+    # from both words in the second. Without the same-pixel exception the next word needs two.
+    words = cell_list([[(4, 0), (8, 1)], [(8, 6), (12, 3)]])
+    for lanes in (2, 3, 4):
+        assert bevp.determined_issue_cycles(words, lanes) == [4]
+        assert bevp.issue_cycles(words, lanes, clash=no_pixel_exception) == [5]
+
+
+def test_issue_schedule_reports_an_open_count():
+    # Two short words in other banks issue together only if the head sees the next word at once
+    words = cell_list([[(0, 0), (1, 1)], [(2, 2), (3, 3)]])
+    assert bevp.issue_cycles(words, 4, next_in_first_cycle=False) == [3]
+    assert bevp.issue_cycles(words, 4, next_in_first_cycle=True, retire_both=True) == [2]
+    assert bevp.determined_issue_cycles(words, 4) is None
+    with pytest.raises(bevp.ModelError):
+        bevp.packed_issue_cycles(words)
+    with pytest.raises(bevp.ModelError):
+        bevp.issue_cycles([bevp.encode_pairs([(0, 0)])], 4)
+
+
+def test_samepixel_case_needs_the_exception():
+    part = cases.samepixel_case().parts[0]
+    for lanes in (2, 3, 4):
+        counts = bevp.determined_issue_cycles(part.words, lanes)
+        assert counts == [1] + [4] * 24
+        assert bevp.issue_cycles(part.words, lanes, clash=no_pixel_exception) == [1] + [5] * 24
+    pairs = {(head_slot, next_slot) for cell in bevp.cell_words(part.words) if cell
+             for head_slot, head_pair in enumerate(cell[0]) for next_slot, next_pair in enumerate(cell[1])
+             if head_pair and next_pair and head_pair[0] == next_pair[0]}
+    assert pairs == {(head_slot, next_slot) for head_slot in range(1, 4) for next_slot in range(4)}
+
+
+def test_clash_case_aims_at_head_slot_zero():
+    # Every pair of a next word meets head slot 0 and no other head pair, and a lane is left for it
+    part = cases.clash_case().parts[0]
+    kinds = set()
+    for cell in bevp.cell_words(part.words):
+        for head, following in zip(cell[0::2], cell[1::2]):
+            head_pairs = [pair for pair in head if pair]
+            assert not bevp.word_conflicts(head_pairs) and len(head_pairs) < 4
+            assert not bevp.word_conflicts([pair for pair in following if pair])
+            for slot, pair in enumerate(following):
+                if pair:
+                    assert bevp.conflict(head[0], pair)
+                    assert not any(bevp.conflict(other, pair) for other in head_pairs[1:])
+                    kinds.add((slot, bevp.feature_bank(head[0][0]) == bevp.feature_bank(pair[0]),
+                               bevp.depth_bank(head[0][1]) == bevp.depth_bank(pair[1])))
+    assert {(slot, feature, depth) for slot in range(4) for feature, depth in ((1, 0), (0, 1), (1, 1))} == kinds
+
+
+def test_check_flags_a_wrong_cycle_count(tmp_path):
+    case_dir = tmp_path / "samepixel"
+    shutil.copytree(bevp.CASES_DIR / "samepixel", case_dir)
+    assert not bevp.check_case(case_dir)
+    lines = (case_dir / "cycles.hex").read_text().splitlines()
+    lines[-1] = f"{int(lines[-1], 16) + (1 << 32):012x}"
+    (case_dir / "cycles.hex").write_text("\n".join(lines) + "\n")
+    assert any("cycles.hex" in line for line in bevp.check_case(case_dir))
