@@ -184,7 +184,9 @@ A whole tile is 1,024 feature beats and 1,024 depth beats, in any order. A later
 
 The fill unit must own the banks before it accepts a beat. When ``fill_valid`` rises, ``list_ready`` falls. The fill unit takes the banks after a cycle with no list transfer, once every list word accepted so far has been issued and the pipeline up to the gather stage is empty. ``fill_ready`` then rises. It stays high while the fill unit owns the banks, also in cycles where ``fill_valid`` is low between beats. The fill unit gives the banks back when ``list_valid`` is high while ``fill_valid`` is low, and ``list_ready`` then rises again. Every list word accepted after that reads the new contents.
 
-A fill may therefore have gaps, and each start of a fill costs the time to drain the list words already accepted. Results of the old tile that are still in the pipeline keep draining to the result port while the fill runs, so you can wait for them before you end the fill.
+A fill may therefore have gaps, and each start of a fill costs the time to drain the list words already accepted.
+
+A fill never stalls the pipeline. The fill unit takes the banks only when the list path is empty, so the issue stage has no word and sends bubbles, and the results of the old tile that are still in the pipeline keep draining to the result port while the fill runs. Your DMA may therefore wait for the last results of tile T before it ends the fill of tile T+1, as long as it keeps taking results. If a fill held the pipeline, those results would stay inside the block, and such a DMA would deadlock.
 
 List interface
 --------------

@@ -191,3 +191,62 @@ Budgets
    * - Throughput
      - 0.94 pairs per lane per cycle
      - Far-field cells of 64 pairs in 17 issue cycles. Near-field and random cells are bounded lower, as the interface states
+
+Cells
+~~~~~
+
+The requirements estimate the block at 50,000 placed cells. LANES = 4 is the lane count nearest that estimate at first synthesis, with 53,157 cells against 45,455 at LANES = 3 (runs ``synth-l4`` and ``synth-l3``), and it is the size built.
+
+The first synthesis is flat, and its record counts only the whole netlist and the multiplier array. Every unit was therefore counted again on a synthesis of the same RTL with the same settings in which every module is kept as its own level (run ``synth-units``, commit ed5f694, whose RTL is that of the first synthesis, with SYNTH_HIERARCHICAL=1 and SYNTH_MINIMUM_KEEP_SIZE=0). Logic is not optimized across the modules' ports there, so that synthesis gives 57,794 cells, 8.7% more than the flat netlist. The planned cells are the budget that was set before the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 12 18 18
+
+   * - Unit
+     - Modules
+     - Planned
+     - First synthesis, flat (``synth-l4``)
+     - Modules kept (``synth-units``)
+   * - Multiplier array
+     - ``bevp_mac``, 16 ``bevp_channel``
+     - 16,000
+     - about 24,600 in the 16 slices
+     - 26,009
+   * - Gather crossbar
+     - ``bevp_gather``
+     - 4,000
+     - not counted
+     - 8,775
+   * - Requantizer
+     - ``bevp_requant``
+     - 6,000
+     - not counted
+     - 8,171
+   * - Accumulator
+     - ``bevp_accumulate``
+     - 3,500
+     - not counted
+     - 6,219
+   * - Control, ports and registers
+     - ``bevp_list``, ``bevp_issue``, ``bevp_fill``, ``bevp_result``, ``bevp_regs``, ``bevp_stall``, ``bevp_clocks``, the SRAM clock gates
+     - 6,500
+     - not counted
+     - 8,620
+   * - Buffers, hold repair and clock tree
+     - added after synthesis
+     - 12,000
+     - none
+     - none
+   * - Total
+     -
+     - about 48,000
+     - 53,157
+     - 57,794
+   * - Flip-flops
+     -
+     - about 4,400
+     - 4,289
+     - 4,297
+
+The multiplier array, the gather crossbar and the accumulator are each 1.5 to 2.2 times their planned size, and the whole netlist at synthesis is already above the placed estimate. The floorplan follows the synthesized area, as the Floorplan section derives. The routed block of run ``full-2-eco`` places 55,207 cells, including the buffers, hold repair and clock tree.

@@ -140,6 +140,33 @@ clock-report-bad:
 		echo "clock-report-bad: failed as expected"; \
 	fi
 
+# Measure the hand-off clock figures at SS, TT and FF on the final database
+BEVP_HANDOFF_ODB ?= $(BEVP_ECO)/6_final.odb
+BEVP_HANDOFF_SPEF ?= $(BEVP_ECO)/6_final.spef
+BEVP_HANDOFF_CLOCKS = BEVP_CLOCK_ODB=$(BEVP_HANDOFF_ODB) BEVP_CLOCK_SPEF=$(BEVP_HANDOFF_SPEF) $(BEVP_CLOCK_REPORT)
+
+.PHONY: clock-handoff clock-handoff-bad
+
+clock-handoff:
+	$(BEVP_ORFS) vars > /dev/null
+	status=0; \
+	for corner in slow typical fast; do \
+		BEVP_CLOCK_CORNER=$$corner $(BEVP_HANDOFF_CLOCKS) || status=1; \
+	done; \
+	exit $$status
+
+# Show the typical corner failing on a clk limit of 100 ps
+clock-handoff-bad:
+	$(BEVP_ORFS) vars > /dev/null
+	set -o pipefail; if BEVP_CLOCK_CORNER=typical BEVP_CLK_LIMIT=100 $(BEVP_HANDOFF_CLOCKS) \
+		| tee $(BEVP_WORK)/clock-handoff-bad.log; then \
+		echo "clock-handoff-bad: the report passed a 100 ps limit"; exit 1; \
+	elif grep -q '^clock_report: FAIL at the typical corner$$' $(BEVP_WORK)/clock-handoff-bad.log; then \
+		echo "clock-handoff-bad: failed as expected"; \
+	else \
+		echo "clock-handoff-bad: failed before the limit check"; exit 1; \
+	fi
+
 # Scan shift and four-state reset simulations
 BEVP_SCAN = $(BEVP_ROOT)/build/scan
 BEVP_SCAN_ODB ?= $(BEVP_RESULTS)/3_place.odb

@@ -34,6 +34,15 @@ Every run that decided something is listed here, failed ones too, with the commi
      -
      -
      - 17,180 (45,455 cells)
+   * - ``synth-units``
+     - ed5f694
+     - Synthesis with every module kept, for the cells per unit (`record <synth-units.rst>`_)
+     -
+     -
+     -
+     -
+     -
+     - 18,568 (57,794 cells)
    * - ``place-l4``
      - de2c42c
      - Detailed placement with repair

@@ -27,7 +27,7 @@ if {![file exists $vars_file]} {
 }
 source $vars_file
 set corner [setting BEVP_CLOCK_CORNER slow]
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typical fast}} {
     fail "unknown corner '$corner'"
 }
 set odb_file [setting BEVP_CLOCK_ODB $::env(RESULTS_DIR)/4_cts.odb]
@@ -38,8 +38,15 @@ set limits [dict create clk [setting BEVP_CLK_LIMIT 350] aclk [setting BEVP_ACLK
 puts "clock_report: $odb_file at the $corner corner"
 
 # Load one corner
+# The flow has no typical corner, so typical takes the platform's TC NLDM
+# libraries. The fakeram Liberty is typical only and serves every corner.
 puts "clock_report: reading the $corner libraries and the database"
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
     read_liberty $library
 }
 read_db $odb_file
@@ -75,52 +82,76 @@ if {$spef_file ne ""} {
 
 # Collect the clock pins of flops and SRAMs
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && name == clk"]
+set macro_names [dict create]
+foreach pin $macro_pins {
+    dict set macro_names [get_full_name $pin] 1
+}
 # The registers of aclk are also listed under clk, its master.
 set aclk_pins [all_registers -clock aclk -edge_triggered -clock_pins]
 set aclk_names [dict create]
 foreach pin $aclk_pins {
     dict set aclk_names [get_full_name $pin] 1
 }
+# The SRAM clock pins are also listed as registers, so each is taken once.
 set clk_pins $macro_pins
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {![dict exists $aclk_names [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {![dict exists $aclk_names $name] && ![dict exists $macro_names $name]} {
         lappend clk_pins $pin
     }
 }
 set sinks [dict create clk $clk_pins aclk $aclk_pins]
 
 # Find the port registers
-# Scan and reset ports are left out, because scan_en reaches every flop and
-# the resets reach only their synchronizers.
-set inputs {}
-set outputs {}
-foreach port [get_ports {fill_* list_* result_* s_axi_* aclk_phase}] {
-    if {[get_full_name $port] eq "s_axi_aresetn"} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        lappend inputs $port
-    } else {
-        lappend outputs $port
-    }
-}
+# scan_en, scan_mode and the resets are left out, because scan_en reaches
+# every flop and the resets reach only their synchronizers. The chain ends on
+# scan_in and scan_out are kept apart from the functional ports, because only
+# the sign-off's skew figure counts them.
 set port_names [dict create]
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set port_names [get_full_name [[$end pin] instance]] 1
-}
-foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 20] {
-    # The path's pins run from the end back to the clock source, so the
-    # launching register is the one whose clock pin comes last before it.
-    set start ""
-    foreach pin [[$end path] pins] {
-        if {[get_property $pin is_register_clock]} {
-            set start $pin
+set port_groups [dict create]
+foreach {group pattern} {fill fill_* list list_* result result_* s_axi s_axi_* aclk_phase aclk_phase
+                         scan {scan_in* scan_out*}} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $pattern] {
+        if {[get_full_name $port] eq "s_axi_aresetn"} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
         }
     }
-    if {$start eq ""} {
-        continue
+    set registers [dict create]
+    if {[llength $inputs]} {
+        foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            dict set registers [get_full_name [[$end pin] instance]] 1
+        }
     }
-    dict set port_names [get_full_name [$start instance]] 1
+    if {[llength $outputs]} {
+        foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 20] {
+            # The path's pins run from the end back to the clock source, so the
+            # launching register is the one whose clock pin comes last before it.
+            set start ""
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin is_register_clock]} {
+                    set start $pin
+                }
+            }
+            if {$start eq ""} {
+                continue
+            }
+            dict set registers [get_full_name [$start instance]] 1
+        }
+    }
+    if {![dict size $registers]} {
+        fail "no register found on the $group ports"
+    }
+    dict set port_groups $group $registers
+    if {$group ne "scan"} {
+        set port_names [dict merge $port_names $registers]
+    }
 }
 puts "clock_report: [dict size $port_names] port registers"
 
@@ -128,9 +159,13 @@ puts "clock_report: [dict size $port_names] port registers"
 # The late arrival, with the 5% derate, is held to the limit.
 set failed 0
 puts [format "%-6s %-7s %6s %8s %8s %8s %8s %8s  %s" clock corner sinks min max mean limit "port skew" result]
+set group_arrivals [dict create]
 foreach clock {clk aclk} {
     set arrivals {}
     set port_arrivals {}
+    set kind_arrivals($clock,flops) {}
+    set kind_arrivals($clock,SRAM) {}
+    set flop_middles($clock) {}
     foreach pin [dict get $sinks $clock] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival == 0} {
@@ -140,8 +175,24 @@ foreach clock {clk aclk} {
         if {![info exists latest($clock)] || $arrival > [lindex $latest($clock) 0]} {
             set latest($clock) [list $arrival [get_full_name $pin]]
         }
-        if {[dict exists $port_names [get_full_name [$pin instance]]]} {
+        set kind [expr {[dict exists $macro_names [get_full_name $pin]] ? "SRAM" : "flops"}]
+        lappend kind_arrivals($clock,$kind) $arrival
+        set middle [expr {([get_property $pin arrival_min_rise] + $arrival) / 2.0}]
+        if {$kind eq "flops"} {
+            lappend flop_middles($clock) $middle
+        }
+        set instance [get_full_name [$pin instance]]
+        if {[dict exists $port_names $instance]} {
             lappend port_arrivals $arrival
+            dict lappend group_arrivals "functional $clock" $middle
+        }
+        if {[dict exists $port_names $instance] || [dict exists $port_groups scan $instance]} {
+            dict lappend group_arrivals "all $clock" $middle
+        }
+        dict for {group registers} $port_groups {
+            if {[dict exists $registers $instance]} {
+                dict lappend group_arrivals "$group $clock" $middle
+            }
         }
     }
     if {![llength $arrivals]} {
@@ -161,6 +212,52 @@ foreach clock {clk aclk} {
     puts [format "%-6s %-7s %6d %8.1f %8.1f %8.1f %8.1f %8s  %s" \
         $clock $corner [llength $arrivals] $low $high $mean $limit $port_skew $result]
     puts "       latest at [lindex $latest($clock) 1]"
+}
+
+# Split insertion between flops and SRAM clock pins
+# The SRAM clock pins load the tree with the capacitance of the typical-only
+# fakeram view, so their figures are estimates at every corner.
+puts [format "%-6s %-7s %-6s %6s %8s %8s %8s" clock corner kind sinks min max mean]
+foreach clock {clk aclk} {
+    foreach kind {flops SRAM} {
+        set times $kind_arrivals($clock,$kind)
+        set note [expr {$kind eq "SRAM" ? "  estimate" : ""}]
+        if {![llength $times]} {
+            puts [format "%-6s %-7s %-6s %6d %8s %8s %8s" $clock $corner $kind 0 - - -]
+            continue
+        }
+        lassign [summary $times] low high mean
+        puts [format "%-6s %-7s %-6s %6d %8.1f %8.1f %8.1f%s" $clock $corner $kind [llength $times] $low $high $mean $note]
+    }
+}
+
+# Report skew at the port registers by interface
+# The port budgets count from the mean clock arrival over a clock's flops, so
+# skew here is the largest distance of a port register from that mean. Each
+# arrival is taken midway between early and late, as the sign-off takes it.
+puts [format "%-11s %-6s %-7s %9s %8s %8s %8s %8s %9s" ports clock corner registers min max mean spread "from mean"]
+foreach clock {clk aclk} {
+    if {![dict exists $group_arrivals "functional $clock"]} {
+        fail "$clock reaches no port register"
+    }
+    lassign [summary $flop_middles($clock)] low high reference($clock)
+    puts [format "%-11s %-6s %-7s %9d %8.1f %8.1f %8.1f" \
+        flops $clock $corner [llength $flop_middles($clock)] $low $high $reference($clock)]
+}
+foreach group {fill list result aclk_phase s_axi scan functional all} {
+    foreach clock {clk aclk} {
+        if {![dict exists $group_arrivals "$group $clock"]} {
+            continue
+        }
+        set times [dict get $group_arrivals "$group $clock"]
+        lassign [summary $times] low high mean
+        set distance 0.0
+        foreach time $times {
+            set distance [expr {max($distance, abs($time - $reference($clock)))}]
+        }
+        puts [format "%-11s %-6s %-7s %9d %8.1f %8.1f %8.1f %8.1f %9.1f" \
+            $group $clock $corner [llength $times] $low $high $mean [expr {$high - $low}] $distance]
+    }
 }
 
 # Report the slew at the SRAM clock pins

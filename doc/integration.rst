@@ -1,0 +1,428 @@
+Okra-BEVP integration notes
+===========================
+
+Okra-BEVP is delivered as one flat hard block on ASAP7. It is placed once in the SoC, beside the tile DMA and the NoC port, and it shares ``clk`` with them. The DMA fills a tile of 256 pixels into the block's banks and streams lists of (pixel, depth bin) pairs, and the block returns one INT8 result of 16 channels for each BEV cell and channel group. The register port is AXI4-Lite on a clock that the block divides from ``clk`` itself. Everything seen at the ports and registers is specified in the Okra-BEVP interface, and the structure behind it in the Okra-BEVP specification.
+
+Every figure below names the run that it comes from. Run ``full-2-eco`` (commit ed5f694) is the routed database that gave SIGNOFF PASS.
+
+Hand-off views
+--------------
+
+``make views`` writes the abstract, the timing models and the hand-off constraints into ``views/``. The layout, netlist and parasitics are those of the ECO stage, in ``build/flow/results/asap7/bevp/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Content
+   * - Abstract
+     - ``views/bevp.lef``
+     - Outline, signal pins, supply pins on M8 and M9
+   * - Timing models
+     - ``views/bevp_ss.lib``, ``views/bevp_tt.lib``, ``views/bevp_ff.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - Constraints
+     - ``views/bevp_func.sdc``, ``views/bevp_shift.sdc``
+     - Clocks and port budgets of the modes ``func`` and ``shift``
+   * - Layout
+     - ``6_final.gds``
+     - GDS of the routed block. The platform has no layout for the fakeram SRAMs, so they appear without one
+   * - Netlist
+     - ``6_final.v``
+     - Final netlist with scan chains, for gate-level simulation and equivalence
+   * - Parasitics
+     - ``6_final.spef``
+     - Extracted parasitics of the routed block
+
+The fakeram Liberty views of the nine SRAMs are typical only. Timing through the SRAMs is derated by 10% at every corner, and every figure that rests on those views is marked as an estimate here.
+
+Abstract
+--------
+
+The outline is fixed. Place the block unrotated, with its long side east-west, so that the DMA side faces west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 216.108
+     - 167.130
+   * - Core, at 2.16 um inside the die
+     - 211.788
+     - 162.810
+
+The pins are on three sides, as the data flow sets them. The DMA side is west and the result side east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span along the edge (um)
+   * - West
+     - M4
+     - ``fill_*``
+     - y 81.28 to 164.65
+   * - West
+     - M4
+     - ``list_*``
+     - y 20.89 to 62.27
+   * - East
+     - M4
+     - ``result_*``
+     - y 6.40 to 76.72
+   * - South
+     - M5
+     - ``s_axi_*``, ``scan_*``, ``clk``, ``rst_n``, ``aclk_phase``
+     - x 77.58 to 138.54, with ``clk`` at x 108.78
+   * - North
+     -
+     - none
+     -
+
+On the south edge the AXI4-Lite write channels lie west of the clock and resets, and the read channel east of them.
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the top two layers of its grid, which you join with the SoC's grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Layer
+     - Direction
+     - Stripes per net
+     - Position (um, lower edge of each 1.6 um stripe)
+   * - M9
+     - vertical
+     - 10, over the core height
+     - ``VSS`` at x = 3.36 + 21.6 k, ``VDD`` at x = 6.56 + 21.6 k (k = 0 to 9)
+   * - M8
+     - horizontal
+     - 8, over the core width
+     - ``VSS`` at y = 3.36 + 21.6 k, ``VDD`` at y = 6.56 + 21.6 k (k = 0 to 7)
+
+Continue the SoC's M8 and M9 straps over the block at the same 21.6 um pitch and offsets, so that they coincide with these stripes. Route no SoC signal over the block. Its own signals use M1 to M7 everywhere inside the outline, and M8 and M9 carry only its grid.
+
+Clocks
+------
+
+You supply one clock, ``clk``, at 1,066 MHz (938 ps), on the south pin. The block makes ``aclk`` at half that rate from ``clk`` through a clock gate beside the pin, and ``aclk`` never leaves the block. Instead the block drives ``aclk_phase``, which marks the ``clk`` edges that are also ``aclk`` edges. Run the AXI4-Lite master or its bridge on ``clk``, and let it change and sample the AXI4-Lite signals only on the marked edges, as the interface states under Clocks.
+
+In shift mode ``clk`` runs at 100 MHz and the gate passes it straight through, so ``aclk`` follows ``clk``.
+
+The block's clock tree starts at the ``clk`` pin. Its insertion delay and the arrival that the SoC's tree must match are given under Hand-off note.
+
+Resets
+------
+
+The two reset pins are separate domains, ``rst_n`` for the compute logic and ``s_axi_aresetn`` for the registers. Both are sampled on ``clk`` by synchronizers, so you may drive them from any clock or from none, but ``clk`` must run while a reset is low. Hold each pin low for at least the time that the interface gives under Resets.
+
+At power-up:
+
+1. Start ``clk`` and hold both resets low.
+2. Release the resets, in either order. ``aclk_phase`` shows when the register port takes its first transfer.
+3. Write SHIFT over AXI4-Lite.
+4. Start the first fill.
+
+A reset of one domain alone leaves the other running.
+
+- ``rst_n`` alone clears the list FIFO, the open cell, every pair and result in flight, the result buffer and the fill ownership. SHIFT, STATUS, the counters and the bank contents are kept. Start the list again from a header, and send again a tile whose fill the reset cut.
+- ``s_axi_aresetn`` alone returns SHIFT, the STATUS error bits and the counters to zero and ends any AXI4-Lite transaction in progress without a response. Compute goes on, and every result that closes after the reset uses SHIFT = 0.
+
+No port accepts a transfer while the logic behind it is in reset, and every port serves an access in the first cycle after its reset ends.
+
+DMA ordering
+------------
+
+The DMA controls only valid, so the ordering rules are stated on valid. For each tile T:
+
+1. Raise ``fill_valid`` no earlier than the cycle in which the last list word of tile T-1 is accepted. ``list_ready`` falls, and ``fill_ready`` rises once the list words already accepted have been issued.
+2. Send the 2,048 fill beats of tile T in any order. While ``fill_valid`` is low between beats, keep ``list_valid`` low too, or the fill ends.
+3. After the last fill beat has been accepted, raise ``list_valid`` with ``fill_valid`` low. This ends the fill, and ``list_ready`` rises again.
+4. Send the list of tile T once for each of the four channel groups.
+
+Keep ``result_ready`` high whenever you can. A fill never stalls the pipeline, so the results of tile T-1 leave the block while tile T is being filled, and the DMA may wait for them before it ends the fill. While ``result_ready`` is low the block fills its result buffer of three entries and then stalls, and no result is ever dropped.
+
+Port budgets and timing models
+------------------------------
+
+Each port has a budget, which is the part of the clock period that the block leaves to the SoC outside it. The block was timed with each budget as an input or output delay of maximum size, and with zero as the minimum, counted from the mean clock arrival over the flops of the port's clock. Every input was driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - Ports
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``fill_*``
+     - ``clk``
+     - 420 of 938
+     - 4,000 of 10,000
+   * - ``list_*``
+     - ``clk``
+     - 375 of 938
+     - 4,000 of 10,000
+   * - ``result_*``
+     - ``clk``
+     - 470 of 938
+     - 4,000 of 10,000
+   * - ``s_axi_*``
+     - ``aclk``
+     - 750 of 1,876
+     - 4,000 of 10,000
+   * - ``aclk_phase``, ``scan_*``
+     - ``clk``
+     - 375.2 of 938
+     - 4,000 of 10,000
+   * - ``rst_n``, ``s_axi_aresetn``
+     - none
+     - at most 938 to the synchronizers, no hold check
+     - at most 10,000
+
+The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
+
+Supply, IR drop and current
+---------------------------
+
+The static IR drop inside the block was measured by the sign-off on run ``full-2-eco`` at SS (0.63 V) with the workload's power, with each SRAM counted at its Liberty power plus 2.0 mW, and with ideal supplies at the ten M9 pins of each net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Net
+     - Worst drop
+     - Limit
+     - Where
+   * - ``VDD``
+     - 0.77% (4.84 mV)
+     - 3%
+     - clock gate of depth bank 3, at the north-east corner
+   * - ``VSS``
+     - 0.85% (5.37 mV)
+     - 3%
+     - clock buffer ``eco_clock_split_0`` of the fill unit's registers, in the west part of the bank row
+
+The mean supply current on the workload is 61.3 mA. It is the power of the same run, 38.6 mW at 0.63 V, divided by the voltage, and the sign-off's IR analysis drew the same power. Because about two thirds of it is the modeled SRAM power, the current is an estimate. Peak and dynamic current were not analyzed.
+
+The drops of the block and of the SoC's grid add. If the chip holds the same 3% at the cells, the SoC's grid may drop at most 2.23% of the supply on ``VDD`` and 2.15% on ``VSS`` at the block's M9 pins with 61.3 mA drawn.
+
+Power
+-----
+
+Power was measured by the sign-off on run ``full-2-eco`` at SS, with the activity of the bench's ``workload`` run (far-field lists, 3,056 ns, 118.1 nJ). The activity comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Power (mW)
+     - Note
+   * - SRAMs (Liberty power 8.0 mW, plus 2.0 mW for each of nine)
+     - 26.0
+     - estimate
+   * - Combinational logic
+     - 6.2
+     -
+   * - Clock tree and clock gates
+     - 3.5
+     -
+   * - Flops
+     - 3.0
+     -
+   * - Total, of which leakage 2.0 mW
+     - 38.6
+     - estimate
+
+Scan
+----
+
+Scan is full, in eight chains. ``scan_mode`` is static and high for the whole test, and it hands both resets straight from the pins to the logic, bypassing the synchronizers. ``scan_en`` selects shift and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chain
+     - Length (flops)
+     - Pattern at ``scan_out``
+   * - 0 to 4
+     - 536
+     - as shifted in
+   * - 5 to 7
+     - 535
+     - inverted
+
+The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``full-2-eco`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
+
+Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``shift``, with both high and ``clk`` at 10 ns. A capture cycle (``scan_mode`` high, ``scan_en`` low) was not timed as a mode of its own.
+
+Known limits
+------------
+
+The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``full-2-eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Bench run
+     - Cells of the list
+     - Bound of such a cell
+     - Measured
+   * - ``workload``
+     - Far field: 16 pixels, four consecutive bins each
+     - 0.94
+     - 0.932
+   * - ``random``
+     - 64 random pairs
+     - about 0.73
+     - 0.745
+   * - ``nearfield``
+     - Near field: 32 pixels, the same two bins
+     - 0.48
+     - 0.478
+
+Plan the frame time on the list mix of your cameras, not on the far-field rate. The reference model gives the rate bound of a list, and ``make bound`` prints it for the bench's lists.
+
+Hand-off note
+-------------
+
+All figures in this section come from run ``full-2-eco`` (commit ed5f694): its final database and extracted parasitics (``6_final.odb`` and ``6_final.spef`` of the ECO stage), one corner per session, with 5% OCV and the specification's uncertainties. ``make clock-handoff`` measures them at SS, TT and FF. The TT corner uses the platform's TC NLDM libraries.
+
+Slack of the ``stall_enable`` group, the paths from the registered stall to every clock-gate enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Setup
+     - +454.3
+     - +574.0
+     - +637.0
+   * - Hold
+     - +127.1
+     - +92.5
+     - +73.3
+
+Insertion delay from the ``clk`` pin, as the late arrival with the 5% derate, which is the measure held to the specification's limits of 350 ps (``clk``) and 420 ps (``aclk``). No SRAM is clocked by ``aclk``. The SRAM figures are estimates, because the SRAM clock pins load the tree as their typical-only view states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 21 21 22
+
+   * - Sinks
+     - Count
+     - SS min / max / mean (ps)
+     - TT min / max / mean (ps)
+     - FF min / max / mean (ps)
+   * - ``clk`` to flops
+     - 4,235
+     - 160.7 / 282.3 / 222.7
+     - 126.1 / 226.2 / 174.0
+     - 108.2 / 198.1 / 148.9
+   * - ``clk`` to SRAM clock pins (estimate)
+     - 9
+     - 211.8 / 242.6 / 233.2
+     - 159.2 / 191.6 / 182.5
+     - 131.2 / 164.5 / 155.7
+   * - ``aclk`` to flops
+     - 54
+     - 213.2 / 216.9 / 215.0
+     - 164.6 / 168.2 / 166.4
+     - 140.0 / 143.7 / 141.9
+
+The port budgets count from the mean arrival over a clock's flops. Every arrival in the next two tables is taken midway between the early and the late arrival, as the sign-off takes it. The skew at the port registers is the largest distance of a port register from that mean. The sign-off holds it to 5% of the period (46.9 ps for ``clk``) over the registers of every port, the scan ports included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean over 4,235 flops
+     - 206.6
+     - 161.6
+     - 138.4
+   * - ``clk``, skew at the 703 functional port registers
+     - 28.2
+     - 22.8
+     - 20.4
+   * - ``clk``, skew with the scan ports (714 registers)
+     - 46.4
+     - 39.9
+     - 37.2
+   * - ``aclk``, mean over 54 flops
+     - 199.1
+     - 154.2
+     - 131.5
+   * - ``aclk``, skew at the 49 AXI4-Lite port registers
+     - 1.6
+     - 1.6
+     - 1.7
+
+The latest port register is a scan chain end in the gather stage (``u_gather.gen_lane[1].feature_q[15]``), 46.4 ps after the mean at SS and 0.5 ps inside the bar. The sign-off run of ``full-2-eco`` reads the same 46.4, 39.9 and 37.2 ps for ``clk``. For ``aclk`` it reads 1.8 ps, because its mean also counts the scan lockup latch (55 clock pins).
+
+The SoC's clock tree must balance the registers of the DMA and the NoC port that face the block against the block's mean flop arrival, not against its ``clk`` pin. Give the ``clk`` pin an insertion delay of 206.6 ps at SS (161.6 ps at TT, 138.4 ps at FF) in your clock tree tool, so that the tree reaches the pin that much earlier than the neighbors' flops. The mean arrival at the port registers of each interface shows how far each side sits from that reference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS mean (ps)
+     - TT mean (ps)
+     - FF mean (ps)
+   * - ``fill_*``
+     - ``clk``
+     - 143
+     - 190.6
+     - 150.9
+     - 130.2
+   * - ``list_*``
+     - ``clk``
+     - 265
+     - 187.6
+     - 148.5
+     - 128.3
+   * - ``result_*``
+     - ``clk``
+     - 297
+     - 194.0
+     - 151.8
+     - 130.2
+   * - ``aclk_phase``
+     - ``clk``
+     - 1
+     - 198.6
+     - 156.2
+     - 134.3
+   * - ``s_axi_*``
+     - ``aclk``
+     - 49
+     - 198.9
+     - 154.1
+     - 131.3
+
+The port registers of ``fill``, ``list`` and ``result`` arrive 13 to 19 ps before the mean at SS. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
+
+These figures were taken on the routed database, not on the views in ``views/``.
