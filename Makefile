@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci test-model function sim-lanes cases bound signoff
 
 include flow/flow.mk
+include flow/views.mk
 
 # Run what CI runs
 ci: test-model function sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flow

@@ -249,10 +249,11 @@ BEVP_FINAL = $(BEVP_ECO)/6_final.odb
 final-checks:
 	status=0; \
 	$(BEVP_CHECK) $(BEVP_FINAL) --config flow/config.mk || status=1; \
-	$(MAKE) --no-print-directory clock-report BEVP_CLOCK_ODB=$(BEVP_FINAL) BEVP_CLOCK_SPEF=$(BEVP_ECO)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory clock-handoff || status=1; \
 	$(MAKE) --no-print-directory scan-shift BEVP_SCAN_ODB=$(BEVP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory issue-latency || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # Show the SLVT share check failing on a limit of 1%

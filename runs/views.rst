@@ -1,0 +1,366 @@
+Hand-off views
+==============
+
+The hand-off views of run ``full-2-eco`` (commit ed5f694, the ECO database that gave SIGNOFF PASS) were built by ``make views`` from a copy of that run's ECO results, with ``BEVP_VIEWS_IN`` and ``BEVP_VIEWS_OUT`` pointing at the copy, and checked by ``make check-views``. Three openroad sessions ran at a time, with one thread each. ``make views`` took 4.0 minutes, ``make check-views`` 3.7 minutes and ``make check-views-bad`` 1.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - How it is made
+   * - ``bevp.gds``, ``bevp.v``
+     - Copies of the ECO stage's ``6_final.gds`` and ``6_final.v``
+   * - ``bevp_ss.spef``, ``bevp_tt.spef``, ``bevp_ff.spef``
+     - One extraction with the platform's rules and the flow's via resistances. The rules hold one process corner, so the three files are the same extraction. It equals the flow's ``6_final.spef`` except for the date line.
+   * - ``bevp.lef``
+     - Pins as placed, from ``write_abstract_lef``, with obstructions on M1 to M7 over the whole die
+   * - ``bevp_ss.lib``, ``bevp_tt.lib``, ``bevp_ff.lib``
+     - ``write_timing_model``, one corner a session, with the check arcs of the inputs taken again with OCV
+   * - ``bevp_func.sdc``, ``bevp_shift.sdc``
+     - Clocks, budgets, drivers, loads and exceptions of each mode, with the clock arrivals of sign-off as numbers
+
+The LEF, the three Liberty files and the two SDC files are committed in ``views/``. A rebuild gave the same six files byte for byte. The sign-off check ``rebuilt``, run alone on a copy of the configuration with ``[[rebuilt]]`` entries for the six files, passed all six. The LEF and the SDC files were equal, and no entry of the Liberty files differed.
+
+Abstract
+--------
+
+``write_abstract_lef -bloat_occupied_layers`` puts one obstruction on every layer that holds a shape, up to the outermost shape. On this block that stops 0.37 um short of the north edge (y = 166.757 um against 167.130 um), so the SoC could route a signal along the north edge inside the outline, and it also covers M8 and M9, where the SoC's grid must pass over the block. ``flow/views_lef.tcl`` replaces those obstructions with one rectangle over the whole die on each of M1 to M7 and leaves M8 and M9 to the supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``check_abstract.py`` item
+     - Writer's abstract
+     - ``views/bevp.lef``
+   * - Size, signal pins, supply pins
+     - pass
+     - pass
+   * - M1 to M7 obstructed over the die
+     - fail, 7 layers
+     - pass
+   * - M8 and M9 free of obstructions
+     - fail, 2 layers
+     - pass
+
+The check's lines on ``views/bevp.lef``::
+
+  PASS size equals the frozen die: 216.108 x 167.130 um
+  NOTE 148 pins on the east edge on M4
+  NOTE 128 pins on the south edge on M5
+  NOTE 207 pins on the west edge on M4
+  PASS every RTL port has one pin on its side and layer: 483 of 483
+  PASS no pin outside the RTL
+  PASS VDD only on M8 and M9: M8 M9
+  PASS VSS only on M8 and M9: M8 M9
+  PASS M1 obstructed over the whole die: 1 rectangles
+  PASS M9 free for the SoC's grid: 0 rectangles
+  check_abstract: PASS, 0 failures
+
+With ``fill_valid`` moved to the east edge (``make check-views-bad``)::
+
+  FAIL pin fill_valid: at (215.916, 164.64, 216.108, 164.664), not on the west edge (planned west M4)
+  FAIL every RTL port has one pin on its side and layer: 482 of 483
+  check_abstract: FAIL, 2 failures
+
+Timing models
+-------------
+
+A first model, written from the project's SDC with the driving cell taken off ``clk`` only, disagreed with flat timing on every interface at SS and had no arcs at all on the AXI4-Lite ports:
+
+- ``write_timing_model`` relates arcs only to clocks defined on ports. ``aclk`` is a generated clock on its gate's output, so its 65 inputs and 41 outputs got none. The model is now written with ``aclk`` left out, so ``clk`` reaches those registers through the gate with the same latency, and their arcs count from ``clk`` rising edges.
+- The data inputs' driving cells went into the setup and hold arcs, and the wrapper's drivers counted again. Every driver is now left out, and the same holds for the loads, since a load set after the parasitics is timed wrongly until they are read again. The output tables of that model counted the 10 fF load twice (27 ps at SS).
+- ``write_timing_model`` sets the derates aside, so the setup and hold arcs of the inputs were nominal. They are now taken again from the slack at each input with the derates in place, which adds 9.9 to 26.3 ps at SS, 7.9 to 20.3 ps at TT and 6.8 to 18.2 ps at FF to the 984 check arcs.
+
+The wrapper times the block from its Liberty with the specification's budgets, counted from the same reference register as flat timing, a ``BUFx4_ASAP7_75t_L`` on every input including ``clk``, 10 fF on every output and 5% OCV. The AXI4-Lite ports are timed on ``clk`` with a two-cycle window, as ``aclk_phase`` marks it. Slack in ps at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface and check
+     - Flat timing
+     - First model
+     - ``views/bevp_ss.lib``
+   * - Fill inputs, setup
+     - 39.9
+     - 53.0
+     - 41.8
+   * - Fill inputs, hold
+     - 41.4
+     - 63.4
+     - 42.3
+   * - Fill outputs, setup
+     - 268.5
+     - 246.2
+     - 277.0
+   * - Fill outputs, hold
+     - 176.9
+     - 211.1
+     - 188.5
+   * - Result inputs, setup
+     - 13.3
+     - 27.6
+     - 13.2
+   * - Result inputs, hold
+     - 124.5
+     - 153.7
+     - 127.5
+   * - AXI4-Lite inputs, setup
+     - 770.8
+     - no arc
+     - 745.2
+   * - AXI4-Lite inputs, hold
+     - 32.8
+     - no arc
+     - 13.4
+
+Flat timing here is the final netlist with its SPEF and the project's SDC in mode ``func``, one corner a session. It gives the same slack as sign-off's own timing of run ``full-2-eco`` on 63 of the 66 interface checks. The other three are the hold of ``result_ready``, where sign-off's report lists each endpoint's worst path only and flat timing finds a path from the port 15.2 ps (SS), 5.8 ps (TT) and 2.3 ps (FF) worse.
+
+Agreement at every corner, slack in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - Interface
+     - Corner
+     - Setup, flat
+     - Setup, Liberty
+     - Hold, flat
+     - Hold, Liberty
+   * - Fill inputs
+     - SS
+     - 39.9
+     - 41.8
+     - 41.4
+     - 42.3
+   * - Fill inputs
+     - TT
+     - 153.7
+     - 156.2
+     - 20.9
+     - 19.7
+   * - Fill inputs
+     - FF
+     - 207.6
+     - 209.8
+     - 8.7
+     - 6.6
+   * - Fill outputs
+     - SS
+     - 268.5
+     - 277.0
+     - 176.9
+     - 188.4
+   * - Fill outputs
+     - TT
+     - 334.6
+     - 338.9
+     - 126.8
+     - 136.7
+   * - Fill outputs
+     - FF
+     - 369.9
+     - 372.6
+     - 95.1
+     - 102.9
+   * - List inputs
+     - SS
+     - 64.5
+     - 67.4
+     - 32.3
+     - 33.3
+   * - List inputs
+     - TT
+     - 190.8
+     - 193.8
+     - 15.7
+     - 14.5
+   * - List inputs
+     - FF
+     - 257.8
+     - 260.2
+     - 6.0
+     - 4.6
+   * - List outputs
+     - SS
+     - 358.9
+     - 369.2
+     - 131.6
+     - 143.3
+   * - List outputs
+     - TT
+     - 412.4
+     - 418.3
+     - 92.7
+     - 101.9
+   * - List outputs
+     - FF
+     - 442.8
+     - 447.7
+     - 69.6
+     - 76.4
+   * - Result inputs
+     - SS
+     - 13.3
+     - 13.2
+     - 124.5
+     - 127.5
+   * - Result inputs
+     - TT
+     - 96.0
+     - 97.2
+     - 87.6
+     - 88.2
+   * - Result inputs
+     - FF
+     - 133.8
+     - 135.6
+     - 59.9
+     - 59.2
+   * - Result outputs
+     - SS
+     - 249.6
+     - 257.5
+     - 86.8
+     - 94.7
+   * - Result outputs
+     - TT
+     - 309.6
+     - 314.2
+     - 57.7
+     - 65.4
+   * - Result outputs
+     - FF
+     - 342.9
+     - 346.0
+     - 40.1
+     - 47.7
+   * - AXI4-Lite inputs
+     - SS
+     - 770.8
+     - 745.2
+     - 32.8
+     - 13.4
+   * - AXI4-Lite inputs
+     - TT
+     - 874.8
+     - 857.3
+     - 19.5
+     - 2.4
+   * - AXI4-Lite inputs
+     - FF
+     - 931.2
+     - 917.2
+     - 9.7
+     - -6.8
+   * - AXI4-Lite outputs
+     - SS
+     - 815.1
+     - 823.0
+     - 103.5
+     - 114.2
+   * - AXI4-Lite outputs
+     - TT
+     - 902.2
+     - 905.9
+     - 70.0
+     - 79.5
+   * - AXI4-Lite outputs
+     - FF
+     - 953.9
+     - 955.2
+     - 50.2
+     - 59.1
+   * - ``aclk_phase`` outputs
+     - SS
+     - 405.7
+     - 411.9
+     - 101.9
+     - 109.8
+   * - ``aclk_phase`` outputs
+     - TT
+     - 446.7
+     - 449.1
+     - 69.2
+     - 76.5
+   * - ``aclk_phase`` outputs
+     - FF
+     - 470.5
+     - 471.5
+     - 49.7
+     - 56.0
+   * - Scan inputs
+     - SS
+     - 184.7
+     - 184.2
+     - 39.4
+     - 40.9
+   * - Scan inputs
+     - TT
+     - 300.5
+     - 301.7
+     - 26.9
+     - 26.6
+   * - Scan inputs
+     - FF
+     - 363.4
+     - 365.6
+     - 12.8
+     - 11.4
+   * - Scan outputs
+     - SS
+     - 230.1
+     - 236.1
+     - 129.1
+     - 135.9
+   * - Scan outputs
+     - TT
+     - 307.2
+     - 309.4
+     - 84.7
+     - 91.7
+   * - Scan outputs
+     - FF
+     - 352.5
+     - 353.3
+     - 58.9
+     - 65.8
+
+``check_timing_model.py`` passes a row when the Liberty is within 15 ps of flat timing, and marks it when the two differ by more than 3 ps. All 66 rows passed. Three kinds of difference remain:
+
+- Inputs agree within 3.1 ps, except the AXI4-Lite inputs. Flat timing launches an input at the reference register's clock arrival and captures it at another register, and removes the pessimism of their common clock path. For ``aclk`` that path runs through the gate and its first buffer, and the credit is 23.9 ps at SS, 18.1 ps at TT and 15.4 ps at FF. The Liberty launches the port at its pin and can carry no such credit. Less the credit, the AXI4-Lite inputs agree within 4.5 ps.
+- Output setup reads 0.8 to 10.3 ps better from the Liberty. Flat timing drives ``clk`` through the extracted clk net, and the driving cell's late delay there is 29.1 ps at SS. In the wrapper the same cell drives the model's 13.4 fF pin in 21.1 ps. With the driving cell taken off ``clk`` in both, the output setup rows of the ``clk`` ports at SS agreed within 4.9 ps.
+- Output hold reads 6.3 to 11.7 ps better from the Liberty. The model has one clock-to-output table an output, taken from the late analysis, and the SoC's early derate scales that. Flat timing's early analysis of the extracted nets counts less load (12.3 fF against 13.4 fF at the ``clk`` pin, 1.9 fF against 2.5 fF at the ``fill_ready`` flop output), so the early path is shorter than 95% of the late one. The Liberty is therefore optimistic for hold at the outputs by up to 11.7 ps at SS and 8.9 ps at FF. The smallest output hold is 40.1 ps at FF (``result_data``).
+
+The AXI4-Lite inputs at FF hold by 9.7 ps in flat timing and by -6.8 ps from the Liberty::
+
+  FF     axi in     hold      9.68   15.44    -6.78   -1.02  PASS
+  NOTE FF axi in hold: -6.78 ps from the Liberty
+
+The sign-off figure rests on the 15.4 ps credit of the shared ``aclk`` path, which comes only from counting the budget from a register inside the block. A chip-level run with the Liberty views will show this path 6.8 ps short at FF unless the SoC's AXI4-Lite master holds its outputs that much past the block's mean ``aclk`` arrival.
+
+With the SS Liberty's ``result_ready`` arcs 30 ps later and the fill budget of the hand-off SDC at 400 ps (``make check-views-bad``)::
+
+  FAIL hand-off SDC SS fill in setup: 59.91 against 39.92
+  SS     result in  setup    13.31    0.00   -16.77  -30.08  FAIL
+  SS     result in  hold    124.46    0.00    97.52  -26.94  FAIL
+  check_timing_model: FAIL, 3 failures
+
+Hand-off constraints
+--------------------
+
+The SDC files read in OpenSTA alone, with the final netlist and the SPEF of the corner, and ``bevp_corner`` set before reading. Each gives the port delays as the budget plus or minus the arrival at the register nearest the mean, late for ``-max`` and early for ``-min``, which is what the reference pin of sign-off's SDC gives. ``aclk``'s arrivals count from its gate output, because OpenSTA adds a generated clock's latency up to its pin to every delay on it. The clock of the ``clk`` reference register arrives at 222.85 ps late and 190.30 ps early at SS (mean over the flops 206.58 ps), 174.15 and 149.15 ps at TT (161.65 ps) and 148.95 and 127.91 ps at FF (138.43 ps).
+
+In ``func``, the hand-off SDC gave the same slack as the project's SDC on all 66 interface checks at the three corners, within 0.01 ps. Its first attempt left out ``set_propagated_clock``, which the project's SDC gets from the sourced sign-off file ``sdc.tcl``, and read about 180 ps worse on the inputs. ``bevp_shift.sdc`` read without an error or a warning at SS.
+
+Not checked
+-----------
+
+- The slacks of ``bevp_shift.sdc`` were not compared with the project's SDC. OpenSTA passes no clock through an ASAP7 clock gate whose SE is held at 1, so with the platform's libraries the registers behind the gates are untimed in shift, and the project's SDC then picks another reference register. Its arrivals are those of ``func``, which sign-off also found in shift.
+- The Liberty views model mode ``func`` only. Their setup and hold arcs are single values, so they do not follow the slew at the pin, and they carry no power.
+- The SPEF views share one extraction, since the platform has no rules for the other corners.
+- The GDS and the netlist are copies of the signed-off files and were not checked again here. The LEF was not compared with the GDS, and it carries no antenna data.
+- The views were not read by a chip-level flow. The wrapper stands in for one.
