@@ -191,6 +191,8 @@ Each port has a budget, which is the part of the clock period that the block lea
 
 The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
 
+On run ``full-2-eco``, the Liberty views agree with the block's flat timing within 4.5 ps on every input and read output setup and hold up to 10.3 and 11.7 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 9.7 ps in flat timing only because their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers, which earns 15.4 ps of common-path credit. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 6.8 ps short of hold at FF. Hold your AXI4-Lite master's outputs at least 7 ps past the block's mean ``aclk`` arrival, or time this interface flat. The record of the views gives the comparison for every interface and corner.
+
 Supply, IR drop and current
 ---------------------------
 

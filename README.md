@@ -39,7 +39,7 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
 
 ## RTL freeze
 
-The RTL is frozen at commit ae2881e, whose RTL is that of commit 58922ef. The outline is fixed from then on:
+The RTL is frozen at commit ae2881e, whose RTL is that of commit 58922ef. The outline is fixed from then on, as `DIE_AREA` and `CORE_AREA` in `flow/config.mk`, and the floorplan check holds the layout to it:
 
 | Outline | Width (um) | Height (um) | Area (um²) |
 |---|---|---|---|
@@ -53,7 +53,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tests/bench/` | Self-checking top-level testbench, twelve runs |
+| `tests/bench/` | Self-checking top-level testbench, twelve runs (the run `cases` plays three cases back to back) |
 | `tests/cases/` | Lists, tiles and expected results written by the model, with their generator |
 | `tests/latency/` | Probe that times each pair from the issue register to the accumulator |
 | `tests/models/` | Simulation model of the clock gate cell |
@@ -62,7 +62,8 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | `flow/` | OpenROAD-flow-scripts settings, the project's hook scripts (floorplan, scan, clock tree, repair) and the electrical ECO |
 | `scripts/` | Floorplan, cells and scan check, clock report, scan shift, four-state reset and issue latency simulations, simulation at other lane counts |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, design review and the integration notes |
+| `views/` | Hand-off views: LEF abstract, Liberty timing models at SS, TT and FF, hand-off SDC of each mode, each with its generator named in its first line |
 | `runs/` | Runs table and run records |
 
 ## Tools
@@ -83,7 +84,7 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Run the flow to that stage in `build/flow` |
 | `make check-floorplan` | Hold the placed block to its floorplan and scan targets |
-| `make check-floorplan-bad` | Show that check failing on a square core |
+| `make check-floorplan-bad` | Show that check failing on a floorplan whose die is 2 um wider |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | The sign-off function checks on the RTL |
 | `make sim-lanes` | The bench at LANES = 2 and 3 |
@@ -91,9 +92,12 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make picture` | Draw the placed layout into `runs/` |
 | `make cts`, `make route`, `make finish` | Build the clock tree, route, and write the GDS and final reports |
 | `make clock-report` | Insertion, skew at port registers, SRAM clock slew and `stall_enable` slack, one corner a session |
+| `make clock-handoff` | The same at SS, TT and FF on the final database with its extracted parasitics, with insertion to flops and to SRAM clock pins apart and skew by interface |
 | `make eco` | The electrical ECO on the routed block (flow variant `eco`), then its final report and GDS |
-| `make signoff` | Rebuild the block to GDS, run `signoff run signoff/bevp.toml --record` and then `make final-checks` |
-| `make final-checks` | The project's own checks on the final database: floorplan, cells and scan, clock report with extracted parasitics, scan shift, four-state reset, issue latency |
+| `make signoff` | Rebuild the block to GDS and the views, run `signoff run signoff/bevp.toml --record` and then `make final-checks` |
+| `make final-checks` | The project's own checks on the final database: floorplan, cells and scan, hand-off clock figures, scan shift, four-state reset, issue latency, the views |
+| `make views` | Write the hand-off views from the ECO database into `build/flow/views`; `make views-update` copies the committed ones into `views/` |
+| `make check-views`, `make check-views-bad` | Hold the abstract to the outline and pin plan and compare the timing models with flat timing at each corner; the `-bad` twin shows both failing |
 | `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
 | `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/` |
 
