@@ -38,7 +38,7 @@ foreach line [split $text "\n"] {
         continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set slow_drivers [get_full_name [$driver instance]] 1
+        dict set slow_drivers [[sta::sta_to_db_inst [$driver instance]] getName] 1
     }
 }
 puts "eco: [dict size $slow_drivers] drivers of nets over their slew limit"
@@ -50,8 +50,9 @@ set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
     if {$slew ne "" && $slew > 60.0} {
+        # Keep the database's name, which escapes brackets where the timer's does not
         set net [get_nets -of_objects $pin]
-        dict set slow_leaves [get_full_name $net] 1
+        dict set slow_leaves [[sta::sta_to_db_net $net] getName] 1
     }
 }
 puts "eco: [dict size $slow_leaves] clock nets with a register clock pin over 60 ps"
