@@ -75,6 +75,12 @@ export POST_DETAIL_PLACE_TCL = $(BEVP_FLOW)/place_repair.tcl
 # extracted ones at the fast corner, so it repairs to 15 ps.
 export HOLD_SLACK_MARGIN = 15
 
+# Repair setup to 15 ps for the same reason. The balanced clock tree moves
+# gated groups by 10 to 20 ps between estimated and extracted wires, and a
+# requantizer path judged +0.6 ps after global routing read -12.9 ps at
+# sign-off in run clean-1.
+export SETUP_SLACK_MARGIN = 15
+
 # Repair slew to 80% of the limits, because a net that passed on global
 # routing wires can read 14% slower once extracted (an INVx1 driving 60 um
 # from a depth bank reached 365 ps against the 320 ps limit).

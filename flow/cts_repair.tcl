@@ -161,21 +161,22 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Put the clk trunk on a double width and spacing rule
+# Put the clk trunk on a double spacing rule
 # The trunk is every clk net from the port down to the last level of buffers
-# that drives only buffers. Leaf nets keep the default rule. M5 keeps its
-# own width and takes double spacing only, because a double-width M5 wire
-# meeting a via from M4 is not a rectangle, which the RECTONLY rule of M5
-# forbids (30 markers left after detailed routing in the first full pass).
+# that drives only buffers. Leaf nets keep the default rule. Every layer keeps
+# its own width. A double-width M5 wire meeting a via from M4 is not a
+# rectangle, which the RECTONLY rule of M5 forbids, and an M6 wire of twice
+# the minimum width breaks M6.W.3, which forbids even multiples (two markers
+# on the trunk under another draw of the deck's windows in run clean-1).
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set widths {}
 set spacings {}
-foreach {name factor} {M5 1 M6 2 M7 2} {
+foreach name {M5 M6 M7} {
     set layer [$tech findLayer $name]
     set width [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
     set spacing [expr {[$layer getPitch] / double([$tech getDbUnitsPerMicron]) - $width}]
-    lappend widths $name [expr {$factor * $width}]
+    lappend widths $name $width
     lappend spacings $name [expr {2 * $spacing}]
 }
 create_ndr -name bevp_clock_trunk -width $widths -spacing $spacings

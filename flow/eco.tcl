@@ -62,6 +62,13 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Repair setup on the extracted wires
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_before < 5.0} {
+    repair_timing -setup -setup_margin 5 -verbose
+}
+puts [format "eco: worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # Repair hold to 10 ps on the extracted wires
 # The flow repairs hold to 15 ps on estimated wires. What extraction leaves
 # under 10 ps at either corner gets delay cells here.
