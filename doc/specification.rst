@@ -158,7 +158,7 @@ The power grid uses M1 and M2 rails, M5 and M6 straps, M7 to join them and M8 an
 
 The clock root is at the middle of the south edge, with the ``aclk`` gate beside it. Each bank's clock gate is placed within about 20 um of its macro's clock pin, because an 84 um leaf from the channel mouth would break the 60 ps clock slew limit and make the SRAM clock late against its 50 ps input hold. The ungated clock runs up the channel as a tree net. Clock nets use M5 and above, with a non-default rule on the trunk.
 
-Two buffers beside the ``clk`` pin split the tree. One drives the tree of the ungated registers. The other drives the 44 clock gates through one buffer for each sixth of the core, so that a gate's clock pin is reached one to two levels earlier than an ungated register. This takes the gate and its own subtree out of the gated registers' insertion, which otherwise put them 60 to 140 ps after the ungated ones. A gate whose registers still arrive more than half a buffer before the mean of the ungated registers gets delay buffers in front of its clock pin. The gates of the channel slices and the list FIFO are the usual ones, because their subtrees are shallow.
+Two buffers beside the ``clk`` pin split the tree. One drives the tree of the ungated registers. The other drives the 44 clock gates through one buffer for each sixth of the core, so that a gate's clock pin is reached one to two levels earlier than an ungated register. This takes the gate and its own subtree out of the gated registers' insertion, which otherwise put them 60 to 140 ps after the ungated ones. The gated groups still differ by their subtrees, and the gather feature registers, whose 128 flops sit behind one gate each, arrive about 65 ps after the ungated mean. A gate cannot be made earlier, so the tree is balanced to the midpoint between the ungated registers and that latest group. The register tree and every gate whose registers arrive more than half a buffer before that target get delay buffers in front of them. This keeps the port registers within about 40 ps of their mean, against the 46.9 ps that the sign-off allows, for about 30 ps more insertion. Leaf clusters hold up to 24 registers within 40 um, which keeps the clock pin slew under 60 ps at TT.
 
 Budgets
 -------

@@ -125,8 +125,44 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (router and deck)
      - 18,981 (56%)
 
+   * - ``cts-move``
+     - uncommitted, on 007c83f
+     - Clock tree with the gates moved to their registers before the tree; stopped after the balancing
+     - not judged
+     -
+     - not judged
+     - not run
+     - not run
+     - not measured
+   * - ``cts-step18``
+     - uncommitted, on 007c83f
+     - Clock tree balanced to the midpoint with an assumed 18 ps step, with repair
+     - +1.5 (estimated)
+     - 0
+     - +15.0 (estimated)
+     - not run
+     - not run
+     - not measured
+   * - ``cts-balanced``
+     - 73975de
+     - Clock tree balanced to the midpoint with a measured step, repair, global route
+     - +0.6 (global route, estimated)
+     - 0
+     - +15.0 (estimated)
+     - 0
+     - not run
+     - 19,209 (56%)
+   * - ``clean-1``
+     - 3cb8a34, ECO at 74515fe
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on setup (`record <closure.rst>`_)
+     - -12.9
+     - -0.014
+     - +2.6
+     - 0
+     - 0 (router and deck); 2 under ``--seed 7``
+     - 19,032 (56%)
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``full-2-eco``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``clean-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 
@@ -137,3 +173,6 @@ The records below give the reasons and the figures behind each decision.
 - `Clock gates on a tree of their own <gate-tree.rst>`_: the gate tree and gate trimming that took insertion to 303 ps and closed hold on the stitched block.
 - `First full pass <full-pass.rst>`_: routing, the GDS and the whole sign-off run from a clean checkout, the RECTONLY fix and the electrical ECO.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.
+- `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
+- `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
+- `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, and run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows.

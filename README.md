@@ -4,38 +4,42 @@ Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surrou
 
 <img src="runs/routed-small.png" alt="Routed bevp: eight banks along the north edge, the list FIFO at the west, the logic band below" width="480">
 
-The block is routed to GDS and has been through the whole sign-off run, in both modes (`func` and `shift`) at every corner. The run `full-2-eco` of `make signoff` gave SIGNOFF PASS, and the project's own checks passed on the same database. It ran in a fresh clone whose build folder started empty: the first pass built everything from synthesis, and the later passes, after `git pull`, rebuilt only the stages whose inputs had changed (the clock tree onwards, then the ECO). The targets below are all met, with thin margins on hold and on port-register skew. The picture is the routed layout of run `full-2-eco` (commit ed5f694).
+**The block is not signed off at the latest run.** Run `clean-1` built it from an empty build folder at commit 3cb8a34 (the ECO stage again at 74515fe, after a fix to its script) and ran the whole sign-off: SIGNOFF FAIL, on setup at SS by 12.9 ps on two requantizer endpoints. A second draw of the DRC deck's windows (`--seed 7`) found two markers of rule M6.W.3 on the `clk` trunk, which the earlier runs' draws had missed. Both, and the missed hold aim, stand in `signoff/pending` with their causes. The earlier run `full-2-eco` (commit ed5f694) gave SIGNOFF PASS with thin margins, but the M6.W.3 fault was in its trunk rule too. The picture is the routed layout of run `clean-1`.
+
+The commits after 74515fe change the flow at those causes (the trunk rule keeps each layer's own width, the flow repairs setup to a 15 ps margin, and the ECO repairs setup on the extracted wires). Those changes have not been run yet.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
 ## Targets and measured results
 
-Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates.
+Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates. Every figure is from run `clean-1` (commit 74515fe) unless the row names another.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `full-2-eco` (ed5f694) |
-| Clock | 938 ps (1,066 MHz) | signed off at 938 ps in `func`, 10 ns in `shift` | `full-2-eco` (ed5f694) |
-| Setup slack at SS | >= 0 | +12.7 ps (`u_requant.shift_q[1]` to `u_requant.g_saturate[14].value[5]`) | `full-2-eco` (ed5f694) |
-| Hold slack at FF | >= 0 | +5.2 ps (a scan path in `u_fill`) | `full-2-eco` (ed5f694) |
-| `stall_enable` group slack | reported at SS and FF | setup +454.3 ps (SS), +637.0 ps (FF); hold +127.1 ps (SS), +73.3 ps (FF) | `make clock-report`, `full-2-eco` (ed5f694) |
-| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk 282.3 ps at SS (mean 222.7), 198.1 ps at FF; aclk 216.9 ps at SS, 143.7 ps at FF | `make clock-report`, `full-2-eco` (ed5f694) |
-| Skew at port registers | within the sign-off bar (46.9 ps) | 46.4 ps at SS, 37.2 ps at FF (largest distance from the mean) | `full-2-eco` (ed5f694) |
-| Clock pin slew | 60 ps at TT (sign-off) | 47.5 ps at TT; SRAM clock pins 45.9 ps at SS | `full-2-eco` (ed5f694) |
-| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload`, `full-2-eco` (ed5f694) |
-| Issue to accumulator | <= 9 cycles | 5 cycles over 192 pairs, with an add on every cycle | `make issue-latency`, `full-2-eco` (ed5f694) |
-| Placed cells | about 50,000 | 55,207 placed (taps and fill left out), 53,157 after synthesis | `full-2-eco` (ed5f694) |
-| Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts through the final netlist | `make scan-shift`, `full-2-eco` (ed5f694) |
-| Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x`, `full-2-eco` (ed5f694) |
-| SLVT share | <= 35% of cells | 7.8% (4,322 of 55,207) | `make final-checks`, `full-2-eco` (ed5f694) |
-| Utilization | 54% at start | 54.6% at floorplan (taps included), 55.6% at sign-off | `full-2-eco` (ed5f694) |
-| Outline | 1.3:1, long side east-west | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um | `full-2-eco` (ed5f694) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (361 mm), supply straps up to M9 | `full-2-eco` (ed5f694) |
-| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.85% (VSS), estimate | `full-2-eco` (ed5f694) |
-| Power on the workload | reported | 38.6 mW at SS, 26.0 mW of it the SRAMs at 2.0 mW each (estimate) | `full-2-eco` (ed5f694) |
-| DRC and LVS | clean | no marker outside the 16 rules that stock blocks break; LVS clean | `full-2-eco` (ed5f694) |
-| Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | `full-2-eco` (ed5f694) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 (survivors 20 and 23 listed in the run records) | `full-2-eco` (ed5f694) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks passed, slack failed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `make signoff` |
+| Clock | 938 ps (1,066 MHz) | timed at 938 ps in `func`, 10 ns in `shift` | sign-off |
+| Setup slack at SS | >= 0 | **-12.9 ps**, 2 of 9,799 endpoints (`u_requant.shift_q[0]` to `u_requant.g_saturate[1].value[8]`); open | sign-off |
+| Hold slack at FF | >= 0 | +2.6 ps (a scan path from gather lane 2 to lane 1), under the 10 ps aim | sign-off |
+| `stall_enable` group slack | reported at SS and FF | setup +445.0 ps (SS), +648.4 ps (FF); hold +135.8 ps (SS), +68.6 ps (FF) | `make clock-handoff` |
+| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk to flops 290.5 ps at SS (mean 233.3), 206.0 ps at FF; to SRAM clock pins 239.2 ps at SS (estimate); aclk 241.3 ps at SS, 157.5 ps at FF | `make clock-handoff` |
+| Skew at port registers | within the sign-off bar (46.9 ps) | 31.9 ps at SS, 28.7 ps at TT, 28.2 ps at FF (largest distance from the mean) | sign-off |
+| Clock pin slew | 60 ps at TT (sign-off) | 45.2 ps at TT | sign-off |
+| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload` |
+| Issue to accumulator | <= 9 cycles | 5 cycles over 192 pairs, with an add on every cycle | `make issue-latency` |
+| Placed cells | about 50,000 | 55,819 placed (taps and fill left out), 53,157 after synthesis | sign-off |
+| Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts through the final netlist | `make scan-shift` |
+| Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x` |
+| SLVT share | <= 35% of cells | 7.8% (4,335 of 55,819) | `make final-checks` |
+| Utilization | 54% at start | 54.6% at floorplan (taps included), 55.7% at sign-off | floorplan check, sign-off |
+| Outline | 1.3:1, long side east-west; die 36,115 to 36,121 um² | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um (36,118 um²), fixed in the flow settings | sign-off goal, floorplan check |
+| Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (367 mm), supply straps up to M9 | sign-off |
+| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.70% (VSS), estimate | sign-off |
+| Power on the workload | reported | 38.8 mW at SS, 26.0 mW of it the SRAMs at 2.0 mW each (estimate) | sign-off |
+| DRC and LVS | clean | default draw (75 of 374 windows): no marker outside the 16 rules that stock blocks break; **`--seed 7`: 2 markers of M6.W.3**, open; LVS clean | sign-off |
+| Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off |
+
+The run, its ECO log and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
 
 ## RTL freeze
 
