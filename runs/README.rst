@@ -161,6 +161,15 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (router and deck); 2 under ``--seed 7``
      - 19,032 (56%)
+   * - ``clean-1-eco2``
+     - 28b4d49 (ECO only, on ``clean-1``)
+     - ECO with setup repair and a partial sign-off run (no function checks, DRC unfinished)
+     - +8.5
+     - 0
+     - +2.6
+     - 0
+     - 0 (router); deck not finished
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``clean-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 

@@ -137,3 +137,15 @@ Port-register skew, clock pin slew, the outline goal and the port and data-slew 
 The M6.W.3 markers lie on the ``clk`` trunk. ``flow/cts_repair.tcl`` gives M6 and M7 twice their width on the trunk, an even multiple that the rule forbids. The default draw of windows in every earlier sign-off run missed it, so ``full-2-eco`` had the same fault. The trunk rule now keeps every layer's own width with double spacing, as M5 already had. That change needs a new clock tree and routing, so it has not been run either, and the fault stands in ``signoff/pending`` as ``drc-seed7``.
 
 Not run: a whole ``make signoff`` without a stop (the ECO stage was redone after the fix above), ``make views`` followed by ``signoff run --release``, and a DRC draw other than the default and seed 7. The views were built from this database by ``make signoff`` but are not committed, since the block is not signed off; ``views/`` still holds those of ``full-2-eco``.
+
+ECO with setup repair
+---------------------
+
+Run ``clean-1-eco2`` ran the ECO of commit 28b4d49, which repairs setup on the extracted wires before hold, on the routed database of ``clean-1`` (flow variant ``eco2`` in the same clone), then its final report and GDS. Its log::
+
+  eco: worst setup slack -12.9 ps before, 11.9 ps after
+  eco: worst hold slack 5.5 ps before, 10.1 ps after
+  eco: clknet_4_15__leaf_u_gather.gen_lane\[1\].u_feature_gate.gated_clk split, 4 of 8 sinks to eco_clock_split_0
+  eco: 52 nets to route again
+
+Detailed routing of the touched nets ended with no violation. ``signoff run`` on that database with ``--only`` the layout, timing and clock checks passed slack (36 of 36), clocks, electrical, corners, parasitics, LVS, routing and power, with the worst setup at SS +8.5 ps and the worst hold at FF +2.6 ps, the same scan path as in ``clean-1``. Its DRC had not finished when this record was written, and the function checks (bench, coverage, mutants, gate-level simulation, equivalence) were not run on it. So the setup miss closes by ECO on the extracted wires, while the hold aim needs the leaf split ahead of the hold repair. This run is not a sign-off of the block.
