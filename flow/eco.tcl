@@ -62,22 +62,6 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Repair setup on the extracted wires
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_before < 5.0} {
-    repair_timing -setup -setup_margin 5 -verbose
-}
-puts [format "eco: worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-
-# Repair hold to 10 ps on the extracted wires
-# The flow repairs hold to 15 ps on estimated wires. What extraction leaves
-# under 10 ps at either corner gets delay cells here.
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_before < 10.0} {
-    repair_timing -hold -hold_margin 10 -verbose
-}
-puts [format "eco: worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
 # Size up each slow driver three steps
 # A drive strength at least three times the old one is taken from the same
 # family and threshold voltage.
@@ -207,6 +191,27 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "eco: buffer on [$bterm getName] for [llength $direct] pins"
 }
+
+# Repair setup on the extracted wires
+# Setup and hold are repaired after the structural edits above, so that
+# they see the split clock leaves, the larger drivers and the port buffers.
+# The nets that those edits made have no extracted parasitics; the timer
+# takes them without wire here, and the sign-off extraction after the ECO
+# is what judges them.
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_before < 5.0} {
+    repair_timing -setup -setup_margin 5 -verbose
+}
+puts [format "eco: worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Repair hold to 10 ps on the extracted wires
+# The flow repairs hold to 15 ps on estimated wires. What extraction leaves
+# under 10 ps at either corner gets delay cells here.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_before < 10.0} {
+    repair_timing -hold -hold_margin 10 -verbose
+}
+puts [format "eco: worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Legalize only new and resized cells
 set locked {}
