@@ -103,11 +103,17 @@ picture: place
 	$(call bevp_picture,$(BEVP_RESULTS)/3_place.odb,placed-small.png,480)
 
 # Draw the routed layout and the global router's congestion
-.PHONY: picture-routed
+.PHONY: picture-routed picture-overview
 picture-routed:
 	$(call bevp_picture,$(BEVP_ECO)/6_final.odb,routed.png,1000)
 	$(call bevp_picture,$(BEVP_ECO)/6_final.odb,routed-small.png,480)
 	$(call bevp_picture,$(BEVP_RESULTS)/5_1_grt.odb,congestion.png,1000,BEVP_PICTURE_CONGESTION=1)
+	$(MAKE) --no-print-directory picture-overview
+
+# Draw the macros, cell density and pin sides of the final database for the README
+picture-overview:
+	TMPDIR=/tmp openroad -python -exit -no_splash -threads 4 flow/save_overview.py \
+		$(BEVP_ECO)/6_final.odb $(BEVP_ROOT)/runs/overview-small.png
 
 .PHONY: cts clock-report clock-report-bad
 
