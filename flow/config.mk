@@ -75,11 +75,14 @@ export POST_DETAIL_PLACE_TCL = $(BEVP_FLOW)/place_repair.tcl
 # extracted ones at the fast corner, so it repairs to 15 ps.
 export HOLD_SLACK_MARGIN = 15
 
-# Repair setup to 15 ps for the same reason. The balanced clock tree moves
-# gated groups by 10 to 20 ps between estimated and extracted wires, and a
-# requantizer path judged +0.6 ps after global routing read -12.9 ps at
-# sign-off in run clean-1.
-export SETUP_SLACK_MARGIN = 15
+# Keep the stock setup margin of 0. With several corners loaded, the flow's
+# timer gives aclk the slow corner's latency up to its clock gate at the
+# fast corner too, so scan_en to the register file's SE pins reads 80 ps of
+# hold miss where the fast corner alone reads +1 ps. Hold repair then adds
+# delay on those paths, which a setup margin of 15 ps forbids. Run clean-2
+# stalled that way and left 1,512 ps of hold TNS after the clock tree. Setup
+# on extracted wires is repaired by the ECO instead (flow/eco.tcl).
+export SETUP_SLACK_MARGIN = 0
 
 # Repair slew to 80% of the limits, because a net that passed on global
 # routing wires can read 14% slower once extracted (an INVx1 driving 60 um

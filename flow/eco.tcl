@@ -192,73 +192,104 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer on [$bterm getName] for [llength $direct] pins"
 }
 
-# Repair setup on the extracted wires
-# Setup and hold are repaired after the structural edits above, so that
-# they see the split clock leaves, the larger drivers and the port buffers.
-# The nets that those edits made have no extracted parasitics; the timer
-# takes them without wire here, and the sign-off extraction after the ECO
-# is what judges them.
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_before < 5.0} {
-    repair_timing -setup -setup_margin 5 -verbose
-}
-puts [format "eco: worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-
-# Repair hold to 10 ps on the extracted wires
-# The flow repairs hold to 15 ps on estimated wires. What extraction leaves
-# under 10 ps at either corner gets delay cells here.
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_before < 10.0} {
-    repair_timing -hold -hold_margin 10 -verbose
-}
-puts [format "eco: worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-# Legalize only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Repair, route and extract in rounds
+# A round's repair sees no wire on the nets it makes, and the router moves
+# some neighbouring wires, clock nets among them. On the routed database of
+# run clean-1 that turned 10.1 ps of hold before routing into 3.1 ps after.
+# Each round therefore ends with an extraction, and another round follows
+# while hold is under 10 ps or setup under 0 on the extracted wires. Setup
+# and hold are repaired after the structural edits above, so that they see
+# the split clock leaves, the larger drivers and the port buffers.
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} {
+        # Record the cells and nets that the round starts from
+        array unset before
+        array unset pins_before
+        foreach inst [$block getInsts] {
+            set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+        foreach net [$block getNets] {
+            set pins_before([$net getName]) [llength [$net getITerms]]
+        }
+        global_route -start_incremental
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-# Drop the wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
+    # Repair setup on the extracted wires
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_before < 5.0} {
+        repair_timing -setup -setup_margin 5 -verbose
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    puts [format "eco: round $round, worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+    # Repair hold on the extracted wires
+    # The flow repairs hold to 15 ps on estimated wires. What extraction leaves
+    # under 10 ps at either corner gets delay cells here, repaired to 12 ps so
+    # that the few ps the routing takes back leave 10.
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold_before < 10.0} {
+        repair_timing -hold -hold_margin 12 -verbose
+    }
+    puts [format "eco: round $round, worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+    # Legalize only new and resized cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[info exists pins_before($name)] && $pins_before($name) != [llength [$net getITerms]]} {
-        dict set touched $name $net
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
 
-# Route the touched nets
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+    # Drop the wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[info exists pins_before($name)] && $pins_before($name) != [llength [$net getITerms]]} {
+            dict set touched $name $net
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: round $round, [dict size $touched] nets to route again"
+
+    # Route the touched nets
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
+    # Extract the routed wires and judge the round
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_9_eco_round$round.spef
+    read_spef $::env(RESULTS_DIR)/5_9_eco_round$round.spef
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: round %d extracted, worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup_after $hold_after]
+    if {$setup_after >= 0.0 && $hold_after >= 10.0} {
+        break
+    }
+}
 
 # Fill and tie supplies
 filler_placement $::env(FILL_CELLS)
