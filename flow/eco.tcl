@@ -195,13 +195,14 @@ foreach bterm [$block getBTerms] {
 # Repair, route and extract in rounds
 # A round's repair sees no wire on the nets it makes, and the router moves
 # some neighbouring wires, clock nets among them. On the routed database of
-# run clean-1 that turned 10.1 ps of hold before routing into 3.1 ps after.
-# Each round therefore ends with an extraction, and another round follows
-# while hold is under 10 ps or setup under 0 on the extracted wires. Setup
-# and hold are repaired after the structural edits above, so that they see
-# the split clock leaves, the larger drivers and the port buffers.
+# run clean-1, hold repaired to 10 ps before routing read 3.1 ps after it,
+# and 12 ps read 7.7 ps, then 8.3 ps in a second round. Hold is therefore
+# repaired to 15 ps, and each round ends with an extraction. A second round
+# follows if hold is still under 10 ps or setup under 0. Setup and hold are
+# repaired after the structural edits above, so that they see the split
+# clock leaves, the larger drivers and the port buffers.
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1} {
         # Record the cells and nets that the round starts from
         array unset before
@@ -223,12 +224,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "eco: round $round, worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
     # Repair hold on the extracted wires
-    # The flow repairs hold to 15 ps on estimated wires. What extraction leaves
-    # under 10 ps at either corner gets delay cells here, repaired to 12 ps so
-    # that the few ps the routing takes back leave 10.
     set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$hold_before < 10.0} {
-        repair_timing -hold -hold_margin 12 -verbose
+        repair_timing -hold -hold_margin 15 -verbose
     }
     puts [format "eco: round $round, worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
