@@ -201,7 +201,6 @@ foreach bterm [$block getBTerms] {
 # follows if hold is still under 10 ps or setup under 0. Setup and hold are
 # repaired after the structural edits above, so that they see the split
 # clock leaves, the larger drivers and the port buffers.
-define_process_corner -ext_model_index 0 X
 for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1} {
         # Record the cells and nets that the round starts from
@@ -277,10 +276,18 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 
-    # Extract the routed wires and judge the round
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_9_eco_round$round.spef
-    read_spef $::env(RESULTS_DIR)/5_9_eco_round$round.spef
+    # Extract the routed wires in a session of its own and judge the round
+    # Extraction rewrites the database's wires in place. Written so, the
+    # layout lost M2 shapes in the GDS in run clean-3, so this session's
+    # database is written as it stands and extracted by another.
+    set round_odb $::env(RESULTS_DIR)/5_9_eco_round$round.odb
+    set round_spef $::env(RESULTS_DIR)/5_9_eco_round$round.spef
+    orfs_write_db $round_odb
+    exec env BEVP_EXTRACT_ODB=$round_odb BEVP_EXTRACT_SPEF=$round_spef \
+        openroad -exit -no_splash -threads $::env(NUM_CORES) [file join [file dirname [info script]] eco_extract.tcl] \
+        >@ stdout 2>@ stderr
+    file delete $round_odb
+    read_spef $round_spef
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco: round %d extracted, worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup_after $hold_after]

@@ -233,7 +233,7 @@ BEVP_ECO_INPUTS = $(BEVP_RESULTS)/6_final.odb $(BEVP_RESULTS)/6_final.sdc $(BEVP
 
 .PHONY: eco
 eco: finish
-	$(call bevp_stale,$(BEVP_ECO)/6_final.gds,flow/eco.tcl flow/final_report.tcl $(BEVP_ECO_INPUTS))
+	$(call bevp_stale,$(BEVP_ECO)/6_final.gds,flow/eco.tcl flow/eco_extract.tcl flow/final_report.tcl $(BEVP_ECO_INPUTS))
 	if [ ! -e $(BEVP_ECO)/6_final.gds ]; then \
 		rm -rf $(BEVP_ECO) $(BEVP_WORK)/logs/asap7/bevp/eco $(BEVP_WORK)/reports/asap7/bevp/eco; \
 		mkdir -p $(BEVP_ECO); \
