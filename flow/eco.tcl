@@ -62,26 +62,37 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Size up each slow driver three steps
+# Size up each slow driver
 # A drive strength at least three times the old one is taken from the same
-# family and threshold voltage.
+# family and threshold voltage, or the strongest there is where none is that
+# large. Sizes with an f suffix count too: above x5, the buffers are x6f,
+# x12f and x16f.
 foreach name [dict keys $slow_drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> stem size flavor]} {
+    if {![regexp {^(.*x)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> stem size flavor]} {
         puts "eco: no larger size for $name ($master)"
         continue
     }
     set chosen ""
-    foreach larger {3 4 5 6 8 10 12} {
-        if {$larger < 3 * $size} {
+    set strongest ""
+    foreach larger {3 4 5 6 8 10 11 12 13 16 24} {
+        if {$larger <= $size} {
             continue
         }
-        set candidate [$db findMaster ${stem}${larger}${flavor}]
-        if {$candidate ne "NULL"} {
-            set chosen $candidate
-            break
+        foreach suffix {"" f} {
+            set candidate [$db findMaster ${stem}${larger}${suffix}${flavor}]
+            if {$candidate eq "NULL"} {
+                continue
+            }
+            set strongest $candidate
+            if {$chosen eq "" && $larger >= 3 * $size} {
+                set chosen $candidate
+            }
         }
+    }
+    if {$chosen eq ""} {
+        set chosen $strongest
     }
     if {$chosen eq ""} {
         puts "eco: no larger size for $name ($master)"
