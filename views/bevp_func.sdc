@@ -16,19 +16,19 @@ if {![info exists bevp_corner]} {
 # late and early arrivals count from its gate output, because the timer
 # adds a generated clock's latency up to its own pin to every delay on it.
 # The flops are:
-# SS: u_accumulate.closed_sum[363]$_DFF_P_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
-# TT: u_accumulate.closed_sum[292]$_DFF_P_/CLK and u_regs.write_data_q[3]$_DFFE_PP_/CLK
-# FF: u_accumulate.closed_sum[368]$_DFF_P_/CLK and u_regs.write_data_q[3]$_DFFE_PP_/CLK
+# SS: u_mac.g_channel[3].u_channel.partial_q[34]$_DFF_P_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# TT: u_list.input_word[1][35]$_DFFE_PP_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# FF: u_gather.out_token[13]$_SDFF_PP0_/CLK and u_regs.s_axi_awready$_SDFF_PP0_/CLK
 #        mean    late   early
 set clk_arrivals {
-    SS { 206.58  222.85  190.30}
-    TT { 161.65  174.15  149.15}
-    FF { 138.43  148.95  127.91}
+    SS { 217.71  234.15  201.28}
+    TT { 169.91  182.19  157.64}
+    FF { 144.70  155.26  134.13}
 }
 set aclk_arrivals {
-    SS { 199.28   56.41   48.32}
-    TT { 154.41   44.77   38.57}
-    FF { 131.61   38.93   33.65}
+    SS { 222.90   56.43   48.38}
+    TT { 171.75   44.94   38.65}
+    FF { 144.67   39.08   33.73}
 }
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early
