@@ -3,7 +3,7 @@ Okra-BEVP integration notes
 
 Okra-BEVP is delivered as one flat hard block on ASAP7. It is placed once in the SoC, beside the tile DMA and the NoC port, and it shares ``clk`` with them. The DMA fills a tile of 256 pixels into the block's banks and streams lists of (pixel, depth bin) pairs, and the block returns one INT8 result of 16 channels for each BEV cell and channel group. The register port is AXI4-Lite on a clock that the block divides from ``clk`` itself. Everything seen at the ports and registers is specified in the Okra-BEVP interface, and the structure behind it in the Okra-BEVP specification.
 
-Every figure below names the run that it comes from. Run ``full-2-eco`` (commit ed5f694) is the routed database that gave SIGNOFF PASS.
+Every figure below names the run that it comes from. Run ``clean-5`` (commit 04b48b1) is the routed database that gave SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -191,12 +191,12 @@ Each port has a budget, which is the part of the clock period that the block lea
 
 The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
 
-On run ``full-2-eco``, the Liberty views agree with the block's flat timing within 4.5 ps on every input and read output setup and hold up to 10.3 and 11.7 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 9.7 ps in flat timing only because their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers, which earns 15.4 ps of common-path credit. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 6.8 ps short of hold at FF. Hold your AXI4-Lite master's outputs at least 7 ps past the block's mean ``aclk`` arrival, or time this interface flat. The record of the views gives the comparison for every interface and corner.
+On run ``clean-5``, the Liberty views agree with the block's flat timing within 4.8 ps on every input and read output setup and hold up to 13.1 and 9.4 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 16.6 ps in flat timing, 15.4 ps of it common-path credit: their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 0.9 ps above their hold budget at FF. Keep your AXI4-Lite master's outputs inside the budget with that little margin in mind, or time this interface flat. The record of the views gives the comparison for every interface and corner.
 
 Supply, IR drop and current
 ---------------------------
 
-The static IR drop inside the block was measured by the sign-off on run ``full-2-eco`` at SS (0.63 V) with the workload's power, with each SRAM counted at its Liberty power plus 2.0 mW, and with ideal supplies at the ten M9 pins of each net.
+The static IR drop inside the block was measured by the sign-off on run ``clean-5`` at SS (0.63 V) with the workload's power, with each SRAM counted at its Liberty power plus 2.0 mW, and with ideal supplies at the ten M9 pins of each net.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +209,20 @@ The static IR drop inside the block was measured by the sign-off on run ``full-2
    * - ``VDD``
      - 0.77% (4.84 mV)
      - 3%
-     - clock gate of depth bank 3, at the north-east corner
+     - ``u_depth3.u_gate.u_icg`` at (194.508, 164.43) um
    * - ``VSS``
-     - 0.85% (5.37 mV)
+     - 0.71% (4.48 mV)
      - 3%
-     - clock buffer ``eco_clock_split_0`` of the fill unit's registers, in the west part of the bank row
+     - ``clkbuf_leaf_31_bevp_clk_regs_net`` at (47.142, 140.94) um
 
-The mean supply current on the workload is 61.3 mA. It is the power of the same run, 38.6 mW at 0.63 V, divided by the voltage, and the sign-off's IR analysis drew the same power. Because about two thirds of it is the modeled SRAM power, the current is an estimate. Peak and dynamic current were not analyzed.
+The mean supply current on the workload is 61.7 mA. It is the power of the same run, 38.8 mW at 0.63 V, divided by the voltage, and the sign-off's IR analysis drew the same power. Because about two thirds of it is the modeled SRAM power, the current is an estimate. Peak and dynamic current were not analyzed.
 
-The drops of the block and of the SoC's grid add. If the chip holds the same 3% at the cells, the SoC's grid may drop at most 2.23% of the supply on ``VDD`` and 2.15% on ``VSS`` at the block's M9 pins with 61.3 mA drawn.
+The drops of the block and of the SoC's grid add. If the chip holds the same 3% at the cells, the SoC's grid may drop at most 2.23% of the supply on ``VDD`` and 2.29% on ``VSS`` at the block's M9 pins with 61.7 mA drawn.
 
 Power
 -----
 
-Power was measured by the sign-off on run ``full-2-eco`` at SS, with the activity of the bench's ``workload`` run (far-field lists, 3,056 ns, 118.1 nJ). The activity comes from a simulation without cell delays, so glitch power is left out.
+Power was measured by the sign-off on run ``clean-5`` at SS, with the activity of the bench's ``workload`` run (far-field lists, 3,056 ns, 118.7 nJ). The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +238,13 @@ Power was measured by the sign-off on run ``full-2-eco`` at SS, with the activit
      - 6.2
      -
    * - Clock tree and clock gates
-     - 3.5
+     - 3.6
      -
    * - Flops
      - 3.0
      -
    * - Total, of which leakage 2.0 mW
-     - 38.6
+     - 38.8
      - estimate
 
 Scan
@@ -266,14 +266,14 @@ Scan is full, in eight chains. ``scan_mode`` is static and high for the whole te
      - 535
      - inverted
 
-The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``full-2-eco`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
+The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``clean-5`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
 
 Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``shift``, with both high and ``clk`` at 10 ns. A capture cycle (``scan_mode`` high, ``scan_en`` low) was not timed as a mode of its own.
 
 Known limits
 ------------
 
-The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``full-2-eco``:
+The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``clean-5``:
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ Plan the frame time on the list mix of your cameras, not on the far-field rate. 
 Hand-off note
 -------------
 
-All figures in this section come from run ``full-2-eco`` (commit ed5f694): its final database and extracted parasitics (``6_final.odb`` and ``6_final.spef`` of the ECO stage), one corner per session, with 5% OCV and the specification's uncertainties. ``make clock-handoff`` measures them at SS, TT and FF. The TT corner uses the platform's TC NLDM libraries.
+All figures in this section come from run ``clean-5`` (commit 04b48b1): its final database and extracted parasitics (``6_final.odb`` and ``6_final.spef`` of the ECO stage), one corner per session, with 5% OCV and the specification's uncertainties. ``make clock-handoff`` measures them at SS, TT and FF. The TT corner uses the platform's TC NLDM libraries.
 
 Slack of the ``stall_enable`` group, the paths from the registered stall to every clock-gate enable:
 
@@ -314,13 +314,13 @@ Slack of the ``stall_enable`` group, the paths from the registered stall to ever
      - TT (ps)
      - FF (ps)
    * - Setup
-     - +454.3
-     - +574.0
-     - +637.0
+     - +446.2
+     - +581.3
+     - +649.3
    * - Hold
-     - +127.1
-     - +92.5
-     - +73.3
+     - +135.1
+     - +93.0
+     - +68.4
 
 Insertion delay from the ``clk`` pin, as the late arrival with the 5% derate, which is the measure held to the specification's limits of 350 ps (``clk``) and 420 ps (``aclk``). No SRAM is clocked by ``aclk``. The SRAM figures are estimates, because the SRAM clock pins load the tree as their typical-only view states.
 
@@ -335,19 +335,19 @@ Insertion delay from the ``clk`` pin, as the late arrival with the 5% derate, wh
      - FF min / max / mean (ps)
    * - ``clk`` to flops
      - 4,235
-     - 160.7 / 282.3 / 222.7
-     - 126.1 / 226.2 / 174.0
-     - 108.2 / 198.1 / 148.9
+     - 186.3 / 288.2 / 234.0
+     - 144.1 / 232.3 / 182.4
+     - 120.6 / 204.3 / 155.2
    * - ``clk`` to SRAM clock pins (estimate)
      - 9
-     - 211.8 / 242.6 / 233.2
-     - 159.2 / 191.6 / 182.5
-     - 131.2 / 164.5 / 155.7
+     - 208.4 / 238.9 / 229.8
+     - 157.4 / 188.9 / 180.2
+     - 130.2 / 162.5 / 154.0
    * - ``aclk`` to flops
      - 54
-     - 213.2 / 216.9 / 215.0
-     - 164.6 / 168.2 / 166.4
-     - 140.0 / 143.7 / 141.9
+     - 236.7 / 242.0 / 239.1
+     - 181.7 / 186.9 / 184.0
+     - 152.5 / 157.9 / 154.9
 
 The port budgets count from the mean arrival over a clock's flops. Every arrival in the next two tables is taken midway between the early and the late arrival, as the sign-off takes it. The skew at the port registers is the largest distance of a port register from that mean. The sign-off holds it to 5% of the period (46.9 ps for ``clk``) over the registers of every port, the scan ports included.
 
@@ -360,29 +360,29 @@ The port budgets count from the mean arrival over a clock's flops. Every arrival
      - TT
      - FF
    * - ``clk``, mean over 4,235 flops
-     - 206.6
-     - 161.6
-     - 138.4
+     - 217.7
+     - 169.9
+     - 144.7
    * - ``clk``, skew at the 703 functional port registers
-     - 28.2
-     - 22.8
-     - 20.4
+     - 16.3
+     - 15.3
+     - 16.0
    * - ``clk``, skew with the scan ports (714 registers)
-     - 46.4
-     - 39.9
-     - 37.2
+     - 32.0
+     - 28.9
+     - 28.4
    * - ``aclk``, mean over 54 flops
-     - 199.1
-     - 154.2
-     - 131.5
+     - 222.6
+     - 171.6
+     - 144.5
    * - ``aclk``, skew at the 49 AXI4-Lite port registers
-     - 1.6
-     - 1.6
-     - 1.7
+     - 2.5
+     - 2.6
+     - 2.7
 
-The latest port register is a scan chain end in the gather stage (``u_gather.gen_lane[1].feature_q[15]``), 46.4 ps after the mean at SS and 0.5 ps inside the bar. The sign-off run of ``full-2-eco`` reads the same 46.4, 39.9 and 37.2 ps for ``clk``. For ``aclk`` it reads 1.8 ps, because its mean also counts the scan lockup latch (55 clock pins).
+The latest port register is a scan chain end in the gather stage (``u_gather.gen_lane[1].feature_q[15]``), 32.0 ps after the mean at SS and 14.9 ps inside the bar. The sign-off run of ``clean-5`` reads 32.0, 28.9 and 28.4 ps for ``clk``. For ``aclk`` it reads 2.4 ps at SS, because its mean also counts the scan lockup latch (55 clock pins).
 
-The SoC's clock tree must balance the registers of the DMA and the NoC port that face the block against the block's mean flop arrival, not against its ``clk`` pin. Give the ``clk`` pin an insertion delay of 206.6 ps at SS (161.6 ps at TT, 138.4 ps at FF) in your clock tree tool, so that the tree reaches the pin that much earlier than the neighbors' flops. The mean arrival at the port registers of each interface shows how far each side sits from that reference:
+The SoC's clock tree must balance the registers of the DMA and the NoC port that face the block against the block's mean flop arrival, not against its ``clk`` pin. Give the ``clk`` pin an insertion delay of 217.7 ps at SS (169.9 ps at TT, 144.7 ps at FF) in your clock tree tool, so that the tree reaches the pin that much earlier than the neighbors' flops. The mean arrival at the port registers of each interface shows how far each side sits from that reference:
 
 .. list-table::
    :header-rows: 1
@@ -397,34 +397,34 @@ The SoC's clock tree must balance the registers of the DMA and the NoC port that
    * - ``fill_*``
      - ``clk``
      - 143
-     - 190.6
-     - 150.9
-     - 130.2
+     - 214.1
+     - 167.1
+     - 141.4
    * - ``list_*``
      - ``clk``
      - 265
-     - 187.6
-     - 148.5
-     - 128.3
+     - 215.2
+     - 169.2
+     - 144.3
    * - ``result_*``
      - ``clk``
      - 297
-     - 194.0
-     - 151.8
-     - 130.2
+     - 222.6
+     - 172.8
+     - 146.3
    * - ``aclk_phase``
      - ``clk``
      - 1
-     - 198.6
-     - 156.2
-     - 134.3
+     - 219.6
+     - 170.6
+     - 143.9
    * - ``s_axi_*``
      - ``aclk``
      - 49
-     - 198.9
-     - 154.1
-     - 131.3
+     - 222.4
+     - 171.3
+     - 144.3
 
-The port registers of ``fill``, ``list`` and ``result`` arrive 13 to 19 ps before the mean at SS. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
+At SS the port registers of ``fill`` arrive 3.6 ps before the mean, those of ``list`` 2.5 ps before and those of ``result`` 4.9 ps after it. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
 
 These figures were taken on the routed database, not on the views in ``views/``.

@@ -170,8 +170,70 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (router); deck not finished
      - not measured
-
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``clean-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``clean-1-eco3``
+     - bd18b29 (ECO only, on ``clean-1``)
+     - ECO with the leaf split ahead of the repairs, partial sign-off run (layout, timing and clock checks)
+     - +9.9
+     - 0
+     - +2.6
+     - 0
+     - not run
+     - not measured
+   * - ``clean-2``
+     - bd18b29
+     - From an empty build folder, stopped in the ECO (hold repair stalled by the setup margin); ``--seed 7`` DRC on its routed database before the ECO
+     - +0.6 (flow)
+     -
+     - -70.7 (flow, several corners)
+     - 0
+     - 0 under ``--seed 7``
+     - not measured
+   * - ``clean-1-eco4``
+     - e447f74 (ECO only, on ``clean-1``)
+     - ECO in three rounds with in-session extraction, partial sign-off run; LVS failed on the rewritten wires
+     - +10.2
+     - 0
+     - +7.3
+     - 0
+     - LVS failed (8 shapes)
+     - not measured
+   * - ``clean-3``
+     - e447f74, ECO at f962435
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on the wires that the ECO's extraction rewrote (`record <closure.rst>`_)
+     - +8.2
+     - 0
+     - +11.2
+     - 0
+     - 25,141 (deck), 21,631 (routing rules)
+     - 19,059 (56%)
+   * - ``clean-4``
+     - 904e031
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on one net's slew at SS, 1.5 ps over (`record <closure.rst>`_)
+     - +4.0
+     - 0
+     - +11.2
+     - 0
+     - 0 (default draw and ``--seed 7``)
+     - 19,056 (56%)
+   * - ``clean-4-eco2``
+     - 04b48b1 (ECO only, on ``clean-4``)
+     - ECO with the f buffer sizes, partial sign-off run (electrical, slack, LVS, routing, clocks): all passed
+     - +3.9
+     - 0
+     - +10.9
+     - 0
+     - not run
+     - not measured
+   * - ``clean-5``
+     - 04b48b1
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run without a stop: SIGNOFF PASS, every own check passed (`record <closure.rst>`_)
+     - +7.6
+     - 0
+     - +12.3
+     - 0
+     - 0 (default draw and ``--seed 7``)
+     - 19,058 (56%)
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``clean-5``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 
@@ -184,4 +246,4 @@ The records below give the reasons and the figures behind each decision.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.
 - `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
 - `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
-- `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, and run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows.
+- `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, and run ``clean-5``, signed off.

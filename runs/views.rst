@@ -364,3 +364,219 @@ Not checked
 - The SPEF views share one extraction, since the platform has no rules for the other corners.
 - The GDS and the netlist are copies of the signed-off files and were not checked again here. The LEF was not compared with the GDS, and it carries no antenna data.
 - The views were not read by a chip-level flow. The wrapper stands in for one.
+
+Views of run clean-5
+--------------------
+
+``make signoff`` of run ``clean-5`` (commit 04b48b1) built the views from its own ECO database and ran ``make check-views`` on them within ``make final-checks``. Both checks passed (``check_abstract: PASS, 0 failures`` and ``check_timing_model: PASS, 0 failures``), and the four hand-off SDC sessions read alone in OpenSTA. The LEF, the three Liberty files and the two SDC files of that run are the ones committed in ``views/``. Every sign-off run now rebuilds the LEF and the Liberty files and compares them under ``[[rebuilt]]``. The SDC files are not compared, because their measured clock arrivals move with each routing (by up to 0.63 ps between ``clean-4`` and ``clean-5``). Nor do the Liberty files repeat from one whole run to the next, as the record of the closure runs shows.
+
+The Liberty views read every input within 4.8 ps of flat timing, and outputs from +2.1 to +13.1 ps against it, better on the whole for the reason given above. The AXI4-Lite inputs at FF hold by 16.6 ps flat, of which 15.4 ps is common-path credit, and by 0.9 ps in the Liberty view; in run ``full-2-eco`` the view read them 6.8 ps short. Slack in ps, flat timing with the credit taken out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - Interface
+     - Corner
+     - Setup, flat
+     - Setup, Liberty
+     - Hold, flat
+     - Hold, Liberty
+   * - Fill inputs
+     - SS
+     - 49.1
+     - 48.4
+     - 42.6
+     - 47.1
+   * - Fill inputs
+     - TT
+     - 152.1
+     - 152.3
+     - 24.9
+     - 25.8
+   * - Fill inputs
+     - FF
+     - 196.5
+     - 197.1
+     - 14.3
+     - 13.6
+   * - Fill outputs
+     - SS
+     - 266.6
+     - 277.8
+     - 178.4
+     - 186.1
+   * - Fill outputs
+     - TT
+     - 337.4
+     - 343.7
+     - 123.4
+     - 130.2
+   * - Fill outputs
+     - FF
+     - 377.8
+     - 381.6
+     - 89.6
+     - 95.0
+   * - List inputs
+     - SS
+     - 29.8
+     - 29.1
+     - 59.7
+     - 63.2
+   * - List inputs
+     - TT
+     - 164.6
+     - 165.5
+     - 31.1
+     - 32.0
+   * - List inputs
+     - FF
+     - 237.1
+     - 238.8
+     - 16.5
+     - 15.8
+   * - List outputs
+     - SS
+     - 361.0
+     - 374.1
+     - 132.2
+     - 139.5
+   * - List outputs
+     - TT
+     - 417.4
+     - 425.5
+     - 89.1
+     - 94.9
+   * - List outputs
+     - FF
+     - 451.0
+     - 457.2
+     - 63.6
+     - 67.8
+   * - Result inputs
+     - SS
+     - 22.9
+     - 21.8
+     - 115.0
+     - 118.5
+   * - Result inputs
+     - TT
+     - 111.3
+     - 111.7
+     - 75.8
+     - 76.9
+   * - Result inputs
+     - FF
+     - 156.0
+     - 156.9
+     - 49.3
+     - 49.2
+   * - Result outputs
+     - SS
+     - 236.3
+     - 244.4
+     - 102.7
+     - 110.9
+   * - Result outputs
+     - TT
+     - 302.0
+     - 306.1
+     - 68.7
+     - 76.0
+   * - Result outputs
+     - FF
+     - 340.6
+     - 342.9
+     - 48.8
+     - 55.4
+   * - AXI4-Lite inputs
+     - SS
+     - 690.8
+     - 688.4
+     - 19.4
+     - 24.2
+   * - AXI4-Lite inputs
+     - TT
+     - 825.5
+     - 825.4
+     - 9.3
+     - 10.8
+   * - AXI4-Lite inputs
+     - FF
+     - 897.1
+     - 897.7
+     - 1.1
+     - 0.9
+   * - AXI4-Lite outputs
+     - SS
+     - 810.6
+     - 818.9
+     - 100.8
+     - 110.2
+   * - AXI4-Lite outputs
+     - TT
+     - 897.9
+     - 902.1
+     - 67.9
+     - 75.9
+   * - AXI4-Lite outputs
+     - FF
+     - 949.3
+     - 951.4
+     - 48.5
+     - 55.5
+   * - ``aclk_phase``
+     - SS
+     - 396.6
+     - 405.8
+     - 107.3
+     - 114.6
+   * - ``aclk_phase``
+     - TT
+     - 440.8
+     - 445.5
+     - 72.0
+     - 78.7
+   * - ``aclk_phase``
+     - FF
+     - 467.6
+     - 469.9
+     - 51.0
+     - 57.0
+   * - Scan inputs
+     - SS
+     - 151.4
+     - 150.0
+     - 15.3
+     - 19.8
+   * - Scan inputs
+     - TT
+     - 278.8
+     - 279.1
+     - 16.2
+     - 17.7
+   * - Scan inputs
+     - FF
+     - 347.2
+     - 348.4
+     - 13.7
+     - 13.8
+   * - Scan outputs
+     - SS
+     - 162.2
+     - 171.1
+     - 138.3
+     - 144.2
+   * - Scan outputs
+     - TT
+     - 260.0
+     - 264.5
+     - 91.5
+     - 97.5
+   * - Scan outputs
+     - FF
+     - 318.7
+     - 320.8
+     - 65.0
+     - 70.8

@@ -2,44 +2,46 @@
 
 Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surround-view ADAS SoC. It takes a tile of 256 camera pixels into eight SRAM banks, streams a list of (pixel, depth bin) pairs sorted by BEV cell through four gather lanes, multiplies each unsigned 8-bit depth weight by 16 signed INT8 features, sums every channel exactly in 32 bits and returns each cell's sums requantized to INT8. It is hardened as one flat ASAP7 block at 1,066 MHz (938 ps) with nine SRAM macros.
 
-<img src="runs/routed-small.png" alt="Routed bevp: eight banks along the north edge, the list FIFO at the west, the logic band below" width="480">
+<img src="runs/overview-small.png" alt="bevp overview: eight SRAM banks along the north edge, the list FIFO at the west end of the logic band, fill and list pins on the west edge, result pins on the east edge, AXI4-Lite, clock, reset and scan pins on the south edge" width="480">
 
-**The block is not signed off at the latest run.** Run `clean-1` built it from an empty build folder at commit 3cb8a34 (the ECO stage again at 74515fe, after a fix to its script) and ran the whole sign-off: SIGNOFF FAIL, on setup at SS by 12.9 ps on two requantizer endpoints. A second draw of the DRC deck's windows (`--seed 7`) found two markers of rule M6.W.3 on the `clk` trunk, which the earlier runs' draws had missed. Both, and the missed hold aim, stand in `signoff/pending` with their causes. The earlier run `full-2-eco` (commit ed5f694) gave SIGNOFF PASS with thin margins, but the M6.W.3 fault was in its trunk rule too. The picture is the routed layout of run `clean-1`.
+The picture is drawn from the final database of run `clean-5` by `make picture-overview`: the macros, the standard-cell density in 5 um bins, and the signal pins by interface.
 
-The commits after 74515fe change the flow at those causes (the trunk rule keeps each layer's own width, the flow repairs setup to a 15 ps margin, and the ECO repairs setup on the extracted wires). Those changes have not been run yet.
+**Signed off at run `clean-5`.** `make signoff` built the block from an empty build folder in a fresh clone at commit 04b48b1, in one run without a stop, and the sign-off gave SIGNOFF PASS with the outline goal: 28 checks passed, 6 had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every own check of `make final-checks` passed on the same database. A second draw of the DRC deck's windows (`signoff run --only drc --seed 7`, 75 other windows of 374) on its GDS passed too. The views in `views/` are those of `clean-5`.
+
+Still open: the release run (`make signoff`, `make views` and `signoff run signoff/bevp.toml --release` from an empty build folder at the release commit) has not been made, and the `v1.0` tag does not exist. Routing does not repeat from one run to the next. Runs `clean-4` and `clean-5` placed every cell and built the clock tree identically, but the global router stored the same guides in another order and the detailed router then drew other wires, so the ECO's repairs and the timing models differ between runs (one arc by 110 ps). The committed Liberty views are therefore not expected to pass the `rebuilt` check of the next whole run until routing repeats. `runs/closure.rst` gives the runs in order.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
 ## Targets and measured results
 
-Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates. Every figure is from run `clean-1` (commit 74515fe) unless the row names another.
+Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates. Every figure is from run `clean-5` (commit 04b48b1) unless the row names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks passed, slack failed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `make signoff` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `make signoff` |
 | Clock | 938 ps (1,066 MHz) | timed at 938 ps in `func`, 10 ns in `shift` | sign-off |
-| Setup slack at SS | >= 0 | **-12.9 ps**, 2 of 9,799 endpoints (`u_requant.shift_q[0]` to `u_requant.g_saturate[1].value[8]`); open | sign-off |
-| Hold slack at FF | >= 0 | +2.6 ps (a scan path from gather lane 2 to lane 1), under the 10 ps aim | sign-off |
-| `stall_enable` group slack | reported at SS and FF | setup +445.0 ps (SS), +648.4 ps (FF); hold +135.8 ps (SS), +68.6 ps (FF) | `make clock-handoff` |
-| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk to flops 290.5 ps at SS (mean 233.3), 206.0 ps at FF; to SRAM clock pins 239.2 ps at SS (estimate); aclk 241.3 ps at SS, 157.5 ps at FF | `make clock-handoff` |
-| Skew at port registers | within the sign-off bar (46.9 ps) | 31.9 ps at SS, 28.7 ps at TT, 28.2 ps at FF (largest distance from the mean) | sign-off |
-| Clock pin slew | 60 ps at TT (sign-off) | 45.2 ps at TT | sign-off |
+| Setup slack at SS | >= 0 | +7.6 ps (`u_gather.gen_lane[0].feature_q[108]` to `u_mac.g_channel[13].u_channel.partial_q[11]`) | sign-off |
+| Hold slack at FF | >= 0 | +12.3 ps (a scan path from `u_gather.gen_lane[2].feature_q[126]` to `u_gather.gen_lane[1].feature_q[122]`), above the 10 ps aim | sign-off |
+| `stall_enable` group slack | reported at SS and FF | setup +446.2 ps (SS), +649.3 ps (FF); hold +135.1 ps (SS), +68.4 ps (FF) | `make clock-handoff` |
+| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk to flops 288.2 ps at SS (mean 234.0), 204.3 ps at FF; to SRAM clock pins 238.9 ps at SS (estimate); aclk 242.0 ps at SS, 157.9 ps at FF | `make clock-handoff` |
+| Skew at port registers | within the sign-off bar (46.9 ps) | 32.0 ps at SS, 28.9 ps at TT, 28.4 ps at FF (largest distance from the mean) | sign-off |
+| Clock pin slew | 60 ps at TT (sign-off) | 48.4 ps at TT | sign-off |
 | Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload` |
 | Issue to accumulator | <= 9 cycles | 5 cycles over 192 pairs, with an add on every cycle | `make issue-latency` |
-| Placed cells | about 50,000 | 55,819 placed (taps and fill left out), 53,157 after synthesis | sign-off |
+| Placed cells | about 50,000 | 56,068 placed (taps and fill left out), 53,157 after synthesis | sign-off |
 | Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts through the final netlist | `make scan-shift` |
 | Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x` |
-| SLVT share | <= 35% of cells | 7.8% (4,335 of 55,819) | `make final-checks` |
-| Utilization | 54% at start | 54.6% at floorplan (taps included), 55.7% at sign-off | floorplan check, sign-off |
+| SLVT share | <= 35% of cells | 7.7% (4,311 of 56,068) | `make final-checks` |
+| Utilization | 54% at start | 54.6% at floorplan (taps included), 55.8% at sign-off | floorplan check, sign-off |
 | Outline | 1.3:1, long side east-west; die 36,115 to 36,121 um² | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um (36,118 um²), fixed in the flow settings | sign-off goal, floorplan check |
 | Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (367 mm), supply straps up to M9 | sign-off |
-| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.70% (VSS), estimate | sign-off |
+| Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.71% (VSS), estimate | sign-off |
 | Power on the workload | reported | 38.8 mW at SS, 26.0 mW of it the SRAMs at 2.0 mW each (estimate) | sign-off |
-| DRC and LVS | clean | default draw (75 of 374 windows): no marker outside the 16 rules that stock blocks break; **`--seed 7`: 2 markers of M6.W.3**, open; LVS clean | sign-off |
+| DRC and LVS | clean | default draw (75 of 374 windows) and `--seed 7`: no marker outside the 16 rules that stock blocks break; LVS clean | sign-off |
 | Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off |
 
-The run, its ECO log and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
+The runs, their ECO logs and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
 
 ## RTL freeze
 
@@ -103,6 +105,7 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make views` | Write the hand-off views from the ECO database into `build/flow/views`; `make views-update` copies the committed ones into `views/` |
 | `make check-views`, `make check-views-bad` | Hold the abstract to the outline and pin plan and compare the timing models with flat timing at each corner; the `-bad` twin shows both failing |
 | `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
-| `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/` |
+| `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/`, then the overview |
+| `make picture-overview` | Draw the README's overview of the final database (macros, cell density, pins by interface) into `runs/overview-small.png` |
 
 `build/` holds every result and can be a link to a folder elsewhere.
