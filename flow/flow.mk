@@ -40,7 +40,7 @@ bevp_stale = for hook in $(2); do \
 BEVP_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc flow/*.tcl flow/*.mk design.json))
 bevp_dates = $(BEVP_PYTHON) scripts/keep_dates.py $(BEVP_WORK)/input-dates.json $(BEVP_INPUTS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow picture
+.PHONY: synth floorplan place canon-db-bad check-floorplan check-floorplan-bad early ci-flow picture
 
 synth:
 	$(bevp_dates)
@@ -51,9 +51,33 @@ floorplan: synth
 	$(call bevp_stale,$(BEVP_RESULTS)/2_1_floorplan.odb,flow/floorplan_scan.tcl)
 	$(BEVP_ORFS) floorplan
 
+# Put the placed database's free lists in order, once after each global
+# placement, so that the later stages and the router repeat exactly
+BEVP_CANON_STAMP = $(BEVP_RESULTS)/3_3_place_gp.canon
+bevp_canon = if [ ! -e $(BEVP_CANON_STAMP) ] || [ $(BEVP_RESULTS)/3_3_place_gp.odb -nt $(BEVP_CANON_STAMP) ]; then \
+	BEVP_CANON_IN=$(BEVP_RESULTS)/3_3_place_gp.odb BEVP_CANON_OUT=$(BEVP_RESULTS)/3_3_place_gp.canon.odb \
+		openroad -no_init -no_splash -exit flow/canon_db.tcl > $(BEVP_WORK)/canon_db.log 2>&1 \
+		|| { tail -n 20 $(BEVP_WORK)/canon_db.log; exit 1; }; \
+	tail -n 1 $(BEVP_WORK)/canon_db.log; \
+	mv $(BEVP_RESULTS)/3_3_place_gp.canon.odb $(BEVP_RESULTS)/3_3_place_gp.odb && touch $(BEVP_CANON_STAMP); \
+	fi
+
+# Show the script failing when told to fill each table with 1,000 dummies only
+canon-db-bad: place
+	set -o pipefail; if BEVP_CANON_SCALE=0 BEVP_CANON_IN=$(BEVP_RESULTS)/3_3_place_gp.odb BEVP_CANON_OUT=$(BEVP_WORK)/canon-bad.odb \
+		openroad -no_init -no_splash -exit flow/canon_db.tcl 2>&1 | tee $(BEVP_WORK)/canon-db-bad.log; then \
+		echo "canon-db-bad: the script passed a table that it did not use up"; exit 1; \
+	elif grep -q 'canon_db: the .* table was not used up' $(BEVP_WORK)/canon-db-bad.log; then \
+		echo "canon-db-bad: failed as expected"; \
+	else \
+		echo "canon-db-bad: failed before the table check"; exit 1; \
+	fi
+
 place: floorplan
-	$(call bevp_stale,$(BEVP_RESULTS)/3_3_place_gp.odb,flow/place_global.tcl flow/scan_stitch.tcl)
+	$(call bevp_stale,$(BEVP_RESULTS)/3_3_place_gp.odb,flow/place_global.tcl flow/scan_stitch.tcl flow/canon_db.tcl)
 	$(call bevp_stale,$(BEVP_RESULTS)/3_5_place_dp.odb,flow/place_repair.tcl)
+	$(BEVP_ORFS) 3_3_place_gp
+	$(bevp_canon)
 	$(BEVP_ORFS) place
 
 # Hold the placed block to its floorplan and scan targets
