@@ -59,9 +59,9 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "registers are word-aligned, so address bits 1 and 0 are ignored. The writable fields (SHIFT and the STATUS flags that a 1 clears) lie in bits 4 to 0, so write data above bit 4 and the strobes of bytes 1 to 3 have nothing to write"
 
 # Hand-off views, rebuilt by make views and compared with the committed ones
-# The hand-off SDC files are committed too but not compared: they state the
-# run's measured clock arrivals as numbers, which move by tenths of a ps with
-# each detailed routing.
+# The hand-off SDC files state the run's measured clock arrivals as numbers,
+# so they are equal only when routing repeats exactly, as it does since the
+# placed database's free lists are put in order.
 [[rebuilt]]
 committed = "views/bevp.lef"
 built = "build/flow/views/bevp.lef"
@@ -69,3 +69,7 @@ built = "build/flow/views/bevp.lef"
 [[rebuilt]]
 committed = "views/bevp_*.lib"
 built = "build/flow/views/bevp_*.lib"
+
+[[rebuilt]]
+committed = "views/bevp_*.sdc"
+built = "build/flow/views/bevp_*.sdc"

@@ -16,19 +16,19 @@ if {![info exists bevp_corner]} {
 # late and early arrivals count from its gate output, because the timer
 # adds a generated clock's latency up to its own pin to every delay on it.
 # The flops are:
-# SS: u_mac.g_channel[3].u_channel.partial_q[34]$_DFF_P_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
-# TT: u_list.input_word[1][35]$_DFFE_PP_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
-# FF: u_gather.out_token[13]$_SDFF_PP0_/CLK and u_regs.s_axi_awready$_SDFF_PP0_/CLK
+# SS: u_list.input_word[1][59]$_DFFE_PP_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# TT: u_list.read_word[1][35]$_DFFE_PP_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# FF: u_list.read_word[1][37]$_DFFE_PP_/CLK and u_regs.s_axi_awready$_SDFF_PP0_/CLK
 #        mean    late   early
 set clk_arrivals {
-    SS { 217.71  234.15  201.28}
-    TT { 169.91  182.19  157.64}
-    FF { 144.70  155.26  134.13}
+    SS { 217.56  233.50  201.62}
+    TT { 169.77  181.36  158.18}
+    FF { 144.56  154.79  134.33}
 }
 set aclk_arrivals {
-    SS { 222.90   56.43   48.38}
-    TT { 171.75   44.94   38.65}
-    FF { 144.67   39.08   33.73}
+    SS { 222.57   56.41   48.36}
+    TT { 171.47   44.92   38.64}
+    FF { 144.41   39.17   33.83}
 }
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early

@@ -6,9 +6,9 @@ Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surrou
 
 The picture is drawn from the final database of run `clean-5` by `make picture-overview`: the macros, the standard-cell density in 5 um bins, and the signal pins by interface.
 
-**Signed off at run `clean-5`.** `make signoff` built the block from an empty build folder in a fresh clone at commit 04b48b1, in one run without a stop, and the sign-off gave SIGNOFF PASS with the outline goal: 28 checks passed, 6 had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every own check of `make final-checks` passed on the same database. A second draw of the DRC deck's windows (`signoff run --only drc --seed 7`, 75 other windows of 374) on its GDS passed too. The views in `views/` are those of `clean-5`.
+**Signed off at run `clean-5`.** `make signoff` built the block from an empty build folder in a fresh clone at commit 04b48b1, in one run without a stop, and the sign-off gave SIGNOFF PASS with the outline goal: 28 checks passed, 6 had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every own check of `make final-checks` passed on the same database. A second draw of the DRC deck's windows (`signoff run --only drc --seed 7`, 75 other windows of 374) on its GDS passed too. The views in `views/` are no longer those of `clean-5`: they were built by run `clean-6` at commit a169e9c, whose flow puts the placed database's free lists in order (see below), and are compared under `[[rebuilt]]` with the LEF, the three Liberty files and both hand-off SDC files.
 
-Still open: the release run (`make signoff`, `make views` and `signoff run signoff/bevp.toml --release` from an empty build folder at the release commit) has not been made, and the `v1.0` tag does not exist. Routing does not repeat from one run to the next. Runs `clean-4` and `clean-5` placed every cell and built the clock tree identically, but the global router stored the same guides in another order and the detailed router then drew other wires, so the ECO's repairs and the timing models differ between runs (one arc by 110 ps). The committed Liberty views are therefore not expected to pass the `rebuilt` check of the next whole run until routing repeats. `runs/closure.rst` gives the runs in order.
+Still open: the release run (`make signoff`, `make views` and `signoff run signoff/bevp.toml --release` from an empty build folder at the release commit) has not been made, and the `v1.0` tag does not exist. Routing did not repeat from one run to the next up to commit 04b48b1: global placement left the database's free lists in an order that changes from run to run, so the next stages' new cells took other slots and the detailed router drew other wires (runs `clean-4` and `clean-5`). Since commit a169e9c, `flow/canon_db.tcl` puts the free lists in order after global placement, and every stage up to global routing, and the ECO, gave byte-identical databases at 8 and at 4 threads. `runs/closure.rst` gives the runs in order.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
