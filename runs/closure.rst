@@ -201,7 +201,47 @@ Setup is +7.6 ps at SS (``u_gather.gen_lane[0].feature_q[108]`` to ``u_mac.g_cha
 
 ``signoff run --only drc --seed 7`` on the GDS of ``clean-5`` passed (75 other windows of 374, 1,435 s at 4 jobs). That draw found the M6.W.3 markers of ``clean-1``, and none is left.
 
-The views of this run are committed in ``views/``, and the LEF and the three Liberty files are now listed under ``[[rebuilt]]``. ``signoff run --only rebuilt`` on this run's build folder with that configuration passed (4 of 4 items). The same check on the build folder of ``clean-4``, whose views came from the same flow but other wires, passed the LEF and failed all three Liberty files, with 241 entries at SS, 183 at TT and 133 at FF outside 1%, the first of them on the check arcs of ``fill_valid``. The LEF of ``clean-4`` equals that of ``clean-5`` byte for byte, but the Liberty files do not: with other wires, the ECO repaired other paths, and the setup arc of ``fill_data[37]`` at SS reads -66.8 ps in ``clean-4`` and +43.4 ps in ``clean-5``. The hand-off SDC files differ in the measured clock arrivals by up to 0.6 ps. A rebuild from an empty build folder therefore does not give the committed Liberty views, and the next whole run is expected to fail ``rebuilt`` until routing repeats. The cause to work on is the order in which the global router stores its guides.
+The views of this run are committed in ``views/``, and the LEF and the three Liberty files are now listed under ``[[rebuilt]]``. ``signoff run --only rebuilt`` on this run's build folder with that configuration passed (4 of 4 items). The same check on the build folder of ``clean-4``, whose views came from the same flow but other wires, passed the LEF and failed all three Liberty files, with 241 entries at SS, 183 at TT and 133 at FF outside 1%, the first of them on the check arcs of ``fill_valid``. The LEF of ``clean-4`` equals that of ``clean-5`` byte for byte, but the Liberty files do not: with other wires, the ECO repaired other paths, and the setup arc of ``fill_data[37]`` at SS reads -66.8 ps in ``clean-4`` and +43.4 ps in ``clean-5``. The hand-off SDC files differ in the measured clock arrivals by up to 0.6 ps. A rebuild from an empty build folder therefore does not give the committed Liberty views, and the next whole run is expected to fail ``rebuilt`` until routing repeats. The guides' order was only a symptom: the cause lay in global placement, as the next section shows.
+
+Routing that repeats
+--------------------
+
+The layouts of ``clean-4`` and ``clean-5`` differed although every cell had the same master and place. The cause lies in global placement. Its timing-driven mode adds virtual buffers and removes them again, and the order of removal changes from run to run. The placement and the DEF stay the same, but the database's free lists do not: five global placements of the same input (``clean-4``, ``clean-5``, two reruns at 8 and 4 threads, and ``clean-6``) gave five databases that differ in about 1,000 bytes and write one identical DEF. The next stage's new cells, nets and pins take the free slots in free-list order, so the database's order differs from there on, and the detailed router, which reads cells and nets in that order, draws other wires. Resizing after placement is repeatable from one input: it gave one database in three runs from the ``clean-5`` placement (at 1, 1 and 8 threads), and the ``clean-4`` placement, fed to it again, gave the ``clean-4`` database.
+
+``flow/canon_db.tcl`` now runs after global placement, in an OpenROAD session of its own on a database not attached to the timer. It takes every free slot of the instance, pin and net tables with a dummy and frees them all in ascending order, so that the free lists depend only on which slots are free. It changes no placed object, checks that the counts of instances, pins and nets are unchanged, and stops if a table was not used up (``make canon-db-bad`` shows that failure with too few dummies: ``canon_db: the instance table was not used up``). The tables keep about 770,000 free instance slots and the placed database grows from 31 to 52 MB.
+
+What was compared, byte for byte:
+
+- the five placements above, after ``canon_db.tcl``: one identical database;
+- from that database, the stages of ``clean-6`` at 8 threads against a chain of the same stages at 4 threads (resizing, detailed placement, the clock tree and its repair, global routing and its guides): identical at each stage;
+- detailed routing of that global routing at 4 threads (52.5 minutes) against ``clean-6``'s at 8 threads (33.6 minutes): identical;
+- the ECO of ``clean-5``'s routed database, run again at 4 threads against its run at 8 threads: the same edits, and an identical database (the extracted SPEF differs only in its date line).
+
+The finishing stages (fill, the final report, the GDS) and the views were not run twice on one input outside whole runs; the release run below compares its views with those of ``clean-6``.
+
+Run clean-6
+-----------
+
+Run ``clean-6`` is ``make signoff`` in a fresh clone with an empty build folder at commit a169e9c, 8 threads. It reached the routed database in 1 hour 17 minutes (detailed routing 34 minutes, with no violation), the ECO's GDS 30 minutes later and its views 2 minutes after that. The flow's timing after routing read setup -11.2 ps at SS. The ECO took one round::
+
+  eco: 0 drivers of nets over their slew limit
+  eco: 1 clock nets with a register clock pin over 60 ps
+  eco: clknet_4_15__leaf_u_gather.gen_lane\[1\].u_feature_gate.gated_clk split, 4 of 8 sinks to eco_clock_split_0
+  eco: round 1, worst setup slack -11.2 ps before, 7.4 ps after
+  eco: round 1, worst hold slack 4.3 ps before, 12.5 ps after
+  eco: round 1, 593 nets to route again
+  eco: round 1 extracted, worst setup slack 7.5 ps, worst hold slack 12.1 ps
+
+The run was stopped as its sign-off run began, so that the release run could start from its views. Its first check lines were::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  FAIL  rebuilt      1 of 4 items passed, 1 s
+          fail views/bevp_ff.lib: 144 entries differ from build/flow/views/bevp_ff.lib: ...
+          fail views/bevp_ss.lib: 270 entries differ from build/flow/views/bevp_ss.lib: ...
+          fail views/bevp_tt.lib: 201 entries differ from build/flow/views/bevp_tt.lib: ...
+
+as expected, since the committed views were still those of ``clean-5``: the LEF was equal, and the Liberty files came from other wires. Commit 1b9191e commits this run's LEF, Liberty and SDC files and adds the two SDC files under ``[[rebuilt]]``.
 
 Before and after
 ----------------
