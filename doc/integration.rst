@@ -3,7 +3,7 @@ Okra-BEVP integration notes
 
 Okra-BEVP is delivered as one flat hard block on ASAP7. It is placed once in the SoC, beside the tile DMA and the NoC port, and it shares ``clk`` with them. The DMA fills a tile of 256 pixels into the block's banks and streams lists of (pixel, depth bin) pairs, and the block returns one INT8 result of 16 channels for each BEV cell and channel group. The register port is AXI4-Lite on a clock that the block divides from ``clk`` itself. Everything seen at the ports and registers is specified in the Okra-BEVP interface, and the structure behind it in the Okra-BEVP specification.
 
-Every figure below names the run that it comes from. Run ``clean-5`` (commit 04b48b1) is the routed database that gave SIGNOFF PASS.
+Every figure below names the run that it comes from. Run ``release-1`` (commit 1b9191e) is the routed database that gave SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -191,12 +191,12 @@ Each port has a budget, which is the part of the clock period that the block lea
 
 The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
 
-On run ``clean-5``, the Liberty views agree with the block's flat timing within 4.8 ps on every input and read output setup and hold up to 13.1 and 9.4 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 16.6 ps in flat timing, 15.4 ps of it common-path credit: their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 0.9 ps above their hold budget at FF. Keep your AXI4-Lite master's outputs inside the budget with that little margin in mind, or time this interface flat. The record of the views gives the comparison for every interface and corner.
+On run ``release-1``, the Liberty views agree with the block's flat timing within 4.8 ps on every input and read output setup and hold up to 13.0 and 9.4 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 16.6 ps in flat timing, 15.4 ps of it common-path credit: their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 1.0 ps above their hold budget at FF. Keep your AXI4-Lite master's outputs inside the budget with that little margin in mind, or time this interface flat. The record of the views gives the comparison for every interface and corner.
 
 Supply, IR drop and current
 ---------------------------
 
-The static IR drop inside the block was measured by the sign-off on run ``clean-5`` at SS (0.63 V) with the workload's power, with each SRAM counted at its Liberty power plus 2.0 mW, and with ideal supplies at the ten M9 pins of each net.
+The static IR drop inside the block was measured by the sign-off on run ``release-1`` at SS (0.63 V) with the workload's power, with each SRAM counted at its Liberty power plus 2.0 mW, and with ideal supplies at the ten M9 pins of each net.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ The drops of the block and of the SoC's grid add. If the chip holds the same 3% 
 Power
 -----
 
-Power was measured by the sign-off on run ``clean-5`` at SS, with the activity of the bench's ``workload`` run (far-field lists, 3,056 ns, 118.7 nJ). The activity comes from a simulation without cell delays, so glitch power is left out.
+Power was measured by the sign-off on run ``release-1`` at SS, with the activity of the bench's ``workload`` run (far-field lists, 3,056 ns, 118.7 nJ). The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -266,14 +266,14 @@ Scan is full, in eight chains. ``scan_mode`` is static and high for the whole te
      - 535
      - inverted
 
-The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``clean-5`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
+The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``release-1`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
 
 Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``shift``, with both high and ``clk`` at 10 ns. A capture cycle (``scan_mode`` high, ``scan_en`` low) was not timed as a mode of its own.
 
 Known limits
 ------------
 
-The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``clean-5``:
+The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``release-1``:
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ Plan the frame time on the list mix of your cameras, not on the far-field rate. 
 Hand-off note
 -------------
 
-All figures in this section come from run ``clean-5`` (commit 04b48b1): its final database and extracted parasitics (``6_final.odb`` and ``6_final.spef`` of the ECO stage), one corner per session, with 5% OCV and the specification's uncertainties. ``make clock-handoff`` measures them at SS, TT and FF. The TT corner uses the platform's TC NLDM libraries.
+All figures in this section come from run ``release-1`` (commit 1b9191e): its final database and extracted parasitics (``6_final.odb`` and ``6_final.spef`` of the ECO stage), one corner per session, with 5% OCV and the specification's uncertainties. ``make clock-handoff`` measures them at SS, TT and FF. The TT corner uses the platform's TC NLDM libraries.
 
 Slack of the ``stall_enable`` group, the paths from the registered stall to every clock-gate enable:
 
@@ -314,13 +314,13 @@ Slack of the ``stall_enable`` group, the paths from the registered stall to ever
      - TT (ps)
      - FF (ps)
    * - Setup
-     - +446.2
-     - +581.3
-     - +649.3
+     - +445.6
+     - +580.6
+     - +649.1
    * - Hold
-     - +135.1
-     - +93.0
-     - +68.4
+     - +135.3
+     - +93.3
+     - +68.7
 
 Insertion delay from the ``clk`` pin, as the late arrival with the 5% derate, which is the measure held to the specification's limits of 350 ps (``clk``) and 420 ps (``aclk``). No SRAM is clocked by ``aclk``. The SRAM figures are estimates, because the SRAM clock pins load the tree as their typical-only view states.
 
@@ -335,19 +335,19 @@ Insertion delay from the ``clk`` pin, as the late arrival with the 5% derate, wh
      - FF min / max / mean (ps)
    * - ``clk`` to flops
      - 4,235
-     - 186.3 / 288.2 / 234.0
-     - 144.1 / 232.3 / 182.4
-     - 120.6 / 204.3 / 155.2
+     - 187.0 / 287.6 / 233.8
+     - 144.7 / 231.7 / 182.3
+     - 121.1 / 203.8 / 155.1
    * - ``clk`` to SRAM clock pins (estimate)
      - 9
-     - 208.4 / 238.9 / 229.8
-     - 157.4 / 188.9 / 180.2
-     - 130.2 / 162.5 / 154.0
+     - 208.0 / 238.7 / 229.5
+     - 157.1 / 188.6 / 179.9
+     - 130.0 / 162.3 / 153.8
    * - ``aclk`` to flops
      - 54
-     - 236.7 / 242.0 / 239.1
-     - 181.7 / 186.9 / 184.0
-     - 152.5 / 157.9 / 154.9
+     - 236.3 / 241.8 / 238.7
+     - 181.3 / 186.7 / 183.7
+     - 152.2 / 157.7 / 154.6
 
 The port budgets count from the mean arrival over a clock's flops. Every arrival in the next two tables is taken midway between the early and the late arrival, as the sign-off takes it. The skew at the port registers is the largest distance of a port register from that mean. The sign-off holds it to 5% of the period (46.9 ps for ``clk``) over the registers of every port, the scan ports included.
 
@@ -360,29 +360,29 @@ The port budgets count from the mean arrival over a clock's flops. Every arrival
      - TT
      - FF
    * - ``clk``, mean over 4,235 flops
-     - 217.7
-     - 169.9
-     - 144.7
+     - 217.6
+     - 169.8
+     - 144.6
    * - ``clk``, skew at the 703 functional port registers
-     - 16.3
-     - 15.3
-     - 16.0
+     - 15.2
+     - 14.3
+     - 15.0
    * - ``clk``, skew with the scan ports (714 registers)
-     - 32.0
-     - 28.9
-     - 28.4
+     - 31.8
+     - 28.8
+     - 28.3
    * - ``aclk``, mean over 54 flops
-     - 222.6
-     - 171.6
-     - 144.5
+     - 222.3
+     - 171.3
+     - 144.3
    * - ``aclk``, skew at the 49 AXI4-Lite port registers
-     - 2.5
-     - 2.6
      - 2.7
+     - 2.7
+     - 2.8
 
-The latest port register is a scan chain end in the gather stage (``u_gather.gen_lane[1].feature_q[15]``), 32.0 ps after the mean at SS and 14.9 ps inside the bar. The sign-off run of ``clean-5`` reads 32.0, 28.9 and 28.4 ps for ``clk``. For ``aclk`` it reads 2.4 ps at SS, because its mean also counts the scan lockup latch (55 clock pins).
+The latest port register is a scan chain end in the gather stage (``u_gather.gen_lane[1].feature_q[15]``), 31.8 ps after the mean at SS and 15.1 ps inside the bar. The sign-off run of ``release-1`` reads 31.8, 28.8 and 28.3 ps for ``clk``. For ``aclk`` it reads 2.4 ps at SS, because its mean also counts the scan lockup latch (55 clock pins).
 
-The SoC's clock tree must balance the registers of the DMA and the NoC port that face the block against the block's mean flop arrival, not against its ``clk`` pin. Give the ``clk`` pin an insertion delay of 217.7 ps at SS (169.9 ps at TT, 144.7 ps at FF) in your clock tree tool, so that the tree reaches the pin that much earlier than the neighbors' flops. The mean arrival at the port registers of each interface shows how far each side sits from that reference:
+The SoC's clock tree must balance the registers of the DMA and the NoC port that face the block against the block's mean flop arrival, not against its ``clk`` pin. Give the ``clk`` pin an insertion delay of 217.6 ps at SS (169.8 ps at TT, 144.6 ps at FF) in your clock tree tool, so that the tree reaches the pin that much earlier than the neighbors' flops. The mean arrival at the port registers of each interface shows how far each side sits from that reference:
 
 .. list-table::
    :header-rows: 1
@@ -397,34 +397,34 @@ The SoC's clock tree must balance the registers of the DMA and the NoC port that
    * - ``fill_*``
      - ``clk``
      - 143
-     - 214.1
-     - 167.1
-     - 141.4
+     - 214.2
+     - 167.3
+     - 141.5
    * - ``list_*``
      - ``clk``
      - 265
-     - 215.2
-     - 169.2
-     - 144.3
+     - 215.4
+     - 169.3
+     - 144.5
    * - ``result_*``
      - ``clk``
      - 297
      - 222.6
-     - 172.8
-     - 146.3
+     - 172.9
+     - 146.4
    * - ``aclk_phase``
      - ``clk``
      - 1
-     - 219.6
-     - 170.6
-     - 143.9
+     - 219.9
+     - 170.8
+     - 144.1
    * - ``s_axi_*``
      - ``aclk``
      - 49
-     - 222.4
-     - 171.3
-     - 144.3
+     - 222.0
+     - 171.0
+     - 144.0
 
-At SS the port registers of ``fill`` arrive 3.6 ps before the mean, those of ``list`` 2.5 ps before and those of ``result`` 4.9 ps after it. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
+At SS the port registers of ``fill`` arrive 3.4 ps before the mean, those of ``list`` 2.2 ps before and those of ``result`` 5.0 ps after it. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
 
 These figures were taken on the routed database, not on the views in ``views/``.

@@ -233,7 +233,35 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (default draw and ``--seed 7``)
      - 19,058 (56%)
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``clean-5``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``repeat``
+     - 04b48b1 and a169e9c
+     - Stage reruns to find why routing did not repeat: global placement from one input at 8 and 4 threads, resizing from one placement, the ECO of ``clean-5`` at 4 threads, and the stages of ``clean-6`` after the canonical placement again at 4 threads, through detailed routing: byte-identical databases once the free lists were put in order (`record <closure.rst>`_)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``clean-6``
+     - a169e9c, sign-off at 1b9191e
+     - From an empty build folder to GDS, ECO and views with the free lists put in order; stopped as its sign-off began (``rebuilt`` failed against ``clean-5``'s views), its views committed, then its whole sign-off run: SIGNOFF PASS (`record <closure.rst>`_)
+     - +7.5
+     - 0
+     - +12.4
+     - 0
+     - 0 (default draw)
+     - 19,057 (56%)
+   * - ``release-1``
+     - 1b9191e (tag ``v1.0``)
+     - The release run: ``make signoff``, ``make views`` and ``signoff run --release`` from an empty build folder in a fresh clone: SIGNOFF PASS with ``--release``, the views rebuilt byte for byte, every own check passed (`record <closure.rst>`_)
+     - +7.5
+     - 0
+     - +12.4
+     - 0
+     - 0 (default draw)
+     - 19,057 (56%)
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``release-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 
@@ -246,4 +274,4 @@ The records below give the reasons and the figures behind each decision.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.
 - `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
 - `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
-- `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, and run ``clean-5``, signed off.
+- `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, run ``clean-5``, signed off, why routing did not repeat and how it does now, run ``clean-6``, and the release run ``release-1``.

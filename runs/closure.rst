@@ -206,18 +206,18 @@ The views of this run are committed in ``views/``, and the LEF and the three Lib
 Routing that repeats
 --------------------
 
-The layouts of ``clean-4`` and ``clean-5`` differed although every cell had the same master and place. The cause lies in global placement. Its timing-driven mode adds virtual buffers and removes them again, and the order of removal changes from run to run. The placement and the DEF stay the same, but the database's free lists do not: five global placements of the same input (``clean-4``, ``clean-5``, two reruns at 8 and 4 threads, and ``clean-6``) gave five databases that differ in about 1,000 bytes and write one identical DEF. The next stage's new cells, nets and pins take the free slots in free-list order, so the database's order differs from there on, and the detailed router, which reads cells and nets in that order, draws other wires. Resizing after placement is repeatable from one input: it gave one database in three runs from the ``clean-5`` placement (at 1, 1 and 8 threads), and the ``clean-4`` placement, fed to it again, gave the ``clean-4`` database.
+The layouts of ``clean-4`` and ``clean-5`` differed although every cell had the same master and place. The cause lies in global placement. Its timing-driven mode adds virtual buffers and removes them again, and the order of removal changes from run to run. The placement and the DEF stay the same, but the database's free lists do not: six global placements of the same input (``clean-4``, ``clean-5``, two reruns at 8 and 4 threads, ``clean-6`` and ``release-1``) gave six databases that differ in about 1,000 bytes and write one identical DEF. The next stage's new cells, nets and pins take the free slots in free-list order, so the database's order differs from there on, and the detailed router, which reads cells and nets in that order, draws other wires. Resizing after placement is repeatable from one input: it gave one database in three runs from the ``clean-5`` placement (at 1, 1 and 8 threads), and the ``clean-4`` placement, fed to it again, gave the ``clean-4`` database.
 
-``flow/canon_db.tcl`` now runs after global placement, in an OpenROAD session of its own on a database not attached to the timer. It takes every free slot of the instance, pin and net tables with a dummy and frees them all in ascending order, so that the free lists depend only on which slots are free. It changes no placed object, checks that the counts of instances, pins and nets are unchanged, and stops if a table was not used up (``make canon-db-bad`` shows that failure with too few dummies: ``canon_db: the instance table was not used up``). The tables keep about 770,000 free instance slots and the placed database grows from 31 to 52 MB.
+``flow/canon_db.tcl`` now runs after global placement, in an OpenROAD session of its own on a database not attached to the timer. It takes every free slot of the instance, pin and net tables with a dummy and frees them all in ascending order, so that the free lists depend only on which slots are free. It changes no placed object, checks that the counts of instances, pins and nets are unchanged, and stops if a table was not used up (``make canon-db-bad``, run on the placed database of ``release-1``, shows that failure with too few dummies: ``canon_db: the instance table was not used up`` and ``canon-db-bad: failed as expected``). The tables keep about 770,000 free instance slots and the placed database grows from 31 to 52 MB.
 
 What was compared, byte for byte:
 
-- the five placements above, after ``canon_db.tcl``: one identical database;
+- the six placements above, after ``canon_db.tcl``: one identical database;
 - from that database, the stages of ``clean-6`` at 8 threads against a chain of the same stages at 4 threads (resizing, detailed placement, the clock tree and its repair, global routing and its guides): identical at each stage;
 - detailed routing of that global routing at 4 threads (52.5 minutes) against ``clean-6``'s at 8 threads (33.6 minutes): identical;
 - the ECO of ``clean-5``'s routed database, run again at 4 threads against its run at 8 threads: the same edits, and an identical database (the extracted SPEF differs only in its date line).
 
-The finishing stages (fill, the final report, the GDS) and the views were not run twice on one input outside whole runs; the release run below compares its views with those of ``clean-6``.
+The finishing stages (fill, the final report, the GDS) and the views were not run twice on one input outside whole runs; the release run below rebuilt them in a whole run of its own.
 
 Run clean-6
 -----------
@@ -243,70 +243,138 @@ The run was stopped as its sign-off run began, so that the release run could sta
 
 as expected, since the committed views were still those of ``clean-5``: the LEF was equal, and the Liberty files came from other wires. Commit 1b9191e commits this run's LEF, Liberty and SDC files and adds the two SDC files under ``[[rebuilt]]``.
 
+The sign-off of this run's database was run afterwards in the same clone, moved to commit 1b9191e so that the committed views were its own (``signoff run signoff/bevp.toml -j 4 --out build/signoff-clean6``): SIGNOFF PASS, 30 passed, ``rebuilt`` 6 of 6, ``record`` 19 of 19 against the figures of ``clean-5``.
+
+Release run release-1
+---------------------
+
+Run ``release-1`` is the release run of issue 9 at commit 1b9191e, the commit tagged ``v1.0``: a fresh clone with an empty build folder, 8 threads, one script of three commands without a stop::
+
+  make signoff BEVP_CORES=8 SIGNOFF_CORES=8     22:59 to 01:11, exit 0
+  make views BEVP_CORES=8                       01:11 to 01:12, exit 0 (nothing to rebuild)
+  signoff run signoff/bevp.toml --release -j 8  01:12 to 01:32, exit 0
+
+``make signoff`` reached the routed database in 1 hour 9 minutes, the ECO's GDS 34 minutes later and its views 2 minutes after that; its sign-off run took about 20 minutes and ``make final-checks`` about 8. Each stage's database had the same checksum in the flow's log as in ``clean-6`` from the canonical placement on (global routing ``4283e6b6``, detailed routing ``04460386``, fill ``79b93532``), the ECO printed the same lines, and the six views were equal byte for byte to the committed ones. The sign-off run of ``make signoff`` ended ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, with ``rebuilt`` 6 of 6; ``record`` had nothing to compare because ``--record`` rewrote ``runs/signoff.csv``. Every own check of ``make final-checks`` passed, both views checks among them (``check_abstract: PASS, 0 failures``, ``check_timing_model: PASS, 0 failures``).
+
+The release run's lines::
+
+  signoff 1.6d: bevp (block, asap7)
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 58 s
+  PASS  size         2 of 2 items passed, 64 s
+  PASS  structure    7 of 7 items passed, 71 s
+  PASS  grid         7 of 7 items passed, 77 s
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  parasitics   3 of 3 items passed, 220 s
+  PASS  electrical   13 of 13 items passed, 220 s
+  PASS  slack        36 of 36 items passed, 222 s
+  PASS  corners      11 of 11 items passed, 223 s
+  PASS  equiv        6 of 6 items passed, 245 s
+  PASS  crossings    4 of 4 items passed, 292 s
+  PASS  macros       11 of 11 items passed, 311 s
+  PASS  bench        15 of 15 items passed, 355 s
+  PASS  lvs          7 of 7 items passed, 367 s
+  PASS  coverage     3 of 3 items passed, 462 s
+  PASS  power        3 of 3 items passed, 589 s
+  PASS  routing      5 of 5 items passed, 642 s
+  PASS  exceptions   3 of 3 items passed, 678 s
+  PASS  constrained  19 of 19 items passed, 678 s
+  PASS  clocks       16 of 16 items passed, 678 s
+  PASS  sdc          20 of 20 items passed, 679 s
+  PASS  ir           2 of 2 items passed, 809 s
+  PASS  gatesim      24 of 24 items passed, 857 s
+  PASS  rtl          6 of 6 items passed, 978 s
+  PASS  mutants      2 of 2 items passed, 1174 s
+  PASS  drc          3 of 3 items passed, 1226 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS bevp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its notes (left out above) are those of every run: the SRAM paths, power and IR drop are estimates on the typical-only SRAM model, LVS traces metal and vias with no device extraction, the DRC deck ran on 75 of 374 windows with 36,253 markers in the 16 rules that stock blocks break, equivalence and the RTL comparison hold scan off, and ``rst_n`` is a crossing listed with a reason and not verified. The release run judged the same checks as a plain run of this configuration, with nothing open: ``signoff/pending`` is empty. No fault is listed, so ``faults`` had nothing to judge.
+
+Setup is +7.5 ps at SS (``u_issue.prefetch_read_pointer[0]`` to ``u_issue.address_q[0][2]``), hold +12.4 ps at FF (the scan path from ``u_gather.gen_lane[0].feature_q[96]`` to ``u_gather.gen_lane[1].feature_q[109]``), the worst data slew at SS 310.9 ps (limit 320 ps), the port-register skew 31.8 / 28.8 / 28.3 ps at SS / TT / FF, and the worst register clock pin slew 47.5 ps at TT.
+
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 16 18 14
+   :widths: 30 16 14 14 14 12
 
    * - Figure (sign-off unless named)
      - ``full-2-eco``
      - ``clean-3``
      - ``clean-5``
+     - ``release-1``
      - Aim or limit
    * - Setup slack, SS
      - +12.7 ps
      - +8.2 ps
      - +7.6 ps
+     - +7.5 ps
      - >= 0
    * - Hold slack, FF
      - +5.2 ps
      - +11.2 ps
      - +12.3 ps (a scan path between gather lanes 2 and 1)
+     - +12.4 ps (a scan path between gather lanes 0 and 1)
      - >= 0, aim 10 ps
    * - Skew at ``clk`` port registers, SS / TT / FF
      - 46.4 / 39.9 / 37.2 ps
      - 32.3 / 29.2 / 28.8 ps
      - 32.0 / 28.9 / 28.4 ps
+     - 31.8 / 28.8 / 28.3 ps
      - 46.9 ps, aim 42.2 ps
    * - Worst register clock pin slew, TT
      - 47.5 ps (70.9 ps before its ECO)
      - 48.8 ps
      - 48.4 ps
+     - 47.5 ps
      - 60 ps
    * - Worst data slew, SS
      - within the limit after its ECO (365 ps before)
      - not recorded
      - 312.2 ps
+     - 310.9 ps
      - 320 ps
    * - ``clk`` insertion to flops, SS, min / max / mean (``make clock-handoff``)
      - 160.7 / 282.3 / 222.7 ps
      - 186.8 / 287.9 / 234.0 ps
      - 186.3 / 288.2 / 234.0 ps
+     - 187.0 / 287.6 / 233.8 ps
      - 350 ps
    * - ``aclk`` insertion, SS, max (``make clock-handoff``)
      - 216.9 ps
      - 242.0 ps
      - 242.0 ps
+     - 241.8 ps
      - 420 ps
    * - ``stall_enable`` setup / hold, SS (``make clock-handoff``)
      - +454.3 / +127.1 ps
      - +444.2 / +134.6 ps
      - +446.2 / +135.1 ps
+     - +445.6 / +135.3 ps
      - reported
    * - ``stall_enable`` setup / hold, FF (``make clock-handoff``)
      - +637.0 / +73.3 ps
      - +648.0 / +68.1 ps
      - +649.3 / +68.4 ps
+     - +649.1 / +68.7 ps
      - reported
    * - ECO changes
      - 1 driver resized, 1 leaf split, 3 port buffers
      - 1 leaf split, 3 hold buffers, one round
      - 1 leaf split and the hold repair, one round
+     - 1 leaf split and the hold repair, one round
      - none left by the flow
    * - IR drop, VDD / VSS
      - 0.77 / 0.85%
+     - 0.77 / 0.71%
      - 0.77 / 0.71%
      - 0.77 / 0.71%
      - 3%
@@ -314,9 +382,11 @@ Before and after
      - 55,207
      - 56,077
      - 56,068
+     - 56,061
      - about 50,000
    * - Power on the workload
      - 38.6 mW
+     - 38.8 mW
      - 38.8 mW
      - 38.8 mW
      - reported
@@ -324,9 +394,11 @@ Before and after
      - 36,118 um²
      - 36,118 um²
      - 36,118 um²
+     - 36,118 um²
      - 36,115 to 36,121 um²
    * - Routing, DRC and LVS
      - clean
      - failed on the ECO's rewritten wires
+     - clean
      - clean
      - clean

@@ -3,16 +3,16 @@ bevp,bench_latency_cycles,10
 bevp,bench_nearfield_pairs_per_lane,0.478
 bevp,bench_pairs_per_lane,0.932
 bevp,bench_random_pairs_per_lane,0.745
-bevp,cell_area_um2,7119.88
+bevp,cell_area_um2,7119.17
 bevp,core_area_um2,34481.2
 bevp,die_area_um2,36118.1
 bevp,excepted_endpoints,570
 bevp,exceptions,4
-bevp,hold_slack_ns,0.012283
+bevp,hold_slack_ns,0.01238
 bevp,max_delays_ns,10.938
 bevp,period_ns,0.938
-bevp,power_mw,38.8454
-bevp,setup_slack_ns,0.007597
+bevp,power_mw,38.8464
+bevp,setup_slack_ns,0.007475
 bevp,synth_cells,53157
 bevp,timed_endpoints,19986
-bevp,wire_length_um,366554
+bevp,wire_length_um,366584

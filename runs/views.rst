@@ -368,7 +368,7 @@ Not checked
 Views of run clean-5
 --------------------
 
-``make signoff`` of run ``clean-5`` (commit 04b48b1) built the views from its own ECO database and ran ``make check-views`` on them within ``make final-checks``. Both checks passed (``check_abstract: PASS, 0 failures`` and ``check_timing_model: PASS, 0 failures``), and the four hand-off SDC sessions read alone in OpenSTA. The LEF, the three Liberty files and the two SDC files of that run are the ones committed in ``views/``. Every sign-off run now rebuilds the LEF and the Liberty files and compares them under ``[[rebuilt]]``. The SDC files are not compared, because their measured clock arrivals move with each routing (by up to 0.63 ps between ``clean-4`` and ``clean-5``). Nor do the Liberty files repeat from one whole run to the next, as the record of the closure runs shows.
+``make signoff`` of run ``clean-5`` (commit 04b48b1) built the views from its own ECO database and ran ``make check-views`` on them within ``make final-checks``. Both checks passed (``check_abstract: PASS, 0 failures`` and ``check_timing_model: PASS, 0 failures``), and the four hand-off SDC sessions read alone in OpenSTA. The LEF, the three Liberty files and the two SDC files of that run were committed in ``views/`` at commit fc68364, until those of ``clean-6`` replaced them at commit 1b9191e. From fc68364 every sign-off run rebuilt the LEF and the Liberty files and compared them under ``[[rebuilt]]``. The SDC files were not compared then, because their measured clock arrivals moved with each routing (by up to 0.63 ps between ``clean-4`` and ``clean-5``). Nor did the Liberty files repeat from one whole run to the next, until the flow put the placed database's free lists in order (see the record of the closure runs).
 
 The Liberty views read every input within 4.8 ps of flat timing, and outputs from +2.1 to +13.1 ps against it, better on the whole for the reason given above. The AXI4-Lite inputs at FF hold by 16.6 ps flat, of which 15.4 ps is common-path credit, and by 0.9 ps in the Liberty view; in run ``full-2-eco`` the view read them 6.8 ps short. Slack in ps, flat timing with the credit taken out:
 
@@ -580,3 +580,219 @@ The Liberty views read every input within 4.8 ps of flat timing, and outputs fro
      - 320.8
      - 65.0
      - 70.8
+
+Views of run release-1
+----------------------
+
+``make signoff`` of run ``release-1`` (commit 1b9191e) built the views from its own ECO database and ran ``make check-views`` on them within ``make final-checks``, which took 8 minutes. Both checks passed (``check_abstract: PASS, 0 failures`` and ``check_timing_model: PASS, 0 failures``), and the four hand-off SDC sessions read alone in OpenSTA. The views committed in ``views/`` were built by run ``clean-6`` (commit a169e9c) from the same files; this run rebuilt all six (the LEF, the three Liberty files and the two SDC files) byte for byte, and its sign-off check ``rebuilt`` compared all six and passed.
+
+The Liberty views read every input within 4.8 ps of flat timing, and outputs from +2.1 to +13.0 ps against it, better on the whole for the reason given above. The AXI4-Lite inputs at FF hold by 16.6 ps flat, of which 15.4 ps is common-path credit, and by 1.0 ps in the Liberty view; in run ``full-2-eco`` the view read them 6.8 ps short. Slack in ps, flat timing with the credit taken out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - Interface
+     - Corner
+     - Setup, flat
+     - Setup, Liberty
+     - Hold, flat
+     - Hold, Liberty
+   * - Fill inputs
+     - SS
+     - 41.6
+     - 40.8
+     - 42.9
+     - 47.5
+   * - Fill inputs
+     - TT
+     - 152.1
+     - 152.4
+     - 25.5
+     - 26.3
+   * - Fill inputs
+     - FF
+     - 199.4
+     - 199.9
+     - 14.0
+     - 13.3
+   * - Fill outputs
+     - SS
+     - 265.2
+     - 276.5
+     - 178.7
+     - 186.2
+   * - Fill outputs
+     - TT
+     - 336.4
+     - 342.8
+     - 123.0
+     - 129.8
+   * - Fill outputs
+     - FF
+     - 377.5
+     - 381.3
+     - 89.3
+     - 94.7
+   * - List inputs
+     - SS
+     - 31.1
+     - 30.5
+     - 58.2
+     - 61.7
+   * - List inputs
+     - TT
+     - 166.3
+     - 167.2
+     - 30.3
+     - 31.1
+   * - List inputs
+     - FF
+     - 238.5
+     - 240.2
+     - 16.3
+     - 15.7
+   * - List outputs
+     - SS
+     - 361.9
+     - 374.9
+     - 130.6
+     - 138.0
+   * - List outputs
+     - TT
+     - 418.0
+     - 426.0
+     - 87.5
+     - 93.2
+   * - List outputs
+     - FF
+     - 451.6
+     - 457.8
+     - 62.5
+     - 66.5
+   * - Result inputs
+     - SS
+     - 24.4
+     - 23.3
+     - 114.7
+     - 118.2
+   * - Result inputs
+     - TT
+     - 113.2
+     - 113.6
+     - 76.0
+     - 77.1
+   * - Result inputs
+     - FF
+     - 154.5
+     - 155.5
+     - 49.3
+     - 49.2
+   * - Result outputs
+     - SS
+     - 236.0
+     - 244.2
+     - 102.4
+     - 110.6
+   * - Result outputs
+     - TT
+     - 301.4
+     - 305.6
+     - 68.2
+     - 75.5
+   * - Result outputs
+     - FF
+     - 340.3
+     - 342.6
+     - 48.6
+     - 55.3
+   * - AXI4-Lite inputs
+     - SS
+     - 690.3
+     - 687.9
+     - 19.3
+     - 24.0
+   * - AXI4-Lite inputs
+     - TT
+     - 825.0
+     - 824.9
+     - 9.1
+     - 10.6
+   * - AXI4-Lite inputs
+     - FF
+     - 896.6
+     - 897.2
+     - 1.3
+     - 1.0
+   * - AXI4-Lite outputs
+     - SS
+     - 811.2
+     - 819.5
+     - 100.8
+     - 110.2
+   * - AXI4-Lite outputs
+     - TT
+     - 898.5
+     - 902.7
+     - 67.9
+     - 75.9
+   * - AXI4-Lite outputs
+     - FF
+     - 949.6
+     - 951.8
+     - 48.4
+     - 55.4
+   * - ``aclk_phase``
+     - SS
+     - 395.7
+     - 404.8
+     - 107.2
+     - 114.5
+   * - ``aclk_phase``
+     - TT
+     - 439.7
+     - 444.4
+     - 71.7
+     - 78.3
+   * - ``aclk_phase``
+     - FF
+     - 466.9
+     - 469.2
+     - 51.0
+     - 57.0
+   * - Scan inputs
+     - SS
+     - 151.8
+     - 150.4
+     - 17.5
+     - 22.0
+   * - Scan inputs
+     - TT
+     - 279.4
+     - 279.7
+     - 17.1
+     - 18.9
+   * - Scan inputs
+     - FF
+     - 347.4
+     - 348.6
+     - 13.8
+     - 13.9
+   * - Scan outputs
+     - SS
+     - 163.4
+     - 172.3
+     - 137.2
+     - 143.2
+   * - Scan outputs
+     - TT
+     - 261.0
+     - 265.5
+     - 90.5
+     - 96.4
+   * - Scan outputs
+     - FF
+     - 320.1
+     - 322.2
+     - 64.4
+     - 70.2

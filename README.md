@@ -4,34 +4,36 @@ Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surrou
 
 <img src="runs/overview-small.png" alt="bevp overview: eight SRAM banks along the north edge, the list FIFO at the west end of the logic band, fill and list pins on the west edge, result pins on the east edge, AXI4-Lite, clock, reset and scan pins on the south edge" width="480">
 
-The picture is drawn from the final database of run `clean-5` by `make picture-overview`: the macros, the standard-cell density in 5 um bins, and the signal pins by interface.
+The picture is drawn from the final database of run `release-1` by `make picture-overview`: the macros, the standard-cell density in 5 um bins, and the signal pins by interface.
 
-**Signed off at run `clean-5`.** `make signoff` built the block from an empty build folder in a fresh clone at commit 04b48b1, in one run without a stop, and the sign-off gave SIGNOFF PASS with the outline goal: 28 checks passed, 6 had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every own check of `make final-checks` passed on the same database. A second draw of the DRC deck's windows (`signoff run --only drc --seed 7`, 75 other windows of 374) on its GDS passed too. The views in `views/` are no longer those of `clean-5`: they were built by run `clean-6` at commit a169e9c, whose flow puts the placed database's free lists in order (see below), and are compared under `[[rebuilt]]` with the LEF, the three Liberty files and both hand-off SDC files.
+**Released as 1.0 at commit 1b9191e, tag `v1.0`, run `release-1`.** In a fresh clone with an empty build folder at that commit, `make signoff` built the block to GDS and the views in one run without a stop (2 hours 12 minutes at 8 threads) and its sign-off gave SIGNOFF PASS with the outline goal; every own check of `make final-checks` passed; `make views` found the views up to date; and `signoff run signoff/bevp.toml --release` gave SIGNOFF PASS with nothing open. The sign-off check `rebuilt` found the LEF, the three Liberty files and the two hand-off SDC files equal to those committed in `views/`, which run `clean-6` had built from the same files. `runs/closure.rst` records the run, with the tool's own lines.
 
-Still open: the release run (`make signoff`, `make views` and `signoff run signoff/bevp.toml --release` from an empty build folder at the release commit) has not been made, and the `v1.0` tag does not exist. Routing did not repeat from one run to the next up to commit 04b48b1: global placement left the database's free lists in an order that changes from run to run, so the next stages' new cells took other slots and the detailed router drew other wires (runs `clean-4` and `clean-5`). Since commit a169e9c, `flow/canon_db.tcl` puts the free lists in order after global placement, and every stage up to global routing, and the ECO, gave byte-identical databases at 8 and at 4 threads. `runs/closure.rst` gives the runs in order.
+Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: timing-driven global placement left the database's free lists in an order that changed from run to run, so the next stages' new cells took other slots and the detailed router drew other wires (runs `clean-4` and `clean-5`, both from the same files). `flow/canon_db.tcl` now puts the free lists in order after global placement. Six global placements then gave one database, each later stage gave byte-identical databases at 8 and at 4 threads, and `release-1` rebuilt `clean-6`'s routed database and views exactly.
+
+What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in `doc/integration.rst` and `runs/closure.rst`: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
 ## Targets and measured results
 
-Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates. Every figure is from run `clean-5` (commit 04b48b1) unless the row names another.
+Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV, and the uncertainties of the specification. Figures that involve the SRAMs rest on their typical-only timing view (derated by 10%) and on the 2.0 mW per SRAM of the specification, so they are estimates. Every figure is from run `release-1` (commit 1b9191e) unless the row names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | `make signoff` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`: 30 checks passed, 4 not applicable (frozen, antenna, levels, faults); `rebuilt` found all six committed views equal | `signoff run --release` |
 | Clock | 938 ps (1,066 MHz) | timed at 938 ps in `func`, 10 ns in `shift` | sign-off |
-| Setup slack at SS | >= 0 | +7.6 ps (`u_gather.gen_lane[0].feature_q[108]` to `u_mac.g_channel[13].u_channel.partial_q[11]`) | sign-off |
-| Hold slack at FF | >= 0 | +12.3 ps (a scan path from `u_gather.gen_lane[2].feature_q[126]` to `u_gather.gen_lane[1].feature_q[122]`), above the 10 ps aim | sign-off |
-| `stall_enable` group slack | reported at SS and FF | setup +446.2 ps (SS), +649.3 ps (FF); hold +135.1 ps (SS), +68.4 ps (FF) | `make clock-handoff` |
-| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk to flops 288.2 ps at SS (mean 234.0), 204.3 ps at FF; to SRAM clock pins 238.9 ps at SS (estimate); aclk 242.0 ps at SS, 157.9 ps at FF | `make clock-handoff` |
-| Skew at port registers | within the sign-off bar (46.9 ps) | 32.0 ps at SS, 28.9 ps at TT, 28.4 ps at FF (largest distance from the mean) | sign-off |
-| Clock pin slew | 60 ps at TT (sign-off) | 48.4 ps at TT | sign-off |
+| Setup slack at SS | >= 0 | +7.5 ps (`u_issue.prefetch_read_pointer[0]` to `u_issue.address_q[0][2]`) | sign-off |
+| Hold slack at FF | >= 0 | +12.4 ps (a scan path from `u_gather.gen_lane[0].feature_q[96]` to `u_gather.gen_lane[1].feature_q[109]`), above the 10 ps aim | sign-off |
+| `stall_enable` group slack | reported at SS and FF | setup +445.6 ps (SS), +649.1 ps (FF); hold +135.3 ps (SS), +68.7 ps (FF) | `make clock-handoff` |
+| Insertion delay | clk <= 350 ps, aclk <= 420 ps | clk to flops 287.6 ps at SS (mean 233.8), 203.8 ps at FF; to SRAM clock pins 238.7 ps at SS (estimate); aclk 241.8 ps at SS, 157.7 ps at FF | `make clock-handoff` |
+| Skew at port registers | within the sign-off bar (46.9 ps) | 31.8 ps at SS, 28.8 ps at TT, 28.3 ps at FF (largest distance from the mean) | sign-off |
+| Clock pin slew | 60 ps at TT (sign-off) | 47.5 ps at TT | sign-off |
 | Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | bench `workload` |
 | Issue to accumulator | <= 9 cycles | 5 cycles over 192 pairs, with an add on every cycle | `make issue-latency` |
-| Placed cells | about 50,000 | 56,068 placed (taps and fill left out), 53,157 after synthesis | sign-off |
+| Placed cells | about 50,000 | 56,061 placed (taps and fill left out), 53,157 after synthesis | sign-off |
 | Scan | full scan, eight chains | 8 chains of 535 and 536 flops, one lockup latch; every chain shifts through the final netlist | `make scan-shift` |
 | Control outputs after reset | none unknown (four-state) | none unknown | `make reset-x` |
-| SLVT share | <= 35% of cells | 7.7% (4,311 of 56,068) | `make final-checks` |
+| SLVT share | <= 35% of cells | 7.7% (4,320 of 56,061) | `make final-checks` |
 | Utilization | 54% at start | 54.6% at floorplan (taps included), 55.8% at sign-off | floorplan check, sign-off |
 | Outline | 1.3:1, long side east-west; die 36,115 to 36,121 um² | core 211.788 x 162.810 um (1.301), die 216.108 x 167.130 um (36,118 um²), fixed in the flow settings | sign-off goal, floorplan check |
 | Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (367 mm), supply straps up to M9 | sign-off |
@@ -41,7 +43,7 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
 | Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off |
 
-The runs, their ECO logs and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
+The runs, their ECO logs, the release run's own lines and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
 
 ## RTL freeze
 
@@ -91,6 +93,7 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make synth`, `make floorplan`, `make place` | Run the flow to that stage in `build/flow` |
 | `make check-floorplan` | Hold the placed block to its floorplan and scan targets |
 | `make check-floorplan-bad` | Show that check failing on a floorplan whose die is 2 um wider |
+| `make canon-db-bad` | Show the placed database's free-list step (`flow/canon_db.tcl`, run by `make place`) failing when told to use too few dummies |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | The sign-off function checks on the RTL |
 | `make sim-lanes` | The bench at LANES = 2 and 3 |
