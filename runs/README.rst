@@ -258,7 +258,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - +12.4
      - 0
-     - 0 (default draw)
+     - 0 (default draw and ``--seed 7``)
      - 19,057 (56%)
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``release-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.

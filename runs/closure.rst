@@ -299,6 +299,8 @@ Its notes (left out above) are those of every run: the SRAM paths, power and IR 
 
 Setup is +7.5 ps at SS (``u_issue.prefetch_read_pointer[0]`` to ``u_issue.address_q[0][2]``), hold +12.4 ps at FF (the scan path from ``u_gather.gen_lane[0].feature_q[96]`` to ``u_gather.gen_lane[1].feature_q[109]``), the worst data slew at SS 310.9 ps (limit 320 ps), the port-register skew 31.8 / 28.8 / 28.3 ps at SS / TT / FF, and the worst register clock pin slew 47.5 ps at TT.
 
+After the release run, ``signoff run signoff/bevp.toml --only drc --seed 7 -j 4 --out build/signoff-seed7`` on the same GDS drew 75 other windows of 374 and passed (``PASS  drc  3 of 3 items passed, 1058 s``; 37,381 markers in the 16 stock rules). ``make canon-db-bad`` ran on the same build folder then.
+
 Before and after
 ----------------
 

@@ -39,7 +39,7 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
 | Routing layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only (367 mm), supply straps up to M9 | sign-off |
 | Static IR drop | <= 3% per rail, SRAMs at 2.0 mW | 0.77% (VDD), 0.71% (VSS), estimate | sign-off |
 | Power on the workload | reported | 38.8 mW at SS, 26.0 mW of it the SRAMs at 2.0 mW each (estimate) | sign-off |
-| DRC and LVS | clean | default draw (75 of 374 windows) and `--seed 7`: no marker outside the 16 rules that stock blocks break; LVS clean | sign-off |
+| DRC and LVS | clean | default draw (75 of 374 windows) and `--seed 7` (75 others): no marker outside the 16 rules that stock blocks break; LVS clean | sign-off, `signoff run --only drc --seed 7` |
 | Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off |
 
