@@ -254,7 +254,7 @@ Run ``release-1`` is the release run of issue 9 at commit 1b9191e, the commit ta
   make views BEVP_CORES=8                       01:11 to 01:12, exit 0 (nothing to rebuild)
   signoff run signoff/bevp.toml --release -j 8  01:12 to 01:32, exit 0
 
-``make signoff`` reached the routed database in 1 hour 9 minutes, the ECO's GDS 34 minutes later and its views 2 minutes after that; its sign-off run took about 20 minutes and ``make final-checks`` about 8. Each stage's database had the same checksum in the flow's log as in ``clean-6`` from the canonical placement on (global routing ``4283e6b6``, detailed routing ``04460386``, fill ``79b93532``), the ECO printed the same lines, and the six views were equal byte for byte to the committed ones. The sign-off run of ``make signoff`` ended ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, with ``rebuilt`` 6 of 6; ``record`` had nothing to compare because ``--record`` rewrote ``runs/signoff.csv``. Every own check of ``make final-checks`` passed, both views checks among them (``check_abstract: PASS, 0 failures``, ``check_timing_model: PASS, 0 failures``).
+``make signoff`` reached the routed database in 1 hour 9 minutes, the ECO's GDS 34 minutes later and its views 2 minutes after that; its sign-off run took about 20 minutes and ``make final-checks`` about 8. Each stage's database had the same checksum in the flow's log as in ``clean-6`` from the canonical placement on (global routing ``4283e6b6``, detailed routing ``04460386``, fill ``79b93532``), the ECO printed the same lines, the routed and final databases of both the base and the ECO stage compared equal byte for byte with ``clean-6``'s, and the six views were equal byte for byte to the committed ones. The sign-off run of ``make signoff`` ended ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, with ``rebuilt`` 6 of 6; ``record`` had nothing to compare because ``--record`` rewrote ``runs/signoff.csv``. Every own check of ``make final-checks`` passed, both views checks among them (``check_abstract: PASS, 0 failures``, ``check_timing_model: PASS, 0 failures``).
 
 The release run's lines::
 
