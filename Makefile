@@ -3,13 +3,17 @@
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test-model function sim-lanes cases bound signoff
+.PHONY: ci test-model function functions sim-lanes cases bound signoff
 
 include flow/flow.mk
 include flow/views.mk
 
 # Run what CI runs
-ci: test-model function sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flow
+ci: test-model eco1-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flow
+
+# Run the function checks of release 1.0 and of change 1.1 side by side
+functions:
+	$(MAKE) --no-print-directory -j 2 function eco1-function
 
 # Test the reference model
 test-model:
@@ -40,3 +44,5 @@ signoff: eco
 	signoff run signoff/bevp.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
+
+include eco/eco1.mk

@@ -1,7 +1,7 @@
 Okra-BEVP interface
 ===================
 
-Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
+Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers of revision 2, which adds an optional clamp of negative results. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
 
 Ports
 -----
@@ -143,10 +143,10 @@ The two resets are separate domains. Both pins are sampled on ``clk`` through sy
      - ``s_axi_aresetn`` alone (register domain)
    * - Cleared
      - List FIFO and its buffers, the open cell, every pair and result in flight, the result buffer, fill ownership
-     - SHIFT, STATUS error bits, the counters WORDS, PAIRS and CELLS, and every AXI4-Lite transaction in progress
+     - SHIFT, CONTROL (revision 2), STATUS error bits, the counters WORDS, PAIRS and CELLS, and every AXI4-Lite transaction in progress
    * - Kept
-     - SHIFT, STATUS, the counters and the bank contents
-     - Everything in the compute domain: traffic goes on, and the next result that closes uses SHIFT = 0
+     - SHIFT, CONTROL, STATUS, the counters and the bank contents
+     - Everything in the compute domain: traffic goes on, and the next result that closes uses SHIFT = 0 and RELU = 0
    * - Ports during reset
      - ``list_ready``, ``fill_ready`` and ``result_valid`` low
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``aclk_phase`` low
@@ -278,10 +278,12 @@ The result is then
 
 where the division is an arithmetic shift right by SHIFT (0 to 31), the rounding is half to even on the bits shifted out (none when SHIFT is 0), and the saturation clamps to -128 to 127. With SHIFT = 2, for example, a sum of 6 (1.5) gives 2, a sum of 10 (2.5) gives 2, and a sum of -6 (-1.5) gives -2.
 
+With RELU set in CONTROL (revision 2), a channel whose y_c is negative is written as 0. The clamp acts on the rounded and saturated value, so with SHIFT = 2 a sum of -6 gives 0, and a sum of -2 (-0.5), which rounds to 0, also gives 0. With RELU at 0 every result is exactly that of revision 1.
+
 Registers
 ---------
 
-The registers sit on the AXI4-Lite port at word-aligned byte addresses. Address bits [1:0] are ignored. Unmapped addresses read as zero, writes to read-only and unmapped addresses are ignored, and every response is OKAY. A write takes effect only in the bytes that ``s_axi_wstrb`` enables.
+The registers sit on the AXI4-Lite port at word-aligned byte addresses from 0x000 to 0x018. Address bits [1:0] are ignored. Addresses from 0x01C up are unmapped. Unmapped addresses read as zero, writes to read-only and unmapped addresses are ignored, and every response is OKAY. A write takes effect only in the bytes that ``s_axi_wstrb`` enables.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +295,10 @@ The registers sit on the AXI4-Lite port at word-aligned byte addresses. Address 
      - Reset
      - Content
    * - 0x000
-     - ID
+     - ID (revision 2)
      - RO
-     - 0x4256_0n01
-     - [31:16] 0x4256, [11:8] LANES (n), [7:0] revision 1
+     - 0x4256_0n02 (0x4256_0402 at four lanes)
+     - [31:16] 0x4256, [11:8] LANES (n), [7:0] revision (2)
    * - 0x004
      - SHIFT
      - RW
@@ -322,6 +324,11 @@ The registers sit on the AXI4-Lite port at word-aligned byte addresses. Address 
      - RO
      - 0
      - Results transferred at the result port
+   * - 0x018
+     - CONTROL (revision 2)
+     - RW
+     - 0
+     - [0] RELU, write negative result channels as 0. Bits [31:1] read 0.
 
 BUSY is high while any list word, pair or result is held anywhere in the block. FILL_OWNED is high while the fill unit owns the banks. The counters are 32 bits wide and wrap, and only the register-domain reset returns them to zero. They count events at the ``clk`` rate, so an event in any ``clk`` cycle is counted. A pair word with three valid slots inside an open cell adds 1 to WORDS and 3 to PAIRS.
 
@@ -349,9 +356,9 @@ Where requests meet
    * - ``rst_n`` against traffic
      - As in Resets. A word, beat or result taken on the edge before the reset reaches the logic is discarded.
    * - ``s_axi_aresetn`` against traffic
-     - As in Resets. Compute goes on, and results that close from then on use SHIFT = 0.
-   * - A SHIFT write against results in flight
-     - A result uses the SHIFT value held when its cell closes at the accumulator. Results already past that point keep the old value, and a cell that closes within four ``clk`` cycles of the write may take either value. Write SHIFT between passes.
+     - As in Resets. Compute goes on, and results that close from then on use SHIFT = 0 and RELU = 0.
+   * - A SHIFT or CONTROL write against results in flight (CONTROL in revision 2)
+     - SHIFT and RELU are both sampled on every ``clk`` edge that the stall does not hold, so a result uses the values held when its cell closes at the accumulator. Results already past that point keep the old values, and a cell that closes within four ``clk`` cycles of a write may take the old or the new value. Write SHIFT and CONTROL between passes.
    * - A STATUS clear against an error in the same cycle
      - The clear takes effect once, on the ``clk`` edge that is also the ``aclk`` edge of the write. An error on that same edge wins, and the bit stays set.
    * - A read and a write of one register on one ``aclk`` edge
@@ -394,3 +401,15 @@ issue cycles, where D_b is the number of distinct pixels that the cell asks of d
      - 0.25
 
 The rate target of at least 0.8 pairs per lane per cycle applies to far-field lists. Near-field and random lists run at their bound or below it, which is the known limit of banking the depth words by bin.
+
+Changes in revision 2
+---------------------
+
+Revision 2 adds a clamp of negative results to the requantizer, switched on by the RELU bit of a new CONTROL register. The places marked (revision 2) above are the ones that differ from revision 1:
+
+- CONTROL is mapped at 0x018, which revision 1 left unmapped. Unmapped addresses now start at 0x01C.
+- ID reads revision 2.
+- With RELU set, a negative result channel is written as 0 (Arithmetic).
+- The register-domain reset clears CONTROL, and a CONTROL write meets results in flight in the same way as a SHIFT write.
+
+Ports, pins and the block's outline are unchanged. With RELU at 0 the block computes exactly as revision 1, so software written for revision 1 runs unchanged once it accepts revision 2 in ID. RELU has a register of its own rather than a spare bit of SHIFT, because software that writes stray bits above SHIFT[4:0] must not turn the clamp on.

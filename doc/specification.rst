@@ -3,7 +3,7 @@ Okra-BEVP specification
 
 Okra-BEVP is the depth-weighted bird's-eye-view pooling engine of the surround-view SoC. It pools the image features of all eight cameras into the BEV grid every frame. A tile of 256 pixels is filled into eight SRAM banks, and a list of (pixel, depth bin) pairs sorted by BEV cell is then streamed through LANES gather lanes (four in this implementation). Each lane reads one feature word of 16 INT8 channels and one 8-bit depth weight. The products of all lanes are summed per channel, and every channel accumulates exactly in 32 bits until the cell closes. The sum is then requantized to INT8 and returned with its cell index and channel group. The DMA sends the list once for each of the four channel groups.
 
-The block is one flat level on ASAP7, clocked by ``clk`` at 1,066 MHz (938 ps). Its ports, registers, data formats and the outcome of every collision are given in the Okra-BEVP interface. This document gives the structure behind them: units, pipeline, flow control, clocking, test, floorplan and the budgets from which its sizes follow.
+The block is one flat level on ASAP7, clocked by ``clk`` at 1,066 MHz (938 ps). Its ports, registers, data formats and the outcome of every collision are given in the Okra-BEVP interface. This document gives the structure behind them: units, pipeline, flow control, clocking, test, floorplan and the budgets from which its sizes follow. It describes revision 2, which adds an optional clamp of negative results to the requantizer.
 
 Units
 -----
@@ -35,7 +35,7 @@ Units
      - 32-bit add every cycle, close and restart at a cell boundary
    * - Requantizer
      - ``bevp_requant``
-     - Arithmetic shift, round half to even, saturate to INT8
+     - Arithmetic shift, round half to even, saturate to INT8, clamp negative results to 0 when RELU is set (revision 2)
    * - Result buffer
      - ``bevp_result``
      - Skid buffer of three entries at the result port, and the result-full stall term
@@ -89,7 +89,7 @@ Stages are numbered by the clock edge after the issue register loads (edge 0).
      - 32-bit exact sum
    * - 6, 7
      - Requantizer
-     - Shift and round, then saturate
+     - Shift and round, then saturate and clamp (revision 2)
    * - 8 on
      - Result buffer
      - Result port
@@ -97,6 +97,8 @@ Stages are numbered by the clock edge after the issue register loads (edge 0).
 Issue to accumulator takes 5 cycles, against the limit of 9. A stage added for timing is entered in this table.
 
 Each cycle the issue stage takes up to LANES pairs of the open cell, in slot order, from the word at the head of the prefetch and the next word. It skips a pair whose feature bank or depth bank is already taken in that cycle at another address, and the k-th pair taken uses lane k. Pairs of one pixel share the feature read, because the feature address depends only on pixel and group, and share the depth read when their bins fall in one bank. A header takes an issue cycle of its own and travels down the pipeline as a token that starts the cell at the accumulator. The cycle that issues the last pair of the cell carries the close flag.
+
+The requantizer samples SHIFT and RELU from the registers on every ``clk`` edge that the stall does not hold, the closing edge of a cell included. A stall then holds the sampled values with the closed sum, and a write during a long stall cannot reach a result that closed before it. RELU (revision 2) is carried beside the rounded values, and the saturate stage writes a channel as 0 when RELU is set and the rounded value's sign bit is set. A rounded value is negative exactly when its sign bit is set, and a -0.5 that rounds to 0 is held as 0, so this is the same function as a clamp after saturation.
 
 Flow control
 ------------
@@ -126,7 +128,9 @@ Every other register has a synchronous reset or none, because no ASAP7 scan flop
 Test
 ----
 
-Scan is full, in eight chains stitched by location after global placement. The scan flops are ordered along a serpentine over the core and cut into eight chains whose lengths differ by one flop at most, so with 4,285 scan flops the first five chains hold 536 and the other three 535. The ``aclk`` registers stay together on one chain, and a lockup latch sits where that chain passes from ``aclk`` to ``clk`` registers. Each chain ends on a buffer that drives its ``scan_out`` pin. The ASAP7 scan flop has only an inverted output, so a chain inverts at each stage that its stitch takes from that output. Every clock gate has ``scan_en`` on its test enable. In ``scan_mode`` the synchronized resets are bypassed by the reset pins. The synchronizer registers are not on a chain, and no chain ends on a synchronizer's first stage.
+Scan is full, in eight chains stitched by location after global placement. The scan flops are ordered along a serpentine over the core and cut into eight chains whose lengths differ by one flop at most, so with 4,285 scan flops the first five chains hold 536 and the other three 535. The ``aclk`` registers of revision 1 stay together on one chain, and a lockup latch sits where that chain passes from ``aclk`` to ``clk`` registers. Each chain ends on a buffer that drives its ``scan_out`` pin. The ASAP7 scan flop has only an inverted output, so a chain inverts at each stage that its stitch takes from that output. Every clock gate has ``scan_en`` on its test enable. In ``scan_mode`` the synchronized resets are bypassed by the reset pins. The synchronizer registers are not on a chain, and no chain ends on a synchronizer's first stage.
+
+Revision 2 adds five flops: the CONTROL write select and read select and RELU on ``aclk``, and the RELU sample and its copy beside the rounded values on ``clk``. Each is a scan flop, joins a chain near it and takes its clock from a neighbouring register under the same clock gate. The chain lengths still differ by one flop at most, and a lockup latch sits wherever a chain passes between ``aclk`` and ``clk`` registers. The shift check of revision 2 takes each chain's expected length from the stitched netlist, not from the flop count.
 
 Floorplan
 ---------
@@ -250,3 +254,14 @@ The first synthesis is flat, and its record counts only the whole netlist and th
      - 4,297
 
 The multiplier array, the gather crossbar and the accumulator are each 1.5 to 2.2 times their planned size, and the whole netlist at synthesis is already above the placed estimate. The floorplan follows the synthesized area, as the Floorplan section derives. The routed block of run ``full-2-eco`` places 55,207 cells, including the buffers, hold repair and clock tree.
+
+Changes in revision 2
+---------------------
+
+Revision 2 adds the RELU clamp of the requantizer and the CONTROL register that switches it, as the Okra-BEVP interface specifies. The places above that name revision 2 are the ones that differ from revision 1. With RELU at 0 the block computes exactly as revision 1.
+
+Revision 2 is built as an ECO on the final database of revision 1, so the outline, pins, macro placement, power grid and abstract are unchanged. The patched RTL is synthesized with the settings of revision 1, and only the changed cones are taken into the database: the CONTROL write and read decode, the register read multiplexer and the 128 output data registers of the requantizer. The gates of the old cones are removed. Every cell of revision 1 stays locked in place, the new cells go into free sites beside their loads, and their nets are sized and buffered before incremental routing, because cells taken from synthesis have not been through repair.
+
+RELU is applied in the saturate stage and not in the round stage. In the round stage it would change all 160 rounded registers, whose cones hold the barrel shifters on the block's tightest requantizer paths from the sampled SHIFT, and those cones would be rebuilt from unrepaired gates. In the saturate stage only the output data cones change, and the result is the same.
+
+The AXI4-Lite inputs of revision 1 meet hold at FF by only 1.0 ps in the Liberty views, because a timing model cannot carry the 15.4 ps of common-path credit that flat timing gives them. Revision 2 adds delay at these inputs until the FF Liberty view shows at least 10 ps of hold. Their setup slack easily allows it.

@@ -281,7 +281,13 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--hold-floor", action="append", default=[], metavar="CORNER:INTERFACE:PS",
+                        help="least input hold slack, in the Liberty and in flat timing")
     args = parser.parse_args()
+    floors = {}
+    for entry in args.hold_floor:
+        corner, name, value = entry.split(":")
+        floors[(corner, name)] = float(value)
 
     root = Path(args.root).resolve()
     views = Path(args.views).resolve()
@@ -372,6 +378,7 @@ def main():
     print(f"{'corner':6} {'interface':10} {'check':5} {'flat':>8} {'credit':>7} {'Liberty':>8} {'diff':>7}  result",
           flush=True)
     sdc_worst = 0.0
+    seen_floors = set()
     for corner in args.corners:
         texts = {kind: outputs.get((kind, corner), (None, "not run")) for kind in ("flat", "handoff", "model")}
         broken = [f"{kind}: {error}" for kind, (text, error) in texts.items() if text is None]
@@ -406,6 +413,14 @@ def main():
                       f"{difference:+7.2f}  {verdict}", flush=True)
                 if result[0] < 0:
                     print(f"NOTE {corner} {name} {direction} {check}: {result[0]:.2f} ps from the Liberty", flush=True)
+                floor = floors.get((corner, name)) if (direction, check) == ("in", "hold") else None
+                if floor is not None:
+                    low = min(result[0], slack)
+                    if low < floor:
+                        failures += 1
+                    print(f"{'FAIL' if low < floor else 'PASS'} hold floor {corner} {name} in: Liberty {result[0]:.2f} ps, "
+                          f"flat {slack:.2f} ps, floor {floor:g} ps", flush=True)
+                    seen_floors.add((corner, name))
                 given = handoff.get(key)
                 if given is None or abs(given[0] - slack) > SDC_TOLERANCE_PS:
                     failures += 1
@@ -413,6 +428,10 @@ def main():
                           f"{'no path' if given is None else f'{given[0]:.2f}'} against {slack:.2f}", flush=True)
                 else:
                     sdc_worst = max(sdc_worst, abs(given[0] - slack))
+    for corner, name in sorted(set(floors) - seen_floors):
+        if corner in args.corners:
+            failures += 1
+            print(f"FAIL hold floor {corner} {name} in: no input hold row to judge", flush=True)
     print(f"check_timing_model: hand-off SDC within {sdc_worst:.2f} ps of the project's SDC where it passed", flush=True)
 
     # Hold the hand-off constraints to reading cleanly on their own

@@ -46,22 +46,45 @@ def write_netlist(odb, netlist):
         fail(f"write_verilog from {odb} failed")
 
 
+def plain_name(text):
+    text = text.strip()
+    return text[1:].rstrip() if text.startswith("\\") else text
+
+
+def port_bits(ports):
+    bits = set()
+    for name, width in ports.items():
+        if width:
+            high, low = map(int, width.strip("[]").split(":"))
+            bits.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+        else:
+            bits.add(name)
+    return bits
+
+
 def read_netlist(path):
     text = path.read_text()
     match = re.search(r"module\s+bevp\s*\((.*?)\);(.*?)endmodule", text, re.S)
     if not match:
         fail(f"{path} has no module bevp")
     body = match.group(2)
-    inputs = {}
+    ports = {"input": {}, "output": {}}
     for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
-        if direction == "input":
-            for name in names.split(","):
-                inputs[name.strip()] = width
+        for name in names.split(","):
+            ports[direction][name.strip()] = width
     cells = {}
-    for cell in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", body, re.M):
-        if cell not in ("input", "output", "wire", "assign"):
-            cells[cell] = cells.get(cell, 0) + 1
-    return inputs, cells
+    instances = {}
+    for cell, name, connections in re.findall(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        if cell in ("input", "output", "wire", "assign"):
+            continue
+        cells[cell] = cells.get(cell, 0) + 1
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections):
+            nets = [plain_name(net) for net in nets.strip().strip("{}").split(",") if net.strip()]
+            if nets:
+                pins[pin] = nets
+        instances[plain_name(name)] = (cell, pins)
+    return ports, cells, instances
 
 
 # Liberty reading
@@ -153,16 +176,33 @@ def cell_model(name, block):
     return "\n".join(lines)
 
 
-def write_models(cells, path):
-    own = {model.stem for model in OWN_MODELS}
-    wanted = set(cells) - own - set(MACROS)
-    models = {}
+def liberty_cells(cells):
+    wanted = set(cells) - set(MACROS)
+    blocks = {}
     for library in liberty_files():
-        missing = wanted - set(models)
+        missing = wanted - set(blocks)
         if not missing:
             break
-        for name, block in cell_blocks(open_text(library), missing).items():
-            models[name] = cell_model(name, block)
+        blocks.update(cell_blocks(open_text(library), missing))
+    return blocks
+
+
+def pin_directions(blocks):
+    directions = {}
+    for name, block in blocks.items():
+        directions[name] = {pin: attribute(body, "direction") for pin, body in groups(block, "pin")}
+    for macro in MACROS:
+        source = (KIT_VERILOG / f"{macro}.v").read_text()
+        found = re.findall(r"^\s*(input|output)\b[^;]*?(\w+)\s*;", source, re.M)
+        directions[macro] = {pin: direction for direction, pin in found}
+    return directions
+
+
+def write_models(cells, blocks, path):
+    own = {model.stem for model in OWN_MODELS}
+    wanted = set(cells) - own - set(MACROS)
+    models = {name: cell_model(name, block) for name, block in blocks.items() if name in wanted}
+
     # Model the other clock gate sizes and flavors from the own model
     # The tree step moves gates to SLVT and the bank gates to ICGx5, and
     # Liberty gives no function for a clock gate.
@@ -196,6 +236,198 @@ def copy_macros(build):
         copy.write_text("`timescale 1ps/1ps\n" + fixed)
         copies.append(copy)
     return copies
+
+
+# Chain tracing
+
+BUFFER = re.compile(r"(BUF|HB)")
+CLOCK_STAGE = re.compile(r"(BUF|HB|INV|CKINV)")
+ACLK_GATE = "u_clocks.u_aclk_gate.u_icg"
+
+
+class TraceStop(Exception):
+    def __init__(self, message, flops=()):
+        super().__init__(message)
+        self.flops = list(flops)
+
+
+class Connectivity:
+    def __init__(self, ports, instances, directions):
+        self.instances = instances
+        self.inputs = port_bits(ports["input"])
+        self.outputs = port_bits(ports["output"])
+        self.loads = {}
+        self.drivers = {}
+        unknown = set()
+        for name, (cell, pins) in instances.items():
+            for pin, nets in pins.items():
+                direction = directions.get(cell, {}).get(pin)
+                if direction not in ("input", "output", "inout"):
+                    unknown.add(f"{cell}/{pin}")
+                    continue
+                side = self.drivers if direction == "output" else self.loads
+                for net in nets:
+                    side.setdefault(net, []).append((name, pin))
+        if unknown:
+            fail(f"no pin direction in Liberty for {' '.join(sorted(unknown)[:10])}")
+        self.sinks = {}
+        self.clocks = {}
+
+    def driver(self, net):
+        drivers = self.drivers.get(net, [])
+        if net in self.inputs:
+            drivers = drivers + [("port", net)]
+        if len(drivers) > 1:
+            names = ", ".join(f"{name}/{pin}" for name, pin in drivers)
+            raise TraceStop(f"has {len(drivers)} drivers ({names})")
+        return drivers[0] if drivers else None
+
+    def scan_sinks(self, net, seen=None):
+        if net in self.sinks:
+            return self.sinks[net]
+        seen = seen or set()
+        seen.add(net)
+        found = [net] if net in self.outputs and net.startswith("scan_out") else []
+        for name, pin in self.loads.get(net, []):
+            cell, pins = self.instances[name]
+            if (cell.startswith("SDFH") and pin == "SI") or (cell.startswith("DLL") and pin == "D"):
+                found.append(f"{name}/{pin}")
+            elif BUFFER.match(cell) and pin == "A" and "Y" in pins and pins["Y"][0] not in seen:
+                found += self.scan_sinks(pins["Y"][0], seen)
+        self.sinks[net] = found
+        return found
+
+    def clock_of(self, net):
+        start = net
+        if start in self.clocks:
+            return self.clocks[start]
+        for _ in range(100):
+            if net in self.inputs:
+                break
+            try:
+                driver = self.driver(net)
+            except TraceStop:
+                break
+            if driver is None:
+                break
+            name, pin = driver
+            cell, pins = self.instances[name]
+            if name == ACLK_GATE:
+                net = "aclk"
+                break
+            if cell.startswith("ICG") and "CLK" in pins:
+                net = pins["CLK"][0]
+            elif CLOCK_STAGE.match(cell) and "A" in pins:
+                net = pins["A"][0]
+            else:
+                break
+        self.clocks[start] = net
+        return net
+
+    def trace(self, chain):
+        target = f"scan_in[{chain}]"
+        net = f"scan_out[{chain}]"
+        if net not in self.outputs:
+            raise TraceStop(f"no output port {net}")
+        place = f"port {net}"
+        flops = []
+        latches = []
+        visited = set()
+        while net != target:
+            where = f"trace stopped at {place}, {len(flops)} flops from scan_out, where net {net}"
+
+            # Stop at a fork or a foreign source
+            sinks = self.scan_sinks(net)
+            if len(sinks) > 1:
+                raise TraceStop(f"{where} feeds {len(sinks)} scan inputs ({', '.join(sinks[:4])})", flops)
+            try:
+                driver = self.driver(net)
+            except TraceStop as stop:
+                raise TraceStop(f"{where} {stop}", flops)
+            if driver is None:
+                raise TraceStop(f"{where} has no driver", flops)
+            name, pin = driver
+            if name == "port":
+                raise TraceStop(f"{where} comes from input port {net}, not {target}", flops)
+            if name in visited:
+                raise TraceStop(f"{where} loops back to {name}", flops)
+            visited.add(name)
+
+            # Step back through the driving cell
+            cell, pins = self.instances[name]
+            if BUFFER.match(cell) and pin == "Y":
+                back = "A"
+            elif cell.startswith("DLL") and pin == "Q":
+                back = "D"
+                latches.append(name)
+            elif cell.startswith("SDFH") and pin == "QN":
+                back = "SI"
+                flops.append(name)
+            else:
+                raise TraceStop(f"{where} is driven by {name}/{pin} ({cell})", flops)
+            if back not in pins:
+                raise TraceStop(f"trace stopped at {name}/{back} ({cell}), {len(flops)} flops from scan_out, "
+                                f"which is unconnected", flops)
+            net = pins[back][0]
+            place = f"{name}/{back}"
+        flops.reverse()
+        latches.reverse()
+        return flops, latches
+
+    def clock_runs(self, flops):
+        runs = []
+        for name in flops:
+            clock = self.clock_of(self.instances[name][1].get("CLK", ["unconnected"])[0])
+            if runs and runs[-1][0] == clock:
+                runs[-1][1] += 1
+            else:
+                runs.append([clock, 1])
+        return runs
+
+
+def plural(count, noun, ending):
+    return f"{count} {noun}{'' if count == 1 else ending}"
+
+
+def trace_chains(connectivity, flop_names):
+    lengths = []
+    owner = {}
+    failures = 0
+    for chain in range(CHAINS):
+        try:
+            flops, latches = connectivity.trace(chain)
+        except TraceStop as stop:
+            print(f"FAIL chain {chain}: {stop}", flush=True)
+            owner.update((name, chain) for name in stop.flops)
+            failures += 1
+            lengths.append(None)
+            continue
+        for name in flops:
+            if name in owner:
+                print(f"FAIL chain {chain}: flop {name} is also on chain {owner[name]}", flush=True)
+                failures += 1
+            owner[name] = chain
+        runs = connectivity.clock_runs(flops)
+        sequence = ", ".join(f"{clock} {count}" for clock, count in runs)
+        progress(f"chain {chain}: {len(flops)} flops, {plural(len(latches), 'lockup latch', 'es')}, "
+                 f"{plural(len(runs) - 1, 'clock change', 's')} ({sequence})")
+        if len(runs) - 1 > len(latches):
+            print(f"FAIL chain {chain}: {len(runs) - 1} clock changes but {len(latches)} lockup latches", flush=True)
+            failures += 1
+        lengths.append(len(flops))
+
+    # Account for every scan flop
+    # The flops passed before a trace stopped count as traced, so that only
+    # the flops cut off from every scan_out are listed.
+    stranded = sorted(set(flop_names) - set(owner))
+    progress(f"{len(owner)} flops traced from scan_out, {len(flop_names)} SDFH flops in the netlist")
+    for name in stranded[:10]:
+        print(f"FAIL flop {name}: on no chain", flush=True)
+    if len(stranded) > 10:
+        print(f"FAIL {len(stranded) - 10} more flops on no chain", flush=True)
+    if failures or stranded:
+        fail(f"chain trace, {failures} chain faults and {len(stranded)} flops on no chain")
+    return lengths
 
 
 def write_bench(inputs, cycles, path):
@@ -260,20 +492,26 @@ def main():
         write_netlist(args.odb.resolve(), netlist)
     else:
         shutil.copy(args.netlist, netlist)
-    inputs, cells = read_netlist(netlist)
+    ports, cells, instances = read_netlist(netlist)
+    inputs = ports["input"]
     if "scan_in" not in inputs:
         fail("the netlist has no scan_in port")
-
-    # Derive the chain lengths from the scan flop count
-    # The stitch gives the first (count mod 8) chains one flop more.
-    flop_count = sum(count for cell, count in cells.items() if cell.startswith("SDFH"))
-    if flop_count == 0:
+    flop_names = [name for name, (cell, _) in instances.items() if cell.startswith("SDFH")]
+    if not flop_names:
         fail("the netlist has no scan flops")
-    lengths = [flop_count // CHAINS + (1 if chain < flop_count % CHAINS else 0) for chain in range(CHAINS)]
-    progress(f"{flop_count} scan flops, expected chain lengths {' '.join(map(str, lengths))}")
+    progress(f"{len(flop_names)} scan flops, {len(instances)} instances read")
+
+    # Trace the chains from scan_out back to scan_in
+    blocks = liberty_cells(cells)
+    connectivity = Connectivity(ports, instances, pin_directions(blocks))
+    lengths = trace_chains(connectivity, flop_names)
+    progress(f"traced chain lengths {' '.join(map(str, lengths))}")
+    balanced = max(lengths) - min(lengths) <= 1
+    if not balanced:
+        print(f"FAIL chain lengths: {max(lengths)} and {min(lengths)} differ by more than one flop", flush=True)
 
     # Generate the cell models
-    model_count = write_models(cells, build / "cells.v")
+    model_count = write_models(cells, blocks, build / "cells.v")
     progress(f"{model_count} cell models generated from Liberty, {sum(cells.values())} instances")
 
     # Write the pattern and the testbench
@@ -334,6 +572,8 @@ def main():
     progress(f"finished in {time.time() - started:.0f} s")
     if failures:
         fail(f"{failures} of {CHAINS} chains")
+    if not balanced:
+        fail("chain lengths out of balance")
     print("scan-shift: PASS every chain", flush=True)
 
 
