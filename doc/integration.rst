@@ -129,13 +129,13 @@ At power-up:
 
 1. Start ``clk`` and hold both resets low.
 2. Release the resets, in either order. ``aclk_phase`` shows when the register port takes its first transfer.
-3. Write SHIFT over AXI4-Lite.
+3. Write SHIFT over AXI4-Lite, and on revision 2 CONTROL if you want negative results clamped to 0.
 4. Start the first fill.
 
 A reset of one domain alone leaves the other running.
 
-- ``rst_n`` alone clears the list FIFO, the open cell, every pair and result in flight, the result buffer and the fill ownership. SHIFT, STATUS, the counters and the bank contents are kept. Start the list again from a header, and send again a tile whose fill the reset cut.
-- ``s_axi_aresetn`` alone returns SHIFT, the STATUS error bits and the counters to zero and ends any AXI4-Lite transaction in progress without a response. Compute goes on, and every result that closes after the reset uses SHIFT = 0.
+- ``rst_n`` alone clears the list FIFO, the open cell, every pair and result in flight, the result buffer and the fill ownership. SHIFT, CONTROL (revision 2), STATUS, the counters and the bank contents are kept. Start the list again from a header, and send again a tile whose fill the reset cut.
+- ``s_axi_aresetn`` alone returns SHIFT, CONTROL (revision 2), the STATUS error bits and the counters to zero and ends any AXI4-Lite transaction in progress without a response. Compute goes on, and every result that closes after the reset uses SHIFT = 0 and RELU = 0.
 
 No port accepts a transfer while the logic behind it is in reset, and every port serves an access in the first cycle after its reset ends.
 
@@ -297,6 +297,15 @@ The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A dep
      - 0.478
 
 Plan the frame time on the list mix of your cameras, not on the far-field rate. The reference model gives the rate bound of a list, and ``make bound`` prints it for the bench's lists.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the RELU clamp of interface revision 2 and more hold margin at the AXI4-Lite inputs. It is built as an ECO on the final database of release 1.0, so its abstract is ``views/bevp.lef`` of release 1.0, byte for byte, and the outline, pins, pin order, supply grid and clock tree stay where your floorplan has them. Only its timing models and hand-off constraints are new. They have the file names of release 1.0 in ``views/eco1/``, and ``make eco1-views`` writes them, with the layout, netlist and parasitics of the ECO from ``build/flow/results/asap7/bevp/eco1/``.
+
+Software for revision 1 runs unchanged on release 1.1. CONTROL resets to 0, and with RELU at 0 the block computes exactly as revision 1. To tell the revisions apart, read ID, whose bits [7:0] read 2 on release 1.1. To clamp negative results to 0, write 1 to CONTROL while the block is idle, or at least four ``clk`` cycles before the first cell that must use it closes. A reset of the register domain clears RELU, and ``rst_n`` alone keeps it.
+
+@@FIGURES11@@
 
 Hand-off note
 -------------

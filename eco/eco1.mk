@@ -19,7 +19,7 @@ BEVP_ECO1_LEFS = $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
 .PHONY: eco1-copy eco1-synth eco1-patch eco1 eco1-function eco1-views eco1-views-update eco1-check-views \
-	eco1-final-checks eco1-signoff eco1-clock-handoff eco1-test-model eco1-check-views-bad
+	eco1-final-checks eco1-signoff eco1-clock-handoff eco1-test-model eco1-check-views-bad eco1-frozen-update
 
 # Apply the patch to a copy of the released sources
 eco1-copy: $(BEVP_ECO1_DESIGN)
@@ -63,8 +63,8 @@ eco1: eco eco1-patch
 		$(BEVP_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco1_patch.tcl RUN_LOG_NAME_STEM=5_8_eco1 \
 			BEVP_ECO_PATCH=$(BEVP_ECO1)/eco1_patch.txt BEVP_ECO_DELAY_CELL=$(BEVP_ECO1_DELAY_CELL) && \
 		cp $(BEVP_ECO1)/5_8_eco1_in.sdc $(BEVP_ECO1)/5_9_eco_in.sdc && \
-		BEVP_EXTRACT_ODB=$(BEVP_ECO1)/5_9_eco_in.odb BEVP_EXTRACT_SPEF=$(BEVP_ECO1)/5_9_eco_in.spef \
-			openroad -exit -no_splash -threads $(BEVP_CORES) flow/eco_extract.tcl > $(BEVP_WORK)/logs/asap7/bevp/eco1/5_8_extract.log 2>&1 && \
+		$(BEVP_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract \
+			BEVP_EXTRACT_ODB=$(BEVP_ECO1)/5_9_eco_in.odb BEVP_EXTRACT_SPEF=$(BEVP_ECO1)/5_9_eco_in.spef && \
 		$(BEVP_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
 		cp $(BEVP_ECO1)/5_9_eco_in.sdc $(BEVP_ECO1)/6_1_fill.sdc && \
 		$(BEVP_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds; \
@@ -132,3 +132,8 @@ eco1-signoff: eco1-views
 # Test the patched reference model
 eco1-test-model: eco1-copy
 	cd $(BEVP_ECO1_COPY) && $(BEVP_PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Write the frozen check's exceptions from the ECO stage's lists
+eco1-frozen-update:
+	$(BEVP_PYTHON) eco/eco1_frozen.py --removed $(BEVP_ECO1)/eco1_removed.txt --sinks $(BEVP_ECO1)/eco1_sinks.txt \
+		--out signoff/bevp_eco1.frozen.toml

@@ -8,7 +8,7 @@ read_spef $::env(RESULTS_DIR)/5_8_eco1_in.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
-set counts [dict create registers 0 cells 0 endpoints 0 removed 0 delays 0 lockups 0 ties 0]
+set counts [dict create registers 0 cells 0 endpoints 0 removed 0 delays 0 lockups 0 links 0 ties 0]
 
 # Record the released cells and the pin count of each net
 foreach inst [$block getInsts] {
@@ -16,6 +16,12 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     set pins_before([$net getName]) [llength [$net getITerms]]
+}
+set touch_before {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+        lappend touch_before $object
+    }
 }
 
 # Free the fill sites and start incremental routing
@@ -435,7 +441,10 @@ puts "eco1: released chain lengths [lmap elements $chains {eco_length $elements}
 # It goes ahead of the element that follows the nearest flop of its own clock
 # in that chain. A chain with no flop of that clock takes it at its end,
 # behind a lockup latch that opens on the low phase of the last flop's clock.
+# The latch is placed at that flop, because halfway to the new flop its clock
+# pin slewed to 92 ps at the end of a long leaf wire.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set link_master [$db findMaster BUFx2_ASAP7_75t_R]
 foreach item $new_registers {
     lassign $item flop peer
     set clock [eco_clock_of [[$flop findITerm CLK] getNet]]
@@ -481,8 +490,7 @@ foreach item $new_registers {
         [$latch findITerm D] connect $feed
         [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
         [$latch findITerm Q] connect $latch_net
-        lassign [eco_center $last_inst] last_x last_y
-        $latch setLocation [expr {($last_x + $flop_x) / 2}] [expr {($last_y + $flop_y) / 2}]
+        $latch setLocation {*}[$last_inst getLocation]
         $latch setPlacementStatus PLACED
         dict incr counts lockups
         lappend inserted [list $latch [$latch findITerm D] latch]
@@ -495,7 +503,19 @@ foreach item $new_registers {
         set output [odb::dbNet_create $block "[$flop getName]_scan"]
         [$flop findITerm QN] connect $output
     }
-    $next_iterm connect $output
+
+    # Feed the released element through a new buffer
+    # Hold repair can't insert a buffer in front of a kept cell alone, so the
+    # new link ends on a buffer of its own that the repair may pad.
+    set name scan_buffer_eco1_[dict get $counts links]
+    set link [odb::dbInst_create $block $link_master $name]
+    set link_net [odb::dbNet_create $block ${name}_net]
+    [$link findITerm A] connect $output
+    [$link findITerm Y] connect $link_net
+    $link setLocation {*}[$next getLocation]
+    $link setPlacementStatus PLACED
+    dict incr counts links
+    $next_iterm connect $link_net
     lappend inserted [list $flop [$flop findITerm SI] $clock]
     lset chains $chain [linsert $elements $index {*}$inserted]
     puts "eco1: [$flop getName] on chain $chain ahead of [$next getName]"
@@ -527,11 +547,17 @@ proc eco_legalize {} {
 eco_legalize
 
 # Repair the new nets
-# Cells copied from synthesis have seen no repair. The released cells and
-# the nets whose pins did not change are kept out of it, so that only new
-# cells are sized or buffered.
+# Cells copied from synthesis have seen no repair. The released cells and the
+# nets that join only released cells as before are kept out of it, so that
+# only new cells are sized or buffered. The rewired registers stay free,
+# because a hold buffer in front of a kept cell can't be inserted.
+set rewired {}
+foreach entry $patch_endpoints {
+    dict set rewired [lindex $entry 0] 1
+}
 foreach inst [$block getInsts] {
-    if {[info exists released([$inst getName])]} {
+    set name [$inst getName]
+    if {[info exists released($name)] && ![dict exists $rewired $name]} {
         $inst setDoNotTouch 1
     }
 }
@@ -540,7 +566,15 @@ foreach cell $delay_cells {
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] eq "CLOCK" || ([info exists pins_before($name)] && $pins_before($name) == [llength [$net getITerms]])} {
+    set kept [expr {[$net getSigType] eq "CLOCK"
+        || ([info exists pins_before($name)] && $pins_before($name) == [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+        if {![info exists released([[$iterm getInst] getName])]} {
+            set kept [expr {[$net getSigType] eq "CLOCK"}]
+            break
+        }
+    }
+    if {$kept} {
         $net setDoNotTouch 1
     }
 }
@@ -591,9 +625,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: $added cells added, [dict get $counts removed] removed, [dict get $counts delays] hold delay cells, [dict get $counts lockups] lockup latches, [dict size $touched] nets routed"
 
+# Hand back the dont_touch marks of the released block
+# The electrical ECO must be free to put hold buffers in front of released
+# cells. Only the AXI4-Lite delay cells keep the mark, so that no repair
+# takes them out.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    $object setDoNotTouch 0
+}
+foreach object [concat $touch_before $delay_cells] {
+    $object setDoNotTouch 1
+}
+
 # List the removed cells for the sign-off's frozen check
 set handle [open $::env(RESULTS_DIR)/eco1_removed.txt w]
 puts $handle [join [lsort $removed_names] "\n"]
+close $handle
+
+# List the new clock sinks too
+set handle [open $::env(RESULTS_DIR)/eco1_sinks.txt w]
+foreach inst [$block getInsts] {
+    if {![info exists released([$inst getName])] && [regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
+        puts $handle [$inst getName]
+    }
+}
 close $handle
 
 # Hand the block to the electrical ECO

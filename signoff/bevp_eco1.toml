@@ -1,7 +1,7 @@
 # Okra-BEVP change 1.1 sign-off configuration
 # The same locked limits as release 1.0, on the patched copy of the sources
 # and the ECO's layout
-include = "signoff/bevp.limits.toml"
+include = ["signoff/bevp.limits.toml", "signoff/bevp_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 
 [files]

@@ -12,6 +12,8 @@ Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: t
 
 What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in `doc/integration.rst` and `runs/closure.rst`: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
+**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. @@RELEASE11@@
+
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
 ## Targets and measured results
@@ -69,9 +71,10 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts settings, the project's hook scripts (floorplan, scan, clock tree, repair) and the electrical ECO |
 | `scripts/` | Floorplan, cells and scan check, clock report, scan shift, four-state reset and issue latency simulations, simulation at other lane counts |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of release 1.0 and change 1.1, the locked limits, and the frozen check of change 1.1 (written by `make eco1-frozen-update`) |
+| `eco/` | Change 1.1: the patch of RTL, model, cases and bench, the list of registers whose logic it changes, the cone extraction and the ECO stage on the 1.0 final database |
 | `doc/` | Specification, interface, design review and the integration notes |
-| `views/` | Hand-off views: LEF abstract, Liberty timing models at SS, TT and FF, hand-off SDC of each mode, each with its generator named in its first line |
+| `views/` | Hand-off views: LEF abstract, Liberty timing models at SS, TT and FF, hand-off SDC of each mode, each with its generator named in its first line. `views/eco1/` holds the timing models and hand-off SDC of change 1.1, whose abstract is the 1.0 LEF |
 | `runs/` | Runs table and run records |
 
 ## Tools
@@ -86,7 +89,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, and the flow through global placement followed by the floorplan and scan check and `signoff run --early` on the placed database.
+It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants` and the same checks of change 1.1 on its patched copy (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, and the flow through global placement followed by the floorplan and scan check and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
@@ -110,5 +113,19 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
 | `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/`, then the overview |
 | `make picture-overview` | Draw the README's overview of the final database (macros, cell density, pins by interface) into `runs/overview-small.png` |
+
+Change 1.1:
+
+| Command | What it does |
+|---|---|
+| `make eco1-copy` | Apply `eco/bevp-1.1.patch` to a copy of the RTL, model, tests and design description in `build/eco1` |
+| `make eco1-function`, `make eco1-test-model` | The sign-off function checks (bench, coverage, mutants) and the model's tests on the patched copy |
+| `make eco1-synth`, `make eco1-patch` | Synthesize the patched RTL with the 1.0 settings, and write the fan-in cones of the registers in `eco/eco1_registers.txt` |
+| `make eco1` | The ECO on the 1.0 final database (flow variant `eco1`): copy the cones in, remove the dead gates, add AXI4-Lite hold delay, stitch the new scan flops, route incrementally, then the 1.0 electrical ECO's repair rounds, the final report and the GDS |
+| `make eco1-views`, `make eco1-views-update` | Write the ECO's views into `build/flow/views-eco1`, and copy its timing models and hand-off SDC into `views/eco1/` |
+| `make eco1-final-checks` | The own checks on the ECO: floorplan, cells and scan, hand-off clock figures, scan shift with chain lengths from the netlist, four-state reset and issue latency on the patched RTL, the views with the AXI4-Lite input hold held to 10 ps at FF |
+| `make eco1-check-views-bad` | Show the views check failing on a 100 ps AXI4-Lite hold floor |
+| `make eco1-signoff` | `make eco1-views`, then `signoff run signoff/bevp_eco1.toml --record` and `make eco1-final-checks` |
+| `make eco1-frozen-update` | Write the frozen check's exceptions (removed cells, new clock sinks) from the ECO stage's lists |
 
 `build/` holds every result and can be a link to a folder elsewhere.
