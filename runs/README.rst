@@ -260,8 +260,17 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (default draw and ``--seed 7``)
      - 19,057 (56%)
+   * - ``eco1-rel-1``
+     - 494da1c
+     - Change 1.1 from a fresh clone with an empty build folder: 1.0 rebuilt and signed off, the ECO on its final database, ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 808 cells added, 700 removed, none moved; the views check fails the AXI4-Lite input hold aim, 0.62 ps at FF against 10 (`record <eco1.rst>`_)
+     - +7.5
+     - 0
+     - +12.9
+     - 0
+     - 0 (default draw)
+     - 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``release-1``). ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-rel-1`` for ``bevp_eco1``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

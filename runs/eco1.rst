@@ -29,4 +29,56 @@ The functional stage marked every released cell and net dont_touch for its own r
 
 ``eco1-dev-3`` (electrical ECO at 8 threads) stopped the same way on ``u_requant.g_saturate[10].value[8]$_DFF_P_/QN``, and ``eco1-dev-4`` (both stages at 8 threads), with a narrower rule for marked nets and the 165 rewired registers left unmarked, stopped there again. That released flop's output now feeds a copied gate besides the scan input of the released flop ``u_result.tail_q[77]``, so its net was rerouted, and the scan path needed a hold buffer in front of the marked flop. Any rerouted released net can need that, so the functional stage now hands the database on with the dont_touch marks it found, plus the AXI4-Lite delay cells, so that no repair takes those out.
 
-@@DEV5@@
+``eco1-dev-5`` (functional stage at 8 threads, electrical ECO at 4) ran the scripts of commit 494da1c to a final database and GDS, and its functional-stage list of changes (``eco1_patch.txt``) was equal to that of the release chain's run of the same stage. On its functional-stage database, before the electrical ECO, the sign-off checks ``equiv`` and ``structure`` passed, and ``frozen`` found only the removed cells and the eight new clock sinks, with no 1.0 cell moved. Its scratch folder was lost when that session's machine was shut down, so none of its figures are quoted here; the release chain's run below gives them.
+
+
+Run eco1-rel-1
+--------------
+
+A fresh clone of commit 494da1c with an empty build folder, at 8 threads: ``make eco`` (the 1.0 flow, 51 minutes), then ``make signoff`` at 4 threads beside ``make eco1-views`` at 8 (25 minutes), then ``signoff run signoff/bevp_eco1.toml -j 8 --record`` with the goals and the views of ``views/eco1/`` added as they are committed now, and ``make eco1-final-checks``.
+
+- 1.0: ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, ``runs/signoff.csv`` unchanged.
+- Functional stage: ``eco1: 708 cells added, 700 removed, 58 hold delay cells, 3 lockup latches, 1109 nets routed``. Electrical ECO: ``eco: round 1, worst hold slack -35.8 ps before, 13.2 ps after`` and ``eco: round 1 extracted, worst setup slack 7.5 ps, worst hold slack 13.5 ps``.
+- Change 1.1: ``SIGNOFF PASS bevp_eco1: 30 passed; not applicable: antenna, levels, faults, record``. Frozen: ports, pins, pin order, outline, placement and clock tree unchanged but for the 700 removed cells and 8 new sinks; ``cells_added=808 cells_removed=700 cells_resized=0 cells_moved=0 nets_rerouted=2012``. ``rebuilt`` found the 1.0 LEF equal to the ECO's.
+- Own checks: floorplan, cells and scan passed; scan shift passed on all eight chains (537, 537 and six of 536 flops); four-state reset and issue latency passed; clock hand-off at SS: ``clk`` 287.7 ps insertion, ``aclk`` 242.0 ps. The views check failed::
+
+    FF     axi in     hold     16.24   15.40     0.62   -0.22  PASS
+    FAIL hold floor FF axi in: Liberty 0.62 ps, flat 16.24 ps, floor 10 ps
+
+  The worst endpoint in flat timing is ``u_regs.read_select_q[6]$_DFFE_PP_/D``, a new register. The functional stage adds the delay cells first and measures hold on the 1.0 loads; the cones copied afterwards take the address bits from the net ahead of the delay cells, so the new register's path has none. The fix is to add the delay cells after the cones are copied, so that they sit in front of every load. It is not made yet.
+
+Before and after, run ``release-1`` (1.0) against ``eco1-rel-1`` (1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack at SS
+     - +7.5 ps
+     - +7.5 ps
+   * - Hold slack at FF
+     - +12.4 ps
+     - +12.9 ps
+   * - AXI4-Lite input hold, FF Liberty view
+     - 1.0 ps
+     - 0.62 ps (aim 10 ps, missed)
+   * - Cells added, removed
+     - 
+     - 808, 700
+   * - Nets rerouted
+     - 
+     - 2,012
+   * - Power on the workload at SS
+     - 38.8 mW
+     - 38.9 mW
+   * - Static IR drop
+     - 0.77%
+     - 0.77%
+   * - Insertion, clk at SS
+     - 287.6 ps
+     - 287.7 ps
+   * - Skew at port registers, sign-off figure ``port_skew_ns``
+     - not recorded for 1.0 in this form
+     - 25.1 ps

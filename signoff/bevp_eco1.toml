@@ -60,6 +60,37 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
          "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1 and 0 are ignored. The writable fields (SHIFT and the STATUS flags that a 1 clears) lie in bits 4 to 0, so write data above bit 4 and the strobes of bytes 1 to 3 have nothing to write"
 
+# Targets of the ECO
+# The plan "Okra-BEVP change 1.1: negative clamp in the requantizer, as an ECO"
+# (sections Layout and Sign-off)
+# keeps every 1.0 cell where it stands and changes only the cones of 165
+# registers: the 128 output data and 32 read data registers, whose 1.0 cones
+# hold 700 gates, and five new flops, whose copied cones hold 634 gates. To
+# these come one or two delay cells at each timed AXI4-Lite input,
+# the chain buffers and lockup latches of the stitch and the buffers of the
+# repair rounds. Cells added and removed are bounded at about half as much
+# again as the cones (634 copied gates with the flops and delay cells, 700
+# removed gates), and nets rerouted at about two nets for each of those 1,400
+# cells. No 1.0 cell may move. cells_resized is recorded without a bound.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+[[goal]]
+figure = "cells_resized"
+
 # Hand-off views of the ECO
 # The abstract must stay that of release 1.0, so the ECO's LEF is compared
 # with the committed 1.0 LEF. The timing models and hand-off constraints are
