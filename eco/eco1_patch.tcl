@@ -54,61 +54,6 @@ proc eco_input_hold {port} {
     return ""
 }
 
-# Add delay at the AXI4-Lite inputs
-# The release's FF timing model shows the worst of these inputs 1.0 ps above
-# its hold budget, because a model can't carry the common-path credit that
-# flat timing gives them. Each timed input gets delay cells after its port
-# buffer until its hold slack at FF has risen by 12 ps, so every input reads
-# at least 10 ps in the model with 3 ps to spare. Their setup budget leaves
-# hundreds of ps for this.
-set delay_master [$db findMaster $::env(BEVP_ECO_DELAY_CELL)]
-set delay_cells {}
-set axi_inputs {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] eq "INPUT" && [string match s_axi_* $name] && $name ne "s_axi_aresetn"} {
-        lappend axi_inputs $name
-    }
-}
-foreach port [lsort -dictionary $axi_inputs] {
-    set start [eco_input_hold $port]
-    if {$start eq ""} {
-        continue
-    }
-    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {$iterm getInst}]
-    if {[llength $loads] != 1 || ![eco_is_buffer [lindex $loads 0]]} {
-        utl::error FLW 961 "eco1: $port does not drive one buffer"
-    }
-    set buffer [lindex $loads 0]
-    set net [[$buffer findITerm Y] getNet]
-    regsub -all {[^A-Za-z0-9_]} $port _ suffix
-    set slack $start
-    set added 0
-    while {$slack - $start < 12.0} {
-        if {$added == 4} {
-            utl::error FLW 960 "eco1: $port gained only [format %.1f [expr {$slack - $start}]] ps of hold from four delay cells"
-        }
-        set cell [odb::dbInst_create $block $delay_master eco1_hold_${suffix}_$added]
-        set delayed [odb::dbNet_create $block eco1_hold_${suffix}_${added}_net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $delayed
-            }
-        }
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $delayed
-        $cell setLocation {*}[eco_center $buffer]
-        $cell setPlacementStatus PLACED
-        lappend delay_cells $cell
-        dict incr counts delays
-        incr added
-        set net $delayed
-        set slack [eco_input_hold $port]
-    }
-    puts [format "eco1: %s hold %.1f ps at FF, %.1f ps after %d delay cells" $port $start $slack $added]
-}
-
 # Read the patch description
 set patch_file $::env(BEVP_ECO_PATCH)
 set patch_registers {}
@@ -397,6 +342,63 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco1: [dict get $counts registers] registers and [dict get $counts cells] cells added, [dict get $counts endpoints] inputs rewired, [dict get $counts removed] cells removed"
+
+# Add delay at the AXI4-Lite inputs
+# This runs once the changed cones are in, so that the delay cells stand in
+# front of every load of each input, the copied gates included.
+# The release's FF timing model shows the worst of these inputs 1.0 ps above
+# its hold budget, because a model can't carry the common-path credit that
+# flat timing gives them. Each timed input gets delay cells after its port
+# buffer until its hold slack at FF has risen by 12 ps, so every input reads
+# at least 10 ps in the model with 3 ps to spare. Their setup budget leaves
+# hundreds of ps for this.
+set delay_master [$db findMaster $::env(BEVP_ECO_DELAY_CELL)]
+set delay_cells {}
+set axi_inputs {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && [string match s_axi_* $name] && $name ne "s_axi_aresetn"} {
+        lappend axi_inputs $name
+    }
+}
+foreach port [lsort -dictionary $axi_inputs] {
+    set start [eco_input_hold $port]
+    if {$start eq ""} {
+        continue
+    }
+    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1 || ![eco_is_buffer [lindex $loads 0]]} {
+        utl::error FLW 961 "eco1: $port does not drive one buffer"
+    }
+    set buffer [lindex $loads 0]
+    set net [[$buffer findITerm Y] getNet]
+    regsub -all {[^A-Za-z0-9_]} $port _ suffix
+    set slack $start
+    set added 0
+    while {$slack - $start < 12.0} {
+        if {$added == 4} {
+            utl::error FLW 960 "eco1: $port gained only [format %.1f [expr {$slack - $start}]] ps of hold from four delay cells"
+        }
+        set cell [odb::dbInst_create $block $delay_master eco1_hold_${suffix}_$added]
+        set delayed [odb::dbNet_create $block eco1_hold_${suffix}_${added}_net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $delayed
+        $cell setLocation {*}[eco_center $buffer]
+        $cell setPlacementStatus PLACED
+        lappend delay_cells $cell
+        dict incr counts delays
+        incr added
+        set net $delayed
+        set slack [eco_input_hold $port]
+    }
+    puts [format "eco1: %s hold %.1f ps at FF, %.1f ps after %d delay cells" $port $start $slack $added]
+}
 
 # Trace the released scan chains
 # Each chain runs from its scan_in buffer through buffers, lockup latches and
