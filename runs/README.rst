@@ -270,7 +270,17 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw)
      - 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-rel-1`` for ``bevp_eco1``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``eco1-dev-6``
+     - 9e4bb59
+     - Change 1.1 with the AXI4-Lite delay cells after the cone copy, 1.0 rebuilt in an empty build folder: ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 790 cells added, 700 removed, none moved; every own check passed, AXI4-Lite input hold 14.28 ps in the FF Liberty view (`record <eco1.rst>`_)
+     - +7.5
+     - 0
+     - +12.9
+     - 0
+     - 0 (default draw)
+     - 
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-dev-6`` for ``bevp_eco1``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

@@ -4,7 +4,7 @@ Change 1.1 as an ECO
 Change 1.1 adds CONTROL.RELU (interface revision 2) and hold margin at the AXI4-Lite inputs to the final database of release 1.0. The ECO stage (``make eco1``) starts from ``eco/6_final.odb`` of the 1.0 flow, its SDC and its SPEF, and runs in flow variant ``eco1``:
 
 1. ``eco/cones.py`` reads the 1.0 synthesis netlist and that of the patched RTL (same settings, flow variant ``eco1``) and writes the fan-in cones of the registers named in ``eco/eco1_registers.txt``, by register name. Synthesis maps unchanged logic differently between the two runs (the three registers that Yosys leaves unnamed have other input gates, for one), so the registers to copy are listed and the sign-off's equivalence check proves the rest. The list holds the 128 output data registers, the 32 read data registers and the five new registers: 165 registers, 634 gates.
-2. ``eco/eco1_patch.tcl`` adds delay cells after the port buffer of each timed AXI4-Lite input until its hold slack at FF has risen by 12 ps, creates the new registers as scan flops on the leaf clock net of a register of the same clock gate, copies the gates, rewires the 165 register inputs, removes the 700 gates that then drive nothing, stitches the new flops and routes the touched nets incrementally with every released cell locked.
+2. ``eco/eco1_patch.tcl`` creates the new registers as scan flops on the leaf clock net of a register of the same clock gate, copies the gates, rewires the 165 register inputs, removes the 700 gates that then drive nothing, adds delay cells after the port buffer of each timed AXI4-Lite input, in front of all its loads, until its hold slack at FF has risen by 12 ps, stitches the new flops and routes the touched nets incrementally with every released cell locked.
 3. The released electrical ECO (``flow/eco.tcl``) repairs setup and hold on the extracted wires in rounds, fills and writes the database, and the final report and the GDS follow.
 
 Runs that failed
@@ -45,7 +45,7 @@ A fresh clone of commit 494da1c with an empty build folder, at 8 threads: ``make
     FF     axi in     hold     16.24   15.40     0.62   -0.22  PASS
     FAIL hold floor FF axi in: Liberty 0.62 ps, flat 16.24 ps, floor 10 ps
 
-  The worst endpoint in flat timing is ``u_regs.read_select_q[6]$_DFFE_PP_/D``, a new register. The functional stage adds the delay cells first and measures hold on the 1.0 loads; the cones copied afterwards take the address bits from the net ahead of the delay cells, so the new register's path has none. The fix is to add the delay cells after the cones are copied, so that they sit in front of every load. It is not made yet.
+  The worst endpoint in flat timing is ``u_regs.read_select_q[6]$_DFFE_PP_/D``, a new register. The functional stage adds the delay cells first and measures hold on the 1.0 loads; the cones copied afterwards take the address bits from the net ahead of the delay cells, so the new register's path has none. Commit 9e4bb59 moves the delay cells after the cone copy, so that they sit in front of every load.
 
 Before and after, run ``release-1`` (1.0) against ``eco1-rel-1`` (1.1):
 
@@ -82,3 +82,16 @@ Before and after, run ``release-1`` (1.0) against ``eco1-rel-1`` (1.1):
    * - Skew at port registers, sign-off figure ``port_skew_ns``
      - not recorded for 1.0 in this form
      - 25.1 ps
+
+Run eco1-dev-6
+--------------
+
+Commit 9e4bb59, which moves the AXI4-Lite delay cells after the cone copy, in a build folder that started empty, at 8 threads: ``make eco`` (the 1.0 flow, 48 minutes), ``make eco1-views`` (25 minutes), ``make eco1-views-update`` and ``make eco1-frozen-update`` (the frozen exceptions came out unchanged: 700 removed cells and 8 new sinks), then ``signoff run signoff/bevp_eco1.toml -j 8 --record`` beside ``make eco1-final-checks`` at 4 threads. ``make signoff`` (1.0) was not run in this folder; the release run does that.
+
+- Functional stage: every timed AXI4-Lite input now gets its delay in front of all its loads, for example ``eco1: s_axi_araddr[2] hold 14.1 ps at FF, 28.1 ps after 1 delay cells`` and ``eco1: s_axi_awaddr[2] hold 11.8 ps at FF, 26.1 ps after 1 delay cells``; then ``eco1: 687 cells added, 700 removed, 37 hold delay cells, 3 lockup latches, 1088 nets routed``. Electrical ECO: ``eco: round 1, worst hold slack -34.8 ps before, 15.0 ps after`` and ``eco: round 1 extracted, worst setup slack 7.5 ps, worst hold slack 13.6 ps``.
+- Change 1.1: ``SIGNOFF PASS bevp_eco1: 30 passed; not applicable: antenna, levels, faults, record``; ``cells_added=790 cells_removed=700 cells_resized=0 cells_moved=0 nets_rerouted=1990``; setup +7.461 ps at SS, hold +12.934 ps at FF, power 38.86 mW, IR drop 0.768%, ``port_skew_ns`` 25.1 ps, clock pin slew 47.5 ps, 56,151 placed cells. ``rebuilt`` found the 1.0 LEF equal to the ECO's and the five views of ``views/eco1/`` as committed with this record.
+- Own checks, all passed: floorplan, cells and scan (4,290 scan flops in eight chains); scan shift on all eight chains (537, 537 and six of 536 flops); four-state reset; issue latency 5 cycles; clock hand-off at SS ``clk`` 287.7 ps insertion (mean 234.2, port skew 26.4), ``aclk`` 241.9 ps; the views check::
+
+    FF     axi in     hold     29.92   15.39    14.28   -0.25  PASS
+    PASS hold floor FF axi in: Liberty 14.28 ps, flat 29.92 ps, floor 10 ps
+    check_timing_model: PASS, 0 failures

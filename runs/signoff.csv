@@ -20,7 +20,7 @@ bevp_eco1,bench_latency_cycles,10
 bevp_eco1,bench_nearfield_pairs_per_lane,0.478
 bevp_eco1,bench_pairs_per_lane,0.932
 bevp_eco1,bench_random_pairs_per_lane,0.745
-bevp_eco1,cell_area_um2,7130.6
+bevp_eco1,cell_area_um2,7129.68
 bevp_eco1,core_area_um2,34481.2
 bevp_eco1,die_area_um2,36118.1
 bevp_eco1,excepted_endpoints,574
@@ -32,4 +32,4 @@ bevp_eco1,power_mw,38.8628
 bevp_eco1,setup_slack_ns,0.007461
 bevp_eco1,synth_cells,53268
 bevp_eco1,timed_endpoints,20013
-bevp_eco1,wire_length_um,371367
+bevp_eco1,wire_length_um,371329

@@ -17,18 +17,18 @@ if {![info exists bevp_corner]} {
 # adds a generated clock's latency up to its own pin to every delay on it.
 # The flops are:
 # SS: u_mac.g_channel[3].u_channel.partial_q[27]$_DFF_P_/CLK and u_regs.write_data_q[3]$_DFFE_PP_/CLK
-# TT: u_mac.g_channel[5].u_channel.sum[16]$_DFF_P_/CLK and u_regs.write_data_q[3]$_DFFE_PP_/CLK
-# FF: u_gather.select_token_q[18]$_SDFF_PP0_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# TT: u_mac.g_channel[11].u_channel.partial_q[14]$_DFF_P_/CLK and u_regs.s_axi_rdata[21]$_DFFE_PP_/CLK
+# FF: u_list.read_word[0][37]$_DFFE_PP_/CLK and u_regs.write_data_q[3]$_DFFE_PP_/CLK
 #        mean    late   early
 set clk_arrivals {
-    SS { 217.93  234.39  201.48}
-    TT { 170.04  182.71  157.38}
-    FF { 144.78  155.39  134.16}
+    SS { 217.94  234.39  201.48}
+    TT { 170.05  182.58  157.52}
+    FF { 144.79  155.04  134.53}
 }
 set aclk_arrivals {
-    SS { 222.98   56.72   48.75}
-    TT { 171.81   45.08   38.86}
-    FF { 144.73   39.29   33.95}
+    SS { 222.86   56.68   48.72}
+    TT { 171.70   45.01   38.73}
+    FF { 144.61   39.22   33.92}
 }
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early

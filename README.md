@@ -12,7 +12,7 @@ Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: t
 
 What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in `doc/integration.rst` and `runs/closure.rst`: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
-**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Change 1.1 is not signed off and not released.** Run `eco1-rel-1` (commit 494da1c, in a fresh clone with an empty build folder, at 8 threads) rebuilt 1.0 with SIGNOFF PASS, ran the ECO and gave SIGNOFF PASS on `signoff/bevp_eco1.toml` (30 passed, without `--release`): setup +7.5 ps at SS, hold +12.9 ps at FF, 808 cells added, 700 removed, none moved, 2,012 nets rerouted, and the 1.0 LEF rebuilt byte for byte. Its own check of the views fails: the AXI4-Lite inputs show 0.62 ps of hold in the FF Liberty view against the 10 ps aim, because the new register `u_regs.read_select_q[6]` takes its address bits ahead of the added delay cells. Both items stand in `signoff/pending`, and `runs/eco1.rst` records the run.
+**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Change 1.1 is not released yet.** Run `eco1-dev-6` (commit 9e4bb59, 1.0 rebuilt in an empty build folder, at 8 threads) ran the ECO with the AXI4-Lite delay cells added after the cone copy and gave SIGNOFF PASS on `signoff/bevp_eco1.toml` (30 passed, without `--release`): setup +7.5 ps at SS, hold +12.9 ps at FF, 790 cells added, 700 removed, none moved, 1,990 nets rerouted, and the 1.0 LEF rebuilt byte for byte. Every own check passed, the AXI4-Lite inputs with 14.28 ps of hold in the FF Liberty view (29.92 ps flat) against the 10 ps aim. The earlier run `eco1-rel-1` (commit 494da1c) missed that aim with 0.62 ps, because the new register `u_regs.read_select_q[6]` took its address bits ahead of the delay cells. No row stands in `signoff/pending`; the release run from a fresh clone, the `--seed` DRC draw and the tag `v1.1` are still to come, and `runs/eco1.rst` records both runs.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
