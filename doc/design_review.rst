@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each row below is a fault that they showed with a concrete case, the fix now in the specification, and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. These rows stay open until revision 2 is signed off.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each row below is a fault that they showed with a concrete case, the fix now in the specification, and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -101,17 +101,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The new ``aclk`` flops, stitched into the ``aclk`` chain as first planned, make it 538 flops long against 536 and 535 on the other chains. The scan shift check, which derives each chain's length from the flop count, then fails that chain whatever the count.
      - High
      - Each new flop joins a chain near it, so that the lengths still differ by one flop at most, with a lockup latch wherever a chain passes between ``aclk`` and ``clk`` registers. The shift check of the ECO takes each chain's expected length from the stitched netlist.
-     - Scan shift part of ``make eco1-final-checks`` through every chain of the final netlist of run ``eco1-dev-6``, with lengths from the stitched netlist
-     - Passes on run ``eco1-dev-6``: eight chains of 537 and 536 flops shift; release 1.1 not made
+     - Scan shift part of ``make eco1-final-checks`` through every chain of the final netlist of run ``release-1.1``, with lengths from the stitched netlist
+     - Passes on run ``release-1.1``: eight chains of 537 and 536 flops shift
    * - R16
      - RELU applied in the round stage, as first planned, changes all 160 rounded registers. Their cones are the requantizer's barrel shifters on the block's tightest path from ``shift_q`` (-12.9 ps on run ``clean-1`` before its ECO and +4.0 ps at the sign-off of run ``clean-4``, both at SS), and the ECO would rebuild them from unrepaired synthesis gates without the buffering that release 1.0 added.
      - High
      - RELU is applied in the saturate stage from a copy carried beside the rounded registers. The function is the same, and only the cones of the 128 output data registers change. The new nets are sized and buffered before routing.
-     - ECO sign-off (``signoff/bevp_eco1.toml``) of run ``eco1-dev-6``, setup at SS and the electrical checks, and bench run ``cases`` with its ``relu`` case
-     - Passes on run ``eco1-dev-6``: setup +7.5 ps at SS, electrical checks passed; release 1.1 not made
+     - ECO sign-off (``signoff/bevp_eco1.toml``) of run ``release-1.1``, setup at SS and the electrical checks, and bench run ``cases`` with its ``relu`` case
+     - Passes on run ``release-1.1``: setup +7.5 ps at SS, electrical checks passed
    * - R17
      - Every bench run of release 1.0 checks for revision 1 in ID at its start, and the register run expects SHIFT to read back 0x1F after an all-ones write. With RELU in SHIFT bit 5, as first planned, software for release 1.0 that writes stray upper bits would turn RELU on.
      - Medium
      - RELU has a register of its own, CONTROL at 0x018. The patched bench expects revision 2, reads CONTROL back and moves its unmapped-address probe from 0x018 to 0x01C.
-     - The patched bench, all twelve runs, in run ``eco1-dev-6``
-     - Passes on run ``eco1-dev-6``; release 1.1 not made
+     - The patched bench, all twelve runs, in run ``release-1.1``
+     - Passes on run ``release-1.1``

@@ -305,7 +305,7 @@ Release 1.1 adds the RELU clamp of interface revision 2 and more hold margin at 
 
 Software for revision 1 runs unchanged on release 1.1. CONTROL resets to 0, and with RELU at 0 the block computes exactly as revision 1. To tell the revisions apart, read ID, whose bits [7:0] read 2 on release 1.1. To clamp negative results to 0, write 1 to CONTROL while the block is idle, or at least four ``clk`` cycles before the first cell that must use it closes. A reset of the register domain clears RELU, and ``rst_n`` alone keeps it.
 
-Release 1.1 is not released yet; the release run is still to come. On run ``eco1-dev-6`` (commit 9e4bb59) every timed AXI4-Lite input shows at least 14.28 ps of hold in the FF Liberty view of ``views/eco1/`` (29.92 ps in flat timing), against 1.0 ps in release 1.0, so at the top the AXI4-Lite inputs of 1.1 need no hold margin beyond what the view states. With the 750 ps budget taken outside the block, AXI4-Lite input setup keeps 636.27 ps of slack in the SS view. The earlier run ``eco1-rel-1`` (commit 494da1c) missed this with 0.62 ps, because a new register took its address bits ahead of the delay cells.
+Release 1.1 is signed off in run ``release-1.1`` (commit 6d8c16c, tag ``v1.1``). Every timed AXI4-Lite input shows at least 14.28 ps of hold in the FF Liberty view of ``views/eco1/`` (29.92 ps in flat timing), against 1.00 ps in release 1.0, so at the top the AXI4-Lite inputs of 1.1 need no hold margin beyond what the view states, and the advice on AXI4-Lite input hold under Port budgets applies to release 1.0 only. With the 750 ps budget taken outside the block, AXI4-Lite input setup keeps 636.27 ps of slack in the SS view. Insertion at SS is 287.7 ps on ``clk`` (mean 234.2) and 241.9 ps on ``aclk``, 0.1 ps over release 1.0 on each, since the ECO adds eight sinks to the 1.0 tree and no clock buffer. The hand-off note below gives the figures of release 1.0; ``make eco1-clock-handoff`` prints the same set for 1.1, and the record of change 1.1 in ``runs/`` compares the main ones.
 
 Hand-off note
 -------------

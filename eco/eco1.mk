@@ -137,3 +137,24 @@ eco1-test-model: eco1-copy
 eco1-frozen-update:
 	$(BEVP_PYTHON) eco/eco1_frozen.py --removed $(BEVP_ECO1)/eco1_removed.txt --sinks $(BEVP_ECO1)/eco1_sinks.txt \
 		--out signoff/bevp_eco1.frozen.toml
+
+# Draw the ECO's final layout with its added cells highlighted, for the run records
+# (needs Xvfb: apt-get install xvfb)
+.PHONY: eco1-picture
+eco1-picture:
+	openroad -python -exit -no_splash eco/eco1_new_cells.py $(BEVP_ECO)/6_final.odb $(BEVP_ECO1)/6_final.odb \
+		$(BEVP_ECO1)/eco1_added.txt
+	BEVP_ROOT=$(BEVP_ROOT) BEVP_PICTURE_ODB=$(BEVP_ECO1)/6_final.odb BEVP_PICTURE_PNG=$(BEVP_ROOT)/runs/eco1-routed.png \
+		BEVP_PICTURE_PIXELS=1000 BEVP_PICTURE_HIGHLIGHT=$(BEVP_ECO1)/eco1_added.txt \
+		xvfb-run -a openroad -exit -no_splash -threads 4 eco/eco1_picture.tcl
+
+# Copy the ECO's change log, the lines that its two stages print, into the run records
+.PHONY: eco1-change-log
+eco1-change-log:
+	set -o pipefail; { \
+		echo "# Change 1.1 ECO change log, written by make eco1-change-log from the logs of the functional stage (5_8_eco1) and the electrical ECO (5_9_eco)"; \
+		grep -h '^eco1: ' $(BEVP_WORK)/logs/asap7/bevp/eco1/5_8_eco1.log; \
+		grep -h '^eco: ' $(BEVP_WORK)/logs/asap7/bevp/eco1/5_9_eco.log; \
+	} > runs/eco1-changes.txt
+	test $$(grep -c '^eco1: [0-9]* cells added, [0-9]* removed, ' runs/eco1-changes.txt) = 1
+	test $$(grep -c '^eco: round .* extracted' runs/eco1-changes.txt) -ge 1

@@ -36,7 +36,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 17,180 (45,455 cells)
    * - ``synth-units``
      - ed5f694
-     - Synthesis with every module kept, for the cells per unit (`record <synth-units.rst>`_)
+     - Synthesis with every module kept, for the cells per unit (`record <synth-units.rst>`__)
      -
      -
      -
@@ -154,7 +154,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 19,209 (56%)
    * - ``clean-1``
      - 3cb8a34, ECO at 74515fe
-     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on setup (`record <closure.rst>`_)
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on setup (`record <closure.rst>`__)
      - -12.9
      - -0.014
      - +2.6
@@ -199,7 +199,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - not measured
    * - ``clean-3``
      - e447f74, ECO at f962435
-     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on the wires that the ECO's extraction rewrote (`record <closure.rst>`_)
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on the wires that the ECO's extraction rewrote (`record <closure.rst>`__)
      - +8.2
      - 0
      - +11.2
@@ -208,7 +208,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 19,059 (56%)
    * - ``clean-4``
      - 904e031
-     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on one net's slew at SS, 1.5 ps over (`record <closure.rst>`_)
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run: FAIL on one net's slew at SS, 1.5 ps over (`record <closure.rst>`__)
      - +4.0
      - 0
      - +11.2
@@ -226,7 +226,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - not measured
    * - ``clean-5``
      - 04b48b1
-     - From an empty build folder to GDS, ECO, views and the whole sign-off run without a stop: SIGNOFF PASS, every own check passed (`record <closure.rst>`_)
+     - From an empty build folder to GDS, ECO, views and the whole sign-off run without a stop: SIGNOFF PASS, every own check passed (`record <closure.rst>`__)
      - +7.6
      - 0
      - +12.3
@@ -235,7 +235,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 19,058 (56%)
    * - ``repeat``
      - 04b48b1 and a169e9c
-     - Stage reruns to find why routing did not repeat: global placement from one input at 8 and 4 threads, resizing from one placement, the ECO of ``clean-5`` at 4 threads, and the stages of ``clean-6`` after the canonical placement again at 4 threads, through detailed routing: byte-identical databases once the free lists were put in order (`record <closure.rst>`_)
+     - Stage reruns to find why routing did not repeat: global placement from one input at 8 and 4 threads, resizing from one placement, the ECO of ``clean-5`` at 4 threads, and the stages of ``clean-6`` after the canonical placement again at 4 threads, through detailed routing: byte-identical databases once the free lists were put in order (`record <closure.rst>`__)
      -
      -
      -
@@ -244,7 +244,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      -
    * - ``clean-6``
      - a169e9c, sign-off at 1b9191e
-     - From an empty build folder to GDS, ECO and views with the free lists put in order; stopped as its sign-off began (``rebuilt`` failed against ``clean-5``'s views), its views committed, then its whole sign-off run: SIGNOFF PASS (`record <closure.rst>`_)
+     - From an empty build folder to GDS, ECO and views with the free lists put in order; stopped as its sign-off began (``rebuilt`` failed against ``clean-5``'s views), its views committed, then its whole sign-off run: SIGNOFF PASS (`record <closure.rst>`__)
      - +7.5
      - 0
      - +12.4
@@ -253,7 +253,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 19,057 (56%)
    * - ``release-1``
      - 1b9191e (tag ``v1.0``)
-     - The release run: ``make signoff``, ``make views`` and ``signoff run --release`` from an empty build folder in a fresh clone: SIGNOFF PASS with ``--release``, the views rebuilt byte for byte, every own check passed (`record <closure.rst>`_)
+     - The release run: ``make signoff``, ``make views`` and ``signoff run --release`` from an empty build folder in a fresh clone: SIGNOFF PASS with ``--release``, the views rebuilt byte for byte, every own check passed (`record <closure.rst>`__)
      - +7.5
      - 0
      - +12.4
@@ -262,7 +262,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 19,057 (56%)
    * - ``eco1-rel-1``
      - 494da1c
-     - Change 1.1 from a fresh clone with an empty build folder: 1.0 rebuilt and signed off, the ECO on its final database, ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 808 cells added, 700 removed, none moved; the views check fails the AXI4-Lite input hold aim, 0.62 ps at FF against 10 (`record <eco1.rst>`_)
+     - Change 1.1 from a fresh clone with an empty build folder: 1.0 rebuilt and signed off, the ECO on its final database, ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 808 cells added, 700 removed, none moved; the views check fails the AXI4-Lite input hold aim, 0.62 ps at FF against 10 (`record <eco1.rst>`__)
      - +7.5
      - 0
      - +12.9
@@ -272,7 +272,7 @@ Every run that decided something is listed here, failed ones too, with the commi
 
    * - ``eco1-dev-6``
      - 9e4bb59
-     - Change 1.1 with the AXI4-Lite delay cells after the cone copy, 1.0 rebuilt in an empty build folder: ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 790 cells added, 700 removed, none moved; every own check passed, AXI4-Lite input hold 14.28 ps in the FF Liberty view (`record <eco1.rst>`_)
+     - Change 1.1 with the AXI4-Lite delay cells after the cone copy, 1.0 rebuilt in an empty build folder: ``signoff run signoff/bevp_eco1.toml --record``: SIGNOFF PASS without ``--release``, 790 cells added, 700 removed, none moved; every own check passed, AXI4-Lite input hold 14.28 ps in the FF Liberty view (`record <eco1.rst>`__)
      - +7.5
      - 0
      - +12.9
@@ -280,7 +280,17 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw)
      - 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-dev-6`` for ``bevp_eco1``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``release-1.1``
+     - 6d8c16c (tag ``v1.1``)
+     - Release run of change 1.1 from a fresh clone with an empty build folder: 1.0 rebuilt with SIGNOFF PASS, the ECO, ``signoff run signoff/bevp_eco1.toml --release``: SIGNOFF PASS (31 passed), every own check passed, ``--seed 11`` DRC draw passed; databases equal to ``eco1-dev-6``'s (`record <eco1.rst>`__)
+     - +7.5
+     - 0
+     - +12.9
+     - 0
+     - 0 (default draw and ``--seed 11``)
+     - 
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-dev-6`` for ``bevp_eco1``, which the release run ``release-1.1`` matched in its check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

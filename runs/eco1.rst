@@ -80,7 +80,7 @@ Before and after, run ``release-1`` (1.0) against ``eco1-rel-1`` (1.1):
      - 287.6 ps
      - 287.7 ps
    * - Skew at port registers, sign-off figure ``port_skew_ns``
-     - not recorded for 1.0 in this form
+     - 31.8 ps (the figure of run ``release-1``, read again from the 1.0 sign-off of run ``release-1.1``)
      - 25.1 ps
 
 Run eco1-dev-6
@@ -95,3 +95,67 @@ Commit 9e4bb59, which moves the AXI4-Lite delay cells after the cone copy, in a 
     FF     axi in     hold     29.92   15.39    14.28   -0.25  PASS
     PASS hold floor FF axi in: Liberty 14.28 ps, flat 29.92 ps, floor 10 ps
     check_timing_model: PASS, 0 failures
+
+Release run release-1.1
+-----------------------
+
+Run ``release-1.1`` is the release run of change 1.1 at commit 6d8c16c, tagged ``v1.1``: a fresh clone with an empty build folder, 8 threads, one script without a stop, from 19:41 to 21:05:
+
+1. ``make eco BEVP_CORES=8``: the 1.0 flow to its final database (44 minutes).
+2. ``make signoff BEVP_CORES=4 SIGNOFF_CORES=4`` (1.0) beside ``make eco1-views BEVP_CORES=8`` (25 minutes).
+3. ``signoff run signoff/bevp_eco1.toml --release -j 8`` (10 minutes).
+4. ``make eco1-final-checks BEVP_CORES=4 SIGNOFF_CORES=4`` beside ``signoff run signoff/bevp_eco1.toml --only drc --seed 11 -j 8 --out build/signoff-eco1-seed11``.
+
+The tool's own lines:
+
+- 1.0: ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, and every own check of ``make final-checks`` passed; the FF view of 1.0 gives ``FF     axi in     hold     16.65   15.39     1.00   -0.26  PASS``.
+- Change 1.1: ``SIGNOFF PASS bevp_eco1: 31 passed; not applicable: antenna, levels, faults``, with ``rebuilt 6 of 6 items passed`` (the 1.0 LEF and the five views of ``views/eco1/``), ``frozen 7 of 7 items passed`` (``placement: frozen.except allows 700 changes``, ``clock_tree: frozen.except allows 8 changes``), ``goals 7 of 7 items passed`` and ``record 19 of 19 items passed`` against the figures that run ``eco1-dev-6`` wrote to ``runs/signoff.csv``.
+- ``--seed 11``: ``PASS  drc  3 of 3 items passed``; ``36539 markers lie in 17 rules that stock blocks break too, and are not judged`` (the default draw: 36341 in 16).
+- ``make eco1-final-checks``: ``PASS floorplan check, 0 failed``, ``scan-shift: PASS every chain`` (537, 537 and six of 536 flops), ``reset-x: PASS every control output known``, ``issue_latency: 5 cycles (min 5, max 5) over 192 pairs, limit 9: PASS``, ``PASS hold floor FF axi in: Liberty 14.28 ps, flat 29.92 ps, floor 10 ps`` and ``check_timing_model: PASS, 0 failures``.
+
+The ECO's final database is byte for byte that of run ``eco1-dev-6``; its GDS differs only in the header's date. The change log of both ECO stages, written by ``make eco1-change-log`` from this run's logs, is ``eco1-changes.txt``: the five new registers and their clock nets, the 634 copied gates and 700 removed ones, the delay cells of each AXI4-Lite input with its hold at FF before and after, the three lockup latches and the place of each new scan flop, and the repair rounds. ``eco1_new_cells.py`` found the same 790 added cells as the sign-off's ``frozen`` check, and ``make eco1-picture`` highlights them on the final layout:
+
+.. image:: eco1-routed.png
+   :width: 1000
+
+Before and after, run ``release-1`` (1.0) against ``release-1.1`` (1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack at SS
+     - +7.5 ps
+     - +7.5 ps
+   * - Hold slack at FF
+     - +12.4 ps
+     - +12.9 ps
+   * - AXI4-Lite input hold, FF Liberty view (flat timing)
+     - 1.00 ps (16.65 ps)
+     - 14.28 ps (29.92 ps)
+   * - Cells added, removed, 1.0 cells moved
+     - 
+     - 790, 700, 0
+   * - Nets rerouted
+     - 
+     - 1,990
+   * - Placed cells
+     - 56,061
+     - 56,151
+   * - Power on the workload at SS (estimate)
+     - 38.85 mW
+     - 38.86 mW
+   * - Static IR drop (estimate)
+     - 0.77%
+     - 0.77%
+   * - Insertion at SS, clk (mean), aclk
+     - 287.6 ps (233.8), 241.8 ps
+     - 287.7 ps (234.2), 241.9 ps
+   * - Skew at port registers, sign-off ``port_skew_ns``
+     - 31.8 ps
+     - 25.1 ps
+   * - Port skew at SS, ``make clock-handoff``
+     - 26.3 ps
+     - 26.4 ps

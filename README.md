@@ -12,7 +12,7 @@ Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: t
 
 What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in `doc/integration.rst` and `runs/closure.rst`: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
-**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Change 1.1 is not released yet.** Run `eco1-dev-6` (commit 9e4bb59, 1.0 rebuilt in an empty build folder, at 8 threads) ran the ECO with the AXI4-Lite delay cells added after the cone copy and gave SIGNOFF PASS on `signoff/bevp_eco1.toml` (30 passed, without `--release`): setup +7.5 ps at SS, hold +12.9 ps at FF, 790 cells added, 700 removed, none moved, 1,990 nets rerouted, and the 1.0 LEF rebuilt byte for byte. Every own check passed, the AXI4-Lite inputs with 14.28 ps of hold in the FF Liberty view (29.92 ps flat) against the 10 ps aim. The earlier run `eco1-rel-1` (commit 494da1c) missed that aim with 0.62 ps, because the new register `u_regs.read_select_q[6]` took its address bits ahead of the delay cells. No row stands in `signoff/pending`; the release run from a fresh clone, the `--seed` DRC draw and the tag `v1.1` are still to come, and `runs/eco1.rst` records both runs.
+**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Released as 1.1 at commit 6d8c16c, tag `v1.1`, run `release-1.1`.** In a fresh clone with an empty build folder at that commit, at 8 threads, `make signoff` rebuilt and signed off 1.0 (SIGNOFF PASS, 29 passed, every own check passed), `make eco1-views` ran the ECO and wrote its views, and `signoff run signoff/bevp_eco1.toml --release` gave SIGNOFF PASS with nothing open (31 passed): the 1.0 LEF rebuilt byte for byte from the ECO, the ECO's timing models and hand-off SDC equal to those in `views/eco1/`, and its figures equal to those recorded from run `eco1-dev-6`. `make eco1-final-checks` passed, and a `--seed 11` DRC draw on the ECO's GDS passed. The figures are in the table of change 1.1 below. The run before it, `eco1-rel-1` (commit 494da1c), missed the AXI4-Lite hold aim with 0.62 ps in the FF view, because the new register `u_regs.read_select_q[6]` took its address bits ahead of the delay cells; commit 9e4bb59 adds the delay cells after the cone copy. `runs/eco1.rst` records these runs, with the ECO's change log in `runs/eco1-changes.txt` and the layout with the added cells highlighted in `runs/eco1-routed.png`.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
@@ -47,6 +47,29 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
 
 The runs, their ECO logs, the release run's own lines and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
 
+### Change 1.1
+
+Every figure is from run `release-1.1` (commit 6d8c16c, tag `v1.1`), on the ECO's final database with extracted parasitics, at the corners and margins of the table above; the 1.0 column repeats run `release-1` for comparison.
+
+| Target | Specification or plan | 1.0 | 1.1 | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** with `--release`: 31 checks passed, 3 not applicable (antenna, levels, faults) | `signoff run signoff/bevp_eco1.toml --release` |
+| Abstract | unchanged | `views/bevp.lef` | equal byte for byte | sign-off `rebuilt`, `make eco1-check-views` |
+| Setup slack at SS | >= 0 | +7.5 ps | +7.5 ps | sign-off |
+| Hold slack at FF | >= 0 | +12.4 ps | +12.9 ps | sign-off |
+| AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 1.0 ps | 14.28 ps (29.92 ps in flat timing) | `make eco1-check-views` |
+| AXI4-Lite input setup in the SS Liberty view | within the 750 ps budget | | 636.27 ps of slack with 750 ps taken outside | `make eco1-check-views` |
+| Cells added, removed | at most 1,000 each | | 790, 700 | sign-off `frozen`, goals |
+| 1.0 cells moved | 0 | | 0 | sign-off `frozen`, goals |
+| Nets rerouted | at most 3,000 | | 1,990 | sign-off `frozen`, goals |
+| Insertion delay at SS | clk <= 350 ps, aclk <= 420 ps | clk 287.6 ps, aclk 241.8 ps | clk 287.7 ps, aclk 241.9 ps | `make eco1-clock-handoff` |
+| Skew at port registers | within the sign-off bar (46.9 ps) | 31.8 ps | 25.1 ps | sign-off `port_skew_ns` |
+| Clock pin slew | 60 ps at TT | 47.5 ps | 47.5 ps | sign-off |
+| Scan | eight chains within one flop of each other | 535 and 536 flops | 537, 537 and six of 536 flops, three more lockup latches; every chain shifts | `make eco1-final-checks` |
+| Power on the workload | reported | 38.8 mW at SS | 38.9 mW at SS (estimate) | sign-off |
+| Static IR drop | <= 3% per rail | 0.77% | 0.77% (estimate) | sign-off |
+| DRC and LVS | clean | default draw and `--seed 7` | default draw and `--seed 11`: no marker outside the rules that stock blocks break; LVS clean | sign-off, `signoff run --only drc --seed 11` |
+
 ## RTL freeze
 
 The RTL is frozen at commit ae2881e, whose RTL is that of commit 58922ef. The outline is fixed from then on, as `DIE_AREA` and `CORE_AREA` in `flow/config.mk`, and the floorplan check holds the layout to it:
@@ -72,7 +95,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | `flow/` | OpenROAD-flow-scripts settings, the project's hook scripts (floorplan, scan, clock tree, repair) and the electrical ECO |
 | `scripts/` | Floorplan, cells and scan check, clock report, scan shift, four-state reset and issue latency simulations, simulation at other lane counts |
 | `signoff/` | Sign-off configurations of release 1.0 and change 1.1, the locked limits, and the frozen check of change 1.1 (written by `make eco1-frozen-update`) |
-| `eco/` | Change 1.1: the patch of RTL, model, cases and bench, the list of registers whose logic it changes, the cone extraction and the ECO stage on the 1.0 final database |
+| `eco/` | Change 1.1: the patch of RTL, model, cases and bench, the list of registers whose logic it changes, the cone extraction, the ECO stage on the 1.0 final database, and the list and picture of the cells it adds |
 | `doc/` | Specification, interface, design review and the integration notes |
 | `views/` | Hand-off views: LEF abstract, Liberty timing models at SS, TT and FF, hand-off SDC of each mode, each with its generator named in its first line. `views/eco1/` holds the timing models and hand-off SDC of change 1.1, whose abstract is the 1.0 LEF |
 | `runs/` | Runs table and run records |
@@ -127,5 +150,7 @@ Change 1.1:
 | `make eco1-check-views-bad` | Show the views check failing on a 100 ps AXI4-Lite hold floor |
 | `make eco1-signoff` | `make eco1-views`, then `signoff run signoff/bevp_eco1.toml --record` and `make eco1-final-checks` |
 | `make eco1-frozen-update` | Write the frozen check's exceptions (removed cells, new clock sinks) from the ECO stage's lists |
+| `make eco1-change-log` | Copy the lines that the ECO's two stages print into `runs/eco1-changes.txt` |
+| `make eco1-picture` | Draw the ECO's final layout with the cells it added highlighted, as `runs/eco1-routed.png` (needs Xvfb) |
 
 `build/` holds every result and can be a link to a folder elsewhere.
