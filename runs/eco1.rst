@@ -118,6 +118,8 @@ The ECO's final database is byte for byte that of run ``eco1-dev-6``; its GDS di
 .. image:: eco1-routed.png
    :width: 1000
 
+A weakness that the run's views check prints as a note and does not judge: the shift-mode hand-off SDC read in OpenSTA gives ``NOTE shift SS scan out hold: -8.04 ps`` (1.0: ``193.16 ps``). A report of that SDC alone (``report_checks -to [get_ports scan_out*] -path_delay min``) gives ``scan_out[5]`` -8.04, ``scan_out[6]`` -7.91 and ``scan_out[7]`` -7.11 ps, each launched by a new ``aclk`` register at the end of its chain, with ``aclk`` starting at ``u_clocks.u_aclk_gate.u_icg/GCLK`` with a source latency of 0.0, since OpenSTA passes no clock through the gate while SE is held at 1. The integration notes give the figures and what a chip-level shift analysis should do; it is not fixed in 1.1.
+
 Before and after, run ``release-1`` (1.0) against ``release-1.1`` (1.1):
 
 .. list-table::
@@ -159,3 +161,6 @@ Before and after, run ``release-1`` (1.0) against ``release-1.1`` (1.1):
    * - Port skew at SS, ``make clock-handoff``
      - 26.3 ps
      - 26.4 ps
+   * - Shift-mode hand-off SDC alone, worst ``scan_out`` hold at SS (a timer artifact, see above)
+     - +193.16 ps
+     - -8.04 ps

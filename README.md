@@ -68,6 +68,7 @@ Every figure is from run `release-1.1` (commit 6d8c16c, tag `v1.1`), on the ECO'
 | Scan | eight chains within one flop of each other | 535 and 536 flops | 537, 537 and six of 536 flops, three more lockup latches; every chain shifts | `make eco1-final-checks` |
 | Power on the workload | reported | 38.8 mW at SS | 38.9 mW at SS (estimate) | sign-off |
 | Static IR drop | <= 3% per rail | 0.77% | 0.77% (estimate) | sign-off |
+| Shift-mode hand-off SDC, `scan_out` hold at SS in OpenSTA alone | not a target; a listed weakness | +193.16 ps | -8.04 ps on `scan_out[5]` to `[7]`, now launched by `aclk` registers whose gate OpenSTA passes no clock through in shift; sign-off met shift hold (see the integration notes) | `make eco1-check-views` note |
 | DRC and LVS | clean | default draw and `--seed 7` | default draw and `--seed 11`: no marker outside the rules that stock blocks break; LVS clean | sign-off, `signoff run --only drc --seed 11` |
 
 ## RTL freeze
