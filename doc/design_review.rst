@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each row below is a fault that they showed with a concrete case, the fix now in the specification, and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it.
+The plan was reviewed before design work against the requirements and the plan alone. Each row below is a fault shown by a failing case, with the fix now in the specification and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it.
 
 .. list-table::
    :header-rows: 1

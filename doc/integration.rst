@@ -305,7 +305,7 @@ Release 1.1 adds the RELU clamp of interface revision 2 and more hold margin at 
 
 Software for revision 1 runs unchanged on release 1.1. CONTROL resets to 0, and with RELU at 0 the block computes exactly as revision 1. To tell the revisions apart, read ID, whose bits [7:0] read 2 on release 1.1. To clamp negative results to 0, write 1 to CONTROL while the block is idle, or at least four ``clk`` cycles before the first cell that must use it closes. A reset of the register domain clears RELU, and ``rst_n`` alone keeps it.
 
-Release 1.1 is signed off in run ``release-1.1`` (commit 6d8c16c, tag ``v1.1``). Every timed AXI4-Lite input shows at least 14.28 ps of hold in the FF Liberty view of ``views/eco1/`` (29.92 ps in flat timing), against 1.00 ps in release 1.0, so at the top the AXI4-Lite inputs of 1.1 need no hold margin beyond what the view states, and the advice on AXI4-Lite input hold under Port budgets applies to release 1.0 only. With the 750 ps budget taken outside the block, AXI4-Lite input setup keeps 636.27 ps of slack in the SS view. Insertion at SS is 287.7 ps on ``clk`` (mean 234.2) and 241.9 ps on ``aclk``, 0.1 ps over release 1.0 on each, since the ECO adds eight sinks to the 1.0 tree and no clock buffer. The hand-off note below gives the figures of release 1.0; ``make eco1-clock-handoff`` prints the same set for 1.1, and the record of change 1.1 in ``runs/`` compares the main ones.
+Release 1.1 is commit 6d8c16c, signed off in run ``release-1.1``. If you tag it in your clone, name the tag ``v1.1``. Every timed AXI4-Lite input shows at least 14.28 ps of hold in the FF Liberty view of ``views/eco1/`` (29.92 ps in flat timing), against 1.00 ps in release 1.0, so at the top the AXI4-Lite inputs of 1.1 need no hold margin beyond what the view states, and the advice on AXI4-Lite input hold under Port budgets applies to release 1.0 only. With the 750 ps budget taken outside the block, AXI4-Lite input setup keeps 636.27 ps of slack in the SS view. Insertion at SS is 287.7 ps on ``clk`` (mean 234.2) and 241.9 ps on ``aclk``, 0.1 ps over release 1.0 on each, since the ECO adds eight sinks to the 1.0 tree and no clock buffer. The hand-off note below gives the figures of release 1.0; ``make eco1-clock-handoff`` prints the same set for 1.1, and the record of change 1.1 in ``runs/`` compares the main ones.
 
 One weakness of the 1.1 hand-off constraints stands open. The ECO ends scan chains 5, 6 and 7 on new ``aclk`` registers, so ``scan_out[5]`` to ``scan_out[7]`` are launched by ``aclk`` in shift mode. Read in OpenSTA with the platform's libraries, the shift-mode hand-off SDC of ``views/eco1/`` shows these three outputs 8.04, 7.91 and 7.11 ps short of hold at SS (``scan_out[3]``: +193.41 ps; release 1.0: +193.16 ps at worst), because OpenSTA passes no clock through the ASAP7 clock gate while ``scan_en`` holds its SE at 1, so ``aclk`` starts at the gate's output with no latency ahead of it. In the block, ``aclk`` reaches its registers 236.9 to 241.9 ps after the ``clk`` pin at SS (late arrival, ``make eco1-clock-handoff``), and that report counts 47.7 ps from the gate to ``u_regs.read_select_q[6]``, so the launch comes about 190 ps later than the report has it; sign-off, which times the gate's clock arc unconditionally, met hold in shift mode at every corner (+12.9 ps at worst, FF). A chip-level shift analysis with these views should make the gate's clock arc unconditional, or waive these three outputs with that figure; the hand-off SDC generator of release 1.0 is left unchanged, and the NOTE lines of ``make eco1-check-views`` print the figures.
 

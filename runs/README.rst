@@ -252,7 +252,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw)
      - 19,057 (56%)
    * - ``release-1``
-     - 1b9191e (tag ``v1.0``)
+     - 1b9191e
      - The release run: ``make signoff``, ``make views`` and ``signoff run --release`` from an empty build folder in a fresh clone: SIGNOFF PASS with ``--release``, the views rebuilt byte for byte, every own check passed (`record <closure.rst>`__)
      - +7.5
      - 0
@@ -281,7 +281,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 
 
    * - ``release-1.1``
-     - 6d8c16c (tag ``v1.1``)
+     - 6d8c16c
      - Release run of change 1.1 from a fresh clone with an empty build folder: 1.0 rebuilt with SIGNOFF PASS, the ECO, ``signoff run signoff/bevp_eco1.toml --release``: SIGNOFF PASS (31 passed), every own check passed, ``--seed 11`` DRC draw passed; databases equal to ``eco1-dev-6``'s (`record <eco1.rst>`__)
      - +7.5
      - 0

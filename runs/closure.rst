@@ -248,7 +248,7 @@ The sign-off of this run's database was run afterwards in the same clone, moved 
 Release run release-1
 ---------------------
 
-Run ``release-1`` is the release run of issue 9 at commit 1b9191e, the commit tagged ``v1.0``: a fresh clone with an empty build folder, 8 threads, one script of three commands without a stop::
+Run ``release-1`` is the release run of release 1.0 at commit 1b9191e, the commit that a ``v1.0`` tag names: a fresh clone with an empty build folder, 8 threads, one script of three commands without a stop::
 
   make signoff BEVP_CORES=8 SIGNOFF_CORES=8     22:59 to 01:11, exit 0
   make views BEVP_CORES=8                       01:11 to 01:12, exit 0 (nothing to rebuild)

@@ -99,7 +99,7 @@ Commit 9e4bb59, which moves the AXI4-Lite delay cells after the cone copy, in a 
 Release run release-1.1
 -----------------------
 
-Run ``release-1.1`` is the release run of change 1.1 at commit 6d8c16c, tagged ``v1.1``: a fresh clone with an empty build folder, 8 threads, one script without a stop, from 19:41 to 21:05:
+Run ``release-1.1`` is the release run of change 1.1 at commit 6d8c16c, the commit that a ``v1.1`` tag names: a fresh clone with an empty build folder, 8 threads, one script without a stop, from 19:41 to 21:05:
 
 1. ``make eco BEVP_CORES=8``: the 1.0 flow to its final database (44 minutes).
 2. ``make signoff BEVP_CORES=4 SIGNOFF_CORES=4`` (1.0) beside ``make eco1-views BEVP_CORES=8`` (25 minutes).
@@ -164,3 +164,36 @@ Before and after, run ``release-1`` (1.0) against ``release-1.1`` (1.1):
    * - Shift-mode hand-off SDC alone, worst ``scan_out`` hold at SS (a timer artifact, see above)
      - +193.16 ps
      - -8.04 ps
+
+Skew at the port registers
+--------------------------
+
+The sign-off figure ``port_skew_ns`` fell from 31.8 ps in run ``release-1`` to 25.1 ps in run ``release-1.1``, although the ECO adds no clock buffer and the port skew of the hand-off report (``make clock-handoff`` and ``make eco1-clock-handoff``) stayed at 26.3 and 26.4 ps. The two figures measure different sets of registers in different ways. The sign-off takes each port register's clock arrival midway between early and late and reports the largest distance from the mean over the clock's flops, with the registers behind ``scan_in`` and ``scan_out`` counted. The hand-off report's port skew is the spread of the late arrival (latest minus earliest) over the functional port registers alone.
+
+In 1.0 the sign-off figure came from ``u_gather.gen_lane[1].feature_q[15]``, the last flop of chain 5, which launches ``scan_out[5]`` 31.8 ps after the ``clk`` mean at SS. The ECO ends chains 5, 6 and 7 on the new ``aclk`` registers ``u_regs.read_select_q[6]``, ``u_regs.relu`` and ``u_regs.write_control_q``. That flop and ``u_gather.gen_lane[2].weight_q[26]``, the old end of chain 6, then drive no port, while ``u_fill.write_data[125]``, the old end of chain 7, stays a port register because it captures ``fill_data[125]``. The ``clk`` port registers go from 714 to 712 and the ``aclk`` ones from 49 to 52. In 1.1 the figure comes from the next register in line, ``u_mac.g_channel[0].u_channel.partial_q[15]``, the first flop of chain 3 behind ``scan_in[3]``, which arrives 24.8 ps before the mean in 1.0 and 25.1 ps before it in 1.1. The figure fell because the register that set it left the set of port registers, not because the tree changed. The sign-off report names the same register at TT and FF in each run. The hand-off figure comes from the same two functional registers in both runs, whose late arrivals moved by 0.2 and 0.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Release
+     - Value
+     - Set by
+   * - ``port_skew_ns``
+     - 1.0
+     - 31.8 ps
+     - ``u_gather.gen_lane[1].feature_q[15]`` (``scan_out[5]``), 249.4 ps against a mean of 217.6 ps
+   * - ``port_skew_ns``
+     - 1.1
+     - 25.1 ps
+     - ``u_mac.g_channel[0].u_channel.partial_q[15]`` (``scan_in[3]``), 192.9 ps against a mean of 217.9 ps
+   * - Port skew, ``make clock-handoff``
+     - 1.0
+     - 26.3 ps
+     - ``u_list.input_count_q[0]`` (``list_valid``) at 216.1 ps to ``u_result.head_q[1]`` (``result_data[1]``) at 242.4 ps, late arrivals
+   * - Port skew, ``make eco1-clock-handoff``
+     - 1.1
+     - 26.4 ps
+     - The same registers, at 216.3 and 242.7 ps
+
+Every figure in this section comes from the build folder of run ``release-1.1``, which rebuilt and signed off 1.0 before the ECO. Its 1.0 figures are those recorded for run ``release-1`` in the table above. The registers behind the sign-off figures are those named in the two sign-off reports of that run (check ``clocks``, item ``port_skew/func/SS/clk``), and the scan chain ends come from the ``scan_out`` paths in their timing tables. The hand-off report names no port register, and its output from run ``release-1.1`` was not kept. Both final databases of that run (``eco/6_final.odb`` for 1.0 and ``eco1/6_final.odb`` for 1.1, each with its SPEF) were therefore timed again at SS in OpenROAD with ``scripts/clock_report.tcl`` plus a print of the earliest and latest port registers. That gave 26.3 and 26.4 ps again, and the report's ``all`` row, which counts the scan ports, gave 31.8 and 25.0 ps, within 0.1 ps of the sign-off. TT and FF were not timed again.

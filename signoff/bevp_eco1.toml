@@ -58,7 +58,7 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
          "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "registers are word-aligned, so address bits 1 and 0 are ignored. The writable fields (SHIFT and the STATUS flags that a 1 clears) lie in bits 4 to 0, so write data above bit 4 and the strobes of bytes 1 to 3 have nothing to write"
+reason = "registers are word-aligned, so address bits 1 and 0 are ignored. The writable fields (SHIFT, CONTROL.RELU and the STATUS flags that a 1 clears) lie in bits 4 to 0, so write data above bit 4 and the strobes of bytes 1 to 3 have nothing to write"
 
 # Targets of the ECO
 # The plan "Okra-BEVP change 1.1: negative clamp in the requantizer, as an ECO"

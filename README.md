@@ -6,13 +6,13 @@ Okra-BEVP is the depth-weighted bird's-eye-view (BEV) pooling engine of a surrou
 
 The picture is drawn from the final database of run `release-1` by `make picture-overview`: the macros, the standard-cell density in 5 um bins, and the signal pins by interface.
 
-**Released as 1.0 at commit 1b9191e, tag `v1.0`, run `release-1`.** In a fresh clone with an empty build folder at that commit, `make signoff` built the block to GDS and the views in one run without a stop (2 hours 12 minutes at 8 threads) and its sign-off gave SIGNOFF PASS with the outline goal; every own check of `make final-checks` passed; `make views` found the views up to date; and `signoff run signoff/bevp.toml --release` gave SIGNOFF PASS with nothing open. The sign-off check `rebuilt` found the LEF, the three Liberty files and the two hand-off SDC files equal to those committed in `views/`, which run `clean-6` had built from the same files. `runs/closure.rst` records the run, with the tool's own lines.
+**Released as 1.0 at commit 1b9191e, run `release-1`.** A fresh clone holds no tags, so if you tag this release, put `v1.0` on that commit. In a fresh clone with an empty build folder at that commit, `make signoff` built the block to GDS and the views in one run without a stop (2 hours 12 minutes at 8 threads) and its sign-off gave SIGNOFF PASS with the outline goal; every own check of `make final-checks` passed; `make views` found the views up to date; and `signoff run signoff/bevp.toml --release` gave SIGNOFF PASS with nothing open. The sign-off check `rebuilt` found the LEF, the three Liberty files and the two hand-off SDC files equal to those committed in `views/`, which run `clean-6` had built from the same files. `runs/closure.rst` records the run, with the tool's own lines.
 
 Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: timing-driven global placement left the database's free lists in an order that changed from run to run, so the next stages' new cells took other slots and the detailed router drew other wires (runs `clean-4` and `clean-5`, both from the same files). `flow/canon_db.tcl` now puts the free lists in order after global placement. Six global placements then gave one database, each later stage gave byte-identical databases at 8 and at 4 threads, and `release-1` rebuilt `clean-6`'s routed database and views exactly.
 
 What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in `doc/integration.rst` and `runs/closure.rst`: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
-**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Released as 1.1 at commit 6d8c16c, tag `v1.1`, run `release-1.1`.** In a fresh clone with an empty build folder at that commit, at 8 threads, `make signoff` rebuilt and signed off 1.0 (SIGNOFF PASS, 29 passed, every own check passed), `make eco1-views` ran the ECO and wrote its views, and `signoff run signoff/bevp_eco1.toml --release` gave SIGNOFF PASS with nothing open (31 passed): the 1.0 LEF rebuilt byte for byte from the ECO, the ECO's timing models and hand-off SDC equal to those in `views/eco1/`, and its figures equal to those recorded from run `eco1-dev-6`. `make eco1-final-checks` passed, and a `--seed 11` DRC draw on the ECO's GDS passed. The figures are in the table of change 1.1 below. The run before it, `eco1-rel-1` (commit 494da1c), missed the AXI4-Lite hold aim with 0.62 ps in the FF view, because the new register `u_regs.read_select_q[6]` took its address bits ahead of the delay cells; commit 9e4bb59 adds the delay cells after the cone copy. `runs/eco1.rst` records these runs, with the ECO's change log in `runs/eco1-changes.txt` and the layout with the added cells highlighted in `runs/eco1-routed.png`.
+**Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract `views/bevp.lef` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and `make signoff` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch `eco/bevp-1.1.patch`, which make applies to a copy in `build/eco1/src`, and `make eco1-views` runs the ECO and writes its views. Its sign-off configuration is `signoff/bevp_eco1.toml`, with the same locked limits. **Released as 1.1 at commit 6d8c16c, run `release-1.1`** (its tag, if you make one, is `v1.1` on that commit). In a fresh clone with an empty build folder at that commit, at 8 threads, `make signoff` rebuilt and signed off 1.0 (SIGNOFF PASS, 29 passed, every own check passed), `make eco1-views` ran the ECO and wrote its views, and `signoff run signoff/bevp_eco1.toml --release` gave SIGNOFF PASS with nothing open (31 passed): the 1.0 LEF rebuilt byte for byte from the ECO, the ECO's timing models and hand-off SDC equal to those in `views/eco1/`, and its figures equal to those recorded from run `eco1-dev-6`. `make eco1-final-checks` passed, and a `--seed 11` DRC draw on the ECO's GDS passed. The figures are in the table of change 1.1 below. The run before it, `eco1-rel-1` (commit 494da1c), missed the AXI4-Lite hold aim with 0.62 ps in the FF view, because the new register `u_regs.read_select_q[6]` took its address bits ahead of the delay cells; commit 9e4bb59 adds the delay cells after the cone copy. `runs/eco1.rst` records these runs, with the ECO's change log in `runs/eco1-changes.txt` and the layout with the added cells highlighted in `runs/eco1-routed.png`.
 
 The block is one flat level with no hardened partition, so its own sign-off run is its flat timing. No separate flat run across levels exists or is needed.
 
@@ -49,7 +49,7 @@ The runs, their ECO logs, the release run's own lines and the before-and-after f
 
 ### Change 1.1
 
-Every figure is from run `release-1.1` (commit 6d8c16c, tag `v1.1`), on the ECO's final database with extracted parasitics, at the corners and margins of the table above; the 1.0 column repeats run `release-1` for comparison.
+Every figure is from run `release-1.1` (commit 6d8c16c), on the ECO's final database with extracted parasitics, at the corners and margins of the table above; the 1.0 column repeats run `release-1` for comparison.
 
 | Target | Specification or plan | 1.0 | 1.1 | Source |
 |---|---|---|---|---|
