@@ -19,7 +19,8 @@ BEVP_ECO1_LEFS = $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
 .PHONY: eco1-copy eco1-synth eco1-patch eco1 eco1-function eco1-views eco1-views-update eco1-check-views \
-	eco1-final-checks eco1-signoff eco1-clock-handoff eco1-test-model eco1-check-views-bad eco1-frozen-update
+	eco1-final-checks eco1-signoff eco1-clock-handoff eco1-test-model eco1-check-views-bad eco1-frozen-update \
+	eco1-check-views-shift-bad
 
 # Apply the patch to a copy of the released sources
 eco1-copy: $(BEVP_ECO1_DESIGN)
@@ -72,7 +73,7 @@ eco1: eco eco1-patch
 
 # Write the ECO's hand-off views
 BEVP_ECO1_VIEWS = $(BEVP_WORK)/views-eco1
-BEVP_ECO1_VIEWS_SET = BEVP_VIEWS_IN=$(BEVP_ECO1) BEVP_VIEWS_OUT=$(BEVP_ECO1_VIEWS)
+BEVP_ECO1_VIEWS_SET = BEVP_VIEWS_IN=$(BEVP_ECO1) BEVP_VIEWS_OUT=$(BEVP_ECO1_VIEWS) BEVP_VIEWS_SCAN_ENABLE=flops
 
 eco1-views: eco1
 	$(MAKE) --no-print-directory -j $(BEVP_VIEWS_JOBS) views-files $(BEVP_ECO1_VIEWS_SET)
@@ -101,6 +102,28 @@ eco1-check-views-bad: eco1-views
 		echo "eco1-check-views-bad: failed as expected"; \
 	else \
 		echo "eco1-check-views-bad: failed before the hold floor"; exit 1; \
+	fi
+
+# Show the port check failing on the shift constraints of release 1.1,
+# which hold scan_en at the port, so that OpenSTA passes no clock through the
+# open gates
+BEVP_ECO1_RELEASED = 6d8c16c
+BEVP_ECO1_SHIFT_BAD = $(BEVP_ECO1_VIEWS)/shift-bad
+
+eco1-check-views-shift-bad: eco1-views
+	rm -rf $(BEVP_ECO1_SHIFT_BAD)
+	mkdir -p $(BEVP_ECO1_SHIFT_BAD)
+	git show $(BEVP_ECO1_RELEASED):views/eco1/bevp_shift.sdc > $(BEVP_ECO1_SHIFT_BAD)/bevp_shift.sdc
+	ln -s $(addprefix $(BEVP_ECO1_VIEWS)/,bevp.v bevp_ss.spef bevp_ss.lib) $(BEVP_ECO1_SHIFT_BAD)/
+	set -o pipefail; if $(BEVP_PYTHON) scripts/check_timing_model.py --odb $(BEVP_ECO1)/6_final.odb --vars $(BEVP_VIEWS_VARS) \
+		--jobs $(BEVP_VIEWS_JOBS) --views $(BEVP_ECO1_SHIFT_BAD) --work $(BEVP_ECO1_SHIFT_BAD)/check --corners SS --modes shift \
+		| tee $(BEVP_ECO1_SHIFT_BAD)/check.log; then \
+		echo "eco1-check-views-shift-bad: the port check passed the released shift constraints"; exit 1; \
+	elif grep -q '^FAIL hand-off SDC shift SS port scan_out\[5\] hold: -[0-9.]* ps$$' $(BEVP_ECO1_SHIFT_BAD)/check.log \
+		&& grep -q '^FAIL hand-off SDC shift SS port scan_out\[0\] hold: no path' $(BEVP_ECO1_SHIFT_BAD)/check.log; then \
+		echo "eco1-check-views-shift-bad: failed as expected"; \
+	else \
+		echo "eco1-check-views-shift-bad: failed before the port comparison"; exit 1; \
 	fi
 
 # Measure the hand-off clock figures of the ECO at SS, TT and FF

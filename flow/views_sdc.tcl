@@ -26,6 +26,17 @@ foreach corner $corners {
     append references "# $corner: [dict get $arrival($corner,clk) register] and [dict get $arrival($corner,aclk) register]\n"
 }
 
+# Pick where shift mode holds scan_en
+# port: at the port, as the views of release 1.0 do. flops: at the scan
+# flops' SE pins, so that OpenSTA passes the clock through the open gates.
+set scan_enable_hold port
+if {[info exists ::env(BEVP_VIEWS_SCAN_ENABLE)] && $::env(BEVP_VIEWS_SCAN_ENABLE) ne ""} {
+    set scan_enable_hold $::env(BEVP_VIEWS_SCAN_ENABLE)
+}
+if {$scan_enable_hold ni {port flops}} {
+    error "views_sdc: BEVP_VIEWS_SCAN_ENABLE must be port or flops, not $scan_enable_hold"
+}
+
 # Write one file a mode
 foreach mode {func shift} {
     if {$mode eq "func"} {
@@ -62,7 +73,7 @@ foreach mode {func shift} {
     puts -nonewline $sdc $table
     puts $sdc "lassign \[dict get \$clk_arrivals \$bevp_corner\] clk_mean clk_late clk_early"
     puts $sdc "lassign \[dict get \$aclk_arrivals \$bevp_corner\] aclk_mean aclk_late aclk_early"
-    if {$mode eq "shift"} {
+    if {$mode eq "shift" && $scan_enable_hold eq "port"} {
         puts $sdc ""
         puts $sdc "# Clock gates in shift"
         puts $sdc "# scan_en holds every clock gate open. OpenSTA passes no clock through an"
@@ -107,9 +118,21 @@ foreach mode {func shift} {
     puts $sdc "set_load 10 \[all_outputs\]"
     puts $sdc ""
     puts $sdc "# Scan pins"
-    puts $sdc "# Hold scan_mode and scan_en at their $mode values."
-    puts $sdc "set_case_analysis $scan_value \[get_ports scan_mode\]"
-    puts $sdc "set_case_analysis $scan_value \[get_ports scan_en\]"
+    if {$mode eq "shift" && $scan_enable_hold eq "flops"} {
+        puts $sdc "# Hold scan_mode at 1, and scan_en at 1 on the SE pins of the scan flops,"
+        puts $sdc "# which with the clock gates are all that scan_en drives. The gates' SE"
+        puts $sdc "# pins are left free, because OpenSTA passes no rising edge through an"
+        puts $sdc "# ASAP7 clock gate whose SE is held at 1. With SE held, the registers"
+        puts $sdc "# behind the gates would be untimed and aclk would start at its gate with"
+        puts $sdc "# no latency. Left free, every gate passes clk with its clock arc, as it"
+        puts $sdc "# does in shift, and the arrivals above hold in this mode too."
+        puts $sdc "set_case_analysis 1 \[get_ports scan_mode\]"
+        puts $sdc "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical * -filter \"ref_name =~ SDF*\"\] -filter \"name == SE\"\]"
+    } else {
+        puts $sdc "# Hold scan_mode and scan_en at their $mode values."
+        puts $sdc "set_case_analysis $scan_value \[get_ports scan_mode\]"
+        puts $sdc "set_case_analysis $scan_value \[get_ports scan_en\]"
+    }
 
     # Port delays by interface
     foreach {label clock budget inputs outputs} [list \

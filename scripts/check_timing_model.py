@@ -12,7 +12,9 @@ import tomllib
 from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
 RESETS = {"rst_n", "s_axi_aresetn"}
+SUPPLIES = {"VDD", "VSS"}
 SCAN_HOLDS = ["scan_mode", "scan_en"]
 
 # Interfaces and the clock of their budgets, as the interface specification
@@ -76,6 +78,54 @@ proc report_interfaces {label interfaces} {
 }
 """
 
+# Worst slack of each port bit, printed as PORT lines
+PORT_TCL = r"""
+proc report_ports {label} {
+    set count 0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name eq "clk"} continue
+        incr count
+        foreach {delay check} {max setup min hold} {
+            if {[get_property $port direction] eq "input"} {
+                set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+            } else {
+                set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+            }
+            set worst ""
+            foreach end $ends {
+                if {$worst eq "" || [$end slack] < $worst} {
+                    set worst [$end slack]
+                }
+            }
+            if {$worst eq ""} {
+                puts "PORT $label $name $check none"
+            } else {
+                puts [format "PORT %s %s %s %.2f" $label $name $check [sta::time_sta_ui $worst]]
+            }
+        }
+    }
+    puts "PORTS $label $count"
+}
+"""
+
+# Hold scan_en at the scan flops in shift
+# OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
+# at 1, which leaves the registers behind the gates untimed and starts aclk
+# at its gate. The flat shift reference therefore holds scan_en at the scan
+# flops' SE pins, where the project's SDC holds it at the port, and leaves
+# the gates' SE pins free, so that every gate passes clk as it does in shift.
+SHIFT_HOLD_TCL = r"""
+rename set_case_analysis bevp_set_case_analysis
+proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+        set objects [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "name == SE"]
+        puts "SCAN_ENABLE held at [llength $objects] scan flop pins"
+    }
+    bevp_set_case_analysis $value $objects
+}
+"""
+
 # Flat timing with the project's constraints
 FLAT_TCL = r"""
 source {vars}
@@ -85,8 +135,9 @@ foreach library {libraries} {{
 }}
 read_db {odb}
 read_spef {spef}
-set ::BEVP_MODE func
+set ::BEVP_MODE {mode}
 set ::clock_tree_built 1
+{hold}
 source {sdc}
 foreach {{clock reference}} [list clk $clk_outside aclk $aclk_outside] {{
     set pin [lindex $reference 3]
@@ -94,7 +145,9 @@ foreach {{clock reference}} [list clk $clk_outside aclk $aclk_outside] {{
         [get_property $pin arrival_min_rise] [get_full_name $pin]]
 }}
 {report}
-report_interfaces flat {{{interfaces}}}
+{ports}
+{interface_call}
+report_ports flat
 """
 
 # Flat timing with the hand-off constraints, in OpenSTA alone
@@ -110,7 +163,9 @@ read_spef {spef}
 set bevp_corner {corner}
 source {sdc}
 {report}
-report_interfaces handoff {{{interfaces}}}
+{ports}
+{interface_call}
+report_ports handoff
 """
 
 # The block from its Liberty in a wrapper, with the specification's budgets
@@ -272,6 +327,23 @@ def rows_of(text):
     return rows
 
 
+def port_rows(text):
+    # The database has the supply ports, which the netlist leaves out
+    rows = {}
+    count = None
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["PORTS"]:
+            count = int(words[2])
+        if words[:1] != ["PORT"]:
+            continue
+        if words[2] in SUPPLIES:
+            continue
+        rows[(words[2], words[3])] = None if words[4] == "none" else float(words[4])
+    ports = {name for name, _ in rows}
+    return rows, len(ports) if count is not None else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the Liberty views and the hand-off SDC with flat timing")
     parser.add_argument("--views", required=True, help="folder of the built views")
@@ -280,6 +352,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions")
     parser.add_argument("--root", default=".")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--hold-floor", action="append", default=[], metavar="CORNER:INTERFACE:PS",
                         help="least input hold slack, in the Liberty and in flat timing")
@@ -312,39 +385,32 @@ def main():
     failures = 0
     missing = [path for corner in args.corners for path in
                (views / f"bevp_{corner.lower()}.lib", views / f"bevp_{corner.lower()}.spef")]
-    missing += [views / "bevp_func.sdc", views / "bevp_shift.sdc", views / "bevp.v", Path(args.odb)]
+    missing += [views / f"bevp_{mode}.sdc" for mode in args.modes] + [views / "bevp.v", Path(args.odb)]
     missing = [path for path in missing if not path.exists()]
     if missing:
         print(f"FAIL views: missing {' '.join(str(path) for path in missing)}", flush=True)
         return 1
 
-    # Flat timing and the hand-off constraints, one corner a session
+    # Flat timing and the hand-off constraints, one mode and corner a session
     sessions = {}
-    for corner in args.corners:
-        lower = corner.lower()
-        flat = work / f"flat_{lower}.tcl"
-        flat.write_text(FLAT_TCL.format(vars=vars_file, libraries=libraries[corner], odb=Path(args.odb).resolve(),
-                                        spef=views / f"bevp_{lower}.spef", sdc=root / "constraints/bevp.sdc",
-                                        report=REPORT_TCL, interfaces=tcl_interfaces(interfaces)))
-        handoff = work / f"handoff_{lower}.tcl"
-        handoff.write_text(HANDOFF_TCL.format(vars=vars_file, libraries=libraries[corner], netlist=views / "bevp.v",
-                                              spef=views / f"bevp_{lower}.spef", corner=corner,
-                                              sdc=views / "bevp_func.sdc", report=REPORT_TCL,
-                                              interfaces=tcl_interfaces(interfaces)))
-        sessions[("flat", corner)] = ("openroad", flat, work / f"flat_{lower}.log")
-        sessions[("handoff", corner)] = ("sta", handoff, work / f"handoff_{lower}.log")
-
-    # Read the shift constraints once
-    # With the platform's libraries OpenSTA leaves the registers behind the
-    # open clock gates untimed in shift, so these slacks are shown, not held
-    # to the project's SDC.
-    corner = args.corners[0]
-    shift = work / "shift.tcl"
-    shift.write_text(HANDOFF_TCL.format(vars=vars_file, libraries=libraries[corner], netlist=views / "bevp.v",
-                                        spef=views / f"bevp_{corner.lower()}.spef", corner=corner,
-                                        sdc=views / "bevp_shift.sdc", report=REPORT_TCL,
-                                        interfaces=tcl_interfaces(interfaces)))
-    sessions[("shift", corner)] = ("sta", shift, work / "shift.log")
+    for mode in args.modes:
+        for corner in args.corners:
+            lower = corner.lower()
+            interface_call = (lambda label: f"report_interfaces {label} {{{tcl_interfaces(interfaces)}}}"
+                              if mode == "func" else "")
+            flat = work / f"flat_{mode}_{lower}.tcl"
+            flat.write_text(FLAT_TCL.format(
+                vars=vars_file, libraries=libraries[corner], odb=Path(args.odb).resolve(),
+                spef=views / f"bevp_{lower}.spef", sdc=root / "constraints/bevp.sdc", mode=mode,
+                hold=SHIFT_HOLD_TCL if mode == "shift" else "", report=REPORT_TCL, ports=PORT_TCL,
+                interface_call=interface_call("flat")))
+            handoff = work / f"handoff_{mode}_{lower}.tcl"
+            handoff.write_text(HANDOFF_TCL.format(
+                vars=vars_file, libraries=libraries[corner], netlist=views / "bevp.v",
+                spef=views / f"bevp_{lower}.spef", corner=corner, sdc=views / f"bevp_{mode}.sdc",
+                report=REPORT_TCL, ports=PORT_TCL, interface_call=interface_call("handoff")))
+            sessions[("flat", mode, corner)] = ("openroad", flat, work / f"flat_{mode}_{lower}.log")
+            sessions[("handoff", mode, corner)] = ("sta", handoff, work / f"handoff_{mode}_{lower}.log")
     print(f"check_timing_model: timing the final block, {len(sessions)} sessions, {args.jobs} at a time", flush=True)
     outputs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -352,11 +418,11 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             key = futures[future]
             outputs[key] = future.result()
-            print(f"check_timing_model: {key[0]} {key[1]} {'done' if outputs[key][0] else outputs[key][1]}", flush=True)
+            print(f"check_timing_model: {' '.join(key)} {'done' if outputs[key][0] else outputs[key][1]}", flush=True)
 
     # The Liberty in a wrapper, with the arrivals that flat timing counted from
-    for corner in args.corners:
-        text, error = outputs[("flat", corner)]
+    for corner in (args.corners if "func" in args.modes else []):
+        text, error = outputs[("flat", "func", corner)]
         if text is None:
             continue
         arrivals = {}
@@ -370,17 +436,17 @@ def main():
             vars=vars_file, libraries=libraries[corner], model=views / f"bevp_{lower}.lib", wrapper=wrapper,
             constraints=wrapper_constraints(periods, uncertainty, limits_budgets, driver, load, interfaces, arrivals),
             report=REPORT_TCL, interfaces=tcl_interfaces(interfaces)))
-        outputs[("model", corner)] = run_session("sta", script, work / f"model_{lower}.log")
-        print(f"check_timing_model: model {corner} {'done' if outputs[('model', corner)][0] else outputs[('model', corner)][1]}",
-              flush=True)
+        outputs[("model", "func", corner)] = run_session("sta", script, work / f"model_{lower}.log")
+        print(f"check_timing_model: model func {corner} "
+              f"{'done' if outputs[('model', 'func', corner)][0] else outputs[('model', 'func', corner)][1]}", flush=True)
 
     # Compare
     print(f"{'corner':6} {'interface':10} {'check':5} {'flat':>8} {'credit':>7} {'Liberty':>8} {'diff':>7}  result",
           flush=True)
     sdc_worst = 0.0
     seen_floors = set()
-    for corner in args.corners:
-        texts = {kind: outputs.get((kind, corner), (None, "not run")) for kind in ("flat", "handoff", "model")}
+    for corner in (args.corners if "func" in args.modes else []):
+        texts = {kind: outputs.get((kind, "func", corner), (None, "not run")) for kind in ("flat", "handoff", "model")}
         broken = [f"{kind}: {error}" for kind, (text, error) in texts.items() if text is None]
         if broken:
             failures += 1
@@ -435,24 +501,81 @@ def main():
     print(f"check_timing_model: hand-off SDC within {sdc_worst:.2f} ps of the project's SDC where it passed", flush=True)
 
     # Hold the hand-off constraints to reading cleanly on their own
-    for (kind, corner), (text, error) in sorted(outputs.items()):
-        if kind not in ("handoff", "shift"):
+    for (kind, mode, corner), (text, error) in sorted(outputs.items()):
+        if kind != "handoff":
             continue
         if text is None:
             failures += 1
-            print(f"FAIL {kind} SDC at {corner}: {error}", flush=True)
+            print(f"FAIL hand-off SDC {mode} at {corner}: {error}", flush=True)
             continue
         warnings = re.findall(r"^(?:Warning|\[WARNING).*$", text, re.M)
-        report_rows = rows_of(text)
-        if warnings or not report_rows:
+        if warnings:
             failures += 1
-            print(f"FAIL {kind} SDC at {corner}: {warnings[0] if warnings else 'no interface timed'}", flush=True)
+            print(f"FAIL hand-off SDC {mode} at {corner}: {warnings[0]}", flush=True)
         else:
-            print(f"PASS {kind} SDC reads in OpenSTA alone at {corner}, {len(report_rows)} interface checks timed", flush=True)
-        if kind == "shift":
-            for (name, direction, check), row in sorted(report_rows.items()):
-                if row is not None:
-                    print(f"NOTE shift {corner} {name} {direction} {check}: {row[0]:.2f} ps", flush=True)
+            print(f"PASS hand-off SDC {mode} reads in OpenSTA alone at {corner}", flush=True)
+
+    # Compare every port bit with flat timing, in each mode and corner
+    # The view fails where it shows negative slack, less slack than flat
+    # timing by more than the Liberty tolerance, or no path where flat timing
+    # has one.
+    print(f"{'mode':5} {'corner':6} {'ports':>5} {'checks':>6} {'worst':>8} {'least margin':>12} "
+          f"{'untimed':>7} {'view only':>9}  result", flush=True)
+    for mode in args.modes:
+        for corner in args.corners:
+            flat_text = outputs.get(("flat", mode, corner), (None, "not run"))[0]
+            view_text = outputs.get(("handoff", mode, corner), (None, "not run"))[0]
+            if flat_text is None or view_text is None:
+                failures += 1
+                print(f"FAIL ports {mode} {corner}: a session did not finish", flush=True)
+                continue
+            flat, flat_count = port_rows(flat_text)
+            view, view_count = port_rows(view_text)
+            if not flat or flat_count != view_count or set(flat) != set(view):
+                failures += 1
+                print(f"FAIL ports {mode} {corner}: flat timing read {flat_count} ports and the view {view_count}",
+                      flush=True)
+                continue
+            misses = []
+            untimed = []
+            view_only = []
+            worst = None
+            margin = None
+            for key in sorted(flat):
+                reference = flat[key]
+                given = view[key]
+                if given is not None:
+                    worst = given if worst is None else min(worst, given)
+                if reference is None and given is None:
+                    untimed.append(key)
+                    continue
+                if reference is None:
+                    view_only.append(key)
+                if given is None:
+                    misses.append(f"{key[0]} {key[1]}: no path, flat {reference:.2f}")
+                    continue
+                if given < 0:
+                    misses.append(f"{key[0]} {key[1]}: {given:.2f} ps")
+                if reference is not None:
+                    difference = given - reference
+                    margin = difference if margin is None else min(margin, difference)
+                    if difference < -TOLERANCE_PS:
+                        misses.append(f"{key[0]} {key[1]}: {given:.2f} against flat {reference:.2f}")
+            failures += len(misses)
+            listing = work / f"ports_{mode}_{corner.lower()}.txt"
+            listing.write_text("".join(f"{name} {check} flat {'none' if flat[(name, check)] is None else f'{flat[(name, check)]:.2f}'} "
+                                       f"view {'none' if view[(name, check)] is None else f'{view[(name, check)]:.2f}'}\n"
+                                       for name, check in sorted(flat)))
+            print(f"{mode:5} {corner:6} {flat_count:5d} {len(flat):6d} "
+                  f"{'none' if worst is None else f'{worst:.2f}':>8} {'none' if margin is None else f'{margin:+.2f}':>12} "
+                  f"{len(untimed):7d} {len(view_only):9d}  {'FAIL' if misses else 'PASS'}", flush=True)
+            for miss in misses:
+                print(f"FAIL hand-off SDC {mode} {corner} port {miss}", flush=True)
+            if untimed:
+                print(f"NOTE {mode} {corner}: {len(untimed)} port checks untimed in flat timing and in the view, "
+                      f"listed in {listing}", flush=True)
+            for name, check in view_only:
+                print(f"NOTE {mode} {corner}: {name} {check} timed only in the view", flush=True)
     print(f"check_timing_model: {'FAIL' if failures else 'PASS'}, {failures} failures", flush=True)
     return 1 if failures else 0
 

@@ -33,13 +33,6 @@ set aclk_arrivals {
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early
 
-# Clock gates in shift
-# scan_en holds every clock gate open. OpenSTA passes no clock through an
-# ASAP7 clock gate whose SE is held at 1, so with the platform's libraries
-# the registers behind the gates are untimed in this mode. Sign-off timed
-# them with the gates' clock arcs unconditional, and found the arrivals of
-# func mode above.
-
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
 
@@ -70,9 +63,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Scan pins
-# Hold scan_mode and scan_en at their shift values.
+# Hold scan_mode at 1, and scan_en at 1 on the SE pins of the scan flops,
+# which with the clock gates are all that scan_en drives. The gates' SE
+# pins are left free, because OpenSTA passes no rising edge through an
+# ASAP7 clock gate whose SE is held at 1. With SE held, the registers
+# behind the gates would be untimed and aclk would start at its gate with
+# no latency. Left free, every gate passes clk with its clock arc, as it
+# does in shift, and the arrivals above hold in this mode too.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 # Fill port
 set_input_delay -clock clk -max [expr {4000 + $clk_late}] [get_ports {fill_valid fill_bank[*] fill_addr[*] fill_data[*]}]

@@ -133,7 +133,7 @@ It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,ben
 | `make signoff` | Rebuild the block to GDS and the views, run `signoff run signoff/bevp.toml --record` and then `make final-checks` |
 | `make final-checks` | The project's own checks on the final database: floorplan, cells and scan, hand-off clock figures, scan shift, four-state reset, issue latency, the views |
 | `make views` | Write the hand-off views from the ECO database into `build/flow/views`; `make views-update` copies the committed ones into `views/` |
-| `make check-views`, `make check-views-bad` | Hold the abstract to the outline and pin plan and compare the timing models with flat timing at each corner; the `-bad` twin shows both failing |
+| `make check-views`, `make check-views-bad` | Hold the abstract to the outline and pin plan, compare the timing models with flat timing at each corner, and time the `func` hand-off SDC alone port by port against flat timing; the `-bad` twin shows them failing. The frozen 1.0 shift SDC is not compared port by port (see the integration notes) |
 | `make scan-shift`, `make reset-x`, `make issue-latency` | Each own check alone; each has a `-bad` twin that shows it failing on a bad input |
 | `make picture-routed` | Draw the routed layout and the global router's congestion into `runs/`, then the overview |
 | `make picture-overview` | Draw the README's overview of the final database (macros, cell density, pins by interface) into `runs/overview-small.png` |
@@ -147,8 +147,9 @@ Change 1.1:
 | `make eco1-synth`, `make eco1-patch` | Synthesize the patched RTL with the 1.0 settings, and write the fan-in cones of the registers in `eco/eco1_registers.txt` |
 | `make eco1` | The ECO on the 1.0 final database (flow variant `eco1`): copy the cones in, remove the dead gates, add AXI4-Lite hold delay, stitch the new scan flops, route incrementally, then the 1.0 electrical ECO's repair rounds, the final report and the GDS |
 | `make eco1-views`, `make eco1-views-update` | Write the ECO's views into `build/flow/views-eco1`, and copy its timing models and hand-off SDC into `views/eco1/` |
-| `make eco1-final-checks` | The own checks on the ECO: floorplan, cells and scan, hand-off clock figures, scan shift with chain lengths from the netlist, four-state reset and issue latency on the patched RTL, the views with the AXI4-Lite input hold held to 10 ps at FF |
+| `make eco1-final-checks` | The own checks on the ECO: floorplan, cells and scan, hand-off clock figures, scan shift with chain lengths from the netlist, four-state reset and issue latency on the patched RTL, the views with the AXI4-Lite input hold held to 10 ps at FF and both hand-off SDC files timed alone port by port in both modes at SS, TT and FF |
 | `make eco1-check-views-bad` | Show the views check failing on a 100 ps AXI4-Lite hold floor |
+| `make eco1-check-views-shift-bad` | Show the port-by-port views check failing on the shift-mode hand-off SDC of release 1.1 (commit 6d8c16c), which holds `scan_en` at the port |
 | `make eco1-signoff` | `make eco1-views`, then `signoff run signoff/bevp_eco1.toml --record` and `make eco1-final-checks` |
 | `make eco1-frozen-update` | Write the frozen check's exceptions (removed cells, new clock sinks) from the ECO stage's lists |
 | `make eco1-change-log` | Copy the lines that the ECO's two stages print into `runs/eco1-changes.txt` |
