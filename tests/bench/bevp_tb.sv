@@ -18,6 +18,8 @@ module bevp_tb;
   localparam int EXPECT_DEPTH = 16384;
   localparam int META_DEPTH   = 16;
 
+  localparam int LIST_FIFO_WORDS = 256;
+
   // A reset pin must be seen when held low for four clk cycles, so the compute
   // ports are required closed from the fourth rising edge after it falls. The
   // register domain gets one more aclk cycle, because its ports fall one aclk
@@ -123,6 +125,7 @@ module bevp_tb;
   int unsigned cycle_limit = 150000;
   int          error_count = 0;
   int          lanes = 4;
+  logic [31:0] block_id;
   int unsigned last_activity = 0;
 
   function automatic void note(string message);
@@ -1014,6 +1017,7 @@ module bevp_tb;
     if (id[31:12] !== 20'h42560 || id[7:0] !== 8'h01 || lanes < 2 || lanes > 4)
       stop($sformatf("ID read %h", id));
     model = new(lanes);
+    block_id = id;
     result_mode = 0;
     note($sformatf("block out of reset, ID %h, %0d lanes", id, lanes));
   endtask
@@ -1255,6 +1259,41 @@ module bevp_tb;
     result_mode = 0;
     check_count("results", results_seen, case_results + own_results);
     note($sformatf("most list words taken in one result_ready pause: %0d", ready_low_words_most));
+    expect_idle_registers();
+
+    fill_list_path();
+  endtask
+
+  // Hold result_ready low and offer a long list. Once the result buffer is full the
+  // pipeline stops, and the words taken after that wait in the list path, whose list
+  // FIFO alone holds LIST_FIFO_WORDS.
+  task automatic fill_list_path();
+    int unsigned own_results;
+    int unsigned results_before;
+    longint unsigned words_before;
+    int unsigned quiet;
+    results_before = results_seen;
+    words_before = exp_words;
+    result_mode = 3;
+    list_gap_percent = 0;
+    own_results = make_cells(list_queue, 2 * LIST_FIFO_WORDS, 2, 0);
+    note($sformatf("offering %0d words with result_ready low", list_queue.size()));
+
+    // Wait until no word has been taken for 64 cycles
+    quiet = 0;
+    while (quiet < 64) begin
+      tick();
+      quiet = list_fire ? 0 : quiet + 1;
+    end
+    note($sformatf("%0d list words taken with result_ready low, %0d results waiting",
+                   exp_words - words_before, model.closed.size()));
+    if (exp_words - words_before < LIST_FIFO_WORDS)
+      fail($sformatf("only %0d list words taken with the pipeline stalled, the list FIFO holds %0d",
+                     exp_words - words_before, LIST_FIFO_WORDS));
+
+    result_mode = 0;
+    wait_drained();
+    check_count("results after the list path filled", results_seen - results_before, own_results);
     expect_idle_registers();
   endtask
 
@@ -1683,6 +1722,60 @@ module bevp_tb;
     pairs_base = 0;
     model.pairs = 0;
     expect_idle_registers();
+
+    register_reset_in_scan_mode();
+  endtask
+
+  // Send one cell of a few pairs and wait for its result
+  task automatic send_short_cell(logic [15:0] cell_index);
+    inject({2'b01, 29'h0, 15'd2, 2'(random32()), cell_index}, -1);
+    inject({2'b10, 2'b00, 1'b0, 14'h0, 1'b1, 8'(random32()), 6'(random32()),
+            1'b1, 8'(random32()), 6'(random32()), 1'b1, 8'(random32()), 6'(random32())}, -1);
+    inject({2'b10, 2'b00, 45'h0, 1'b1, 8'(random32()), 6'(random32())}, -1);
+    wait_drained();
+  endtask
+
+  // In scan mode the reset pins bypass the synchronizers, and the first aclk edge comes three
+  // clk cycles after the last reset edge rather than two, so register reads fall on the other
+  // clk parity. Release after an even and an odd number of cycles, then check the registers.
+  task automatic register_reset_in_scan_mode();
+    int unsigned low_cycles [2] = '{8, 11};
+    note("register-domain resets in scan mode");
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    tick(4);
+    foreach (low_cycles[i]) begin
+      write_shift(13 + i);
+      send_short_cell(16'h5c00 + 16'(i));
+      inject({2'b11, 62'(random32())}, -1);
+      expect_idle_registers();
+
+      #(period_ns * (0.05 + 0.1 * random_below(8)));
+      s_axi_aresetn = 1'b0;
+      register_reset_count++;
+      tick(low_cycles[i]);
+      #(period_ns * (0.05 + 0.1 * random_below(8)));
+      s_axi_aresetn = 1'b1;
+      note($sformatf("s_axi_aresetn high after %0d cycles in scan mode", low_cycles[i]));
+      expect_shift = 0;
+      exp_words = 0;
+      exp_cells = 0;
+      pairs_base = 0;
+      model.pairs = 0;
+      model.errors = '0;
+      tick(12);
+      if (!phase_running)
+        fail("aclk_phase not running after a register-domain reset in scan mode");
+
+      // Check the reset values, then count again from zero
+      expect_register(ADDR_ID, block_id, "ID after reset in scan mode");
+      expect_register(ADDR_SHIFT, 32'h0, "SHIFT after reset in scan mode");
+      expect_idle_registers();
+      write_shift(9);
+      send_short_cell(16'h5c10 + 16'(i));
+      expect_idle_registers();
+    end
+    scan_mode = 1'b0;
   endtask
 
   task automatic inject(logic [63:0] word, int phase);
