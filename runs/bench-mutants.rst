@@ -85,7 +85,7 @@ The comparisons of a next-word pair with head slot 0 are reached only in the sta
 Draws at seeds 2 and 3
 ----------------------
 
-The draw at the default seed meets both bars, but the draws of ``--seed 2`` and ``--seed 3`` left survivors in the control logic, in release 1.0 and in the patched copy of change 1.1 alike. Both draws were run on both copies before and after the changes of this section, and the function checks of both copies were repeated at the default seed. The state "before" is efe813b. The state "after" is efe813b with the bench, the ``relu`` case, the model test and ``eco/bevp-1.1.patch`` as described below, not yet committed. Each run worked on a copy of the tree with a build folder of its own, in which ``make eco1-copy`` had applied the patch, and wrote to its own folder under ``/var/cache/bevp-tests/``:
+The draw at the default seed meets both bars, but the draws of ``--seed 2`` and ``--seed 3`` left survivors in the control logic, in release 1.0 and in the patched copy of change 1.1 alike. Both draws were run on both copies before and after the changes of this section, and the function checks of both copies were repeated at the default seed. The state "before" is efe813b. The state "after" is the bench, the ``relu`` case, the model test and ``eco/bevp-1.1.patch`` of commit d0b9318, as described below. The runs ``v1-*`` had them without the watchdog change described under Not checked, and the runs ``v3-11-*`` had them as committed. Each run worked on a copy of the tree with a build folder of its own, in which ``make eco1-copy`` had applied the patch, and wrote to its own folder under ``/var/cache/bevp-tests/``:
 
 .. list-table::
    :header-rows: 1

@@ -45,6 +45,8 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
 | Bench coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off |
 
+The bench has since grown without any change to the RTL (commit d0b9318, `runs/bench-mutants.rst`): it reaches 100% of branches on 1.0, and at every draw tried (the default, `--seed 2` and `--seed 3`) it catches all 30 mutants drawn over all modules and at least 17 of the 20 in control logic. The four that survive change nothing visible at the ports, and the record gives the reason for each.
+
 The runs, their ECO logs, the release run's own lines and the before-and-after figures against `full-2-eco` are in `runs/closure.rst`.
 
 ### Change 1.1
