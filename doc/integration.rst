@@ -307,7 +307,7 @@ Software for revision 1 runs unchanged on release 1.1. CONTROL resets to 0, and 
 
 Release 1.1 is commit 6d8c16c, signed off in run ``release-1.1``. If you tag it in your clone, name the tag ``v1.1``. Every timed AXI4-Lite input shows at least 14.28 ps of hold in the FF Liberty view of ``views/eco1/`` (29.92 ps in flat timing), against 1.00 ps in release 1.0, so at the top the AXI4-Lite inputs of 1.1 need no hold margin beyond what the view states, and the advice on AXI4-Lite input hold under Port budgets applies to release 1.0 only. With the 750 ps budget taken outside the block, AXI4-Lite input setup keeps 636.27 ps of slack in the SS view. Insertion at SS is 287.7 ps on ``clk`` (mean 234.2) and 241.9 ps on ``aclk``, 0.1 ps over release 1.0 on each, since the ECO adds eight sinks to the 1.0 tree and no clock buffer. The hand-off note below gives the figures of release 1.0; ``make eco1-clock-handoff`` prints the same set for 1.1, and the record of change 1.1 in ``runs/`` compares the main ones.
 
-Release 1.1.1 replaces the shift-mode hand-off SDC of ``views/eco1/`` and nothing else: the database, the GDS, the LEF, the Liberty views and ``bevp_func.sdc`` are those of release 1.1, so take ``views/eco1/bevp_shift.sdc`` again. The ECO ends scan chains 5, 6 and 7 on new ``aclk`` registers, so ``scan_out[5]`` to ``scan_out[7]`` are launched by ``aclk`` in shift mode. The 1.1 file held ``scan_en`` at 1 on the port. OpenSTA then passes no rising edge through an ASAP7 clock gate. The gate's only rise arc has no condition, and the timer treats it as the default arc and drops it once one of the conditional fall arcs between the same pins is known to be on, which happens with ENA or SE held at 1. Read alone with the platform's libraries, that file left the registers behind the 44 clock gates untimed and started ``aclk`` at its gate with no latency, so ``scan_out[5]`` to ``scan_out[7]`` read 8.04, 7.91 and 7.11 ps short of hold at SS although the block has no such miss (sign-off met shift hold with +12.9 ps at worst, FF). The 1.1.1 file holds ``scan_en`` at 1 on the SE pins of the 4,290 scan flops and leaves the gates' SE pins free, since ``scan_en`` drives nothing else. Every gate then passes ``clk`` through its own clock arc, as it does in shift, and every scan port is timed. Read alone in OpenSTA it gives ``scan_out[5]`` to ``scan_out[7]`` +149.7 to +150.6 ps of hold at SS (+68.9 to +70.1 ps at FF), and its worst port slack in shift is +16.81, +17.22 and +13.96 ps at SS, TT and FF, each equal to flat timing within 0.01 ps. This was chosen over a new stitch because the miss lay in how the timer reads the gate, not in the layout, and a new stitch would have left the gated registers untimed. If your chip-level shift analysis holds the SoC's scan enable at 1 on a net that reaches the block's ``scan_en``, the timer stops the clock at the gates again: hold it at the block's scan flops as the view does, or make the gates' clock arcs unconditional. The shift SDC of release 1.0 (``views/bevp_shift.sdc``) holds ``scan_en`` at the port in the same way. Read alone, it leaves 315 port checks at each corner without a path (among them ``result_data``, ``result_cell`` and eight of the 16 scan ports) and reads ``scan_in[0]`` setup 100 to 158 ps short of flat timing, with no negative slack. It is frozen with release 1.0.
+Release 1.1.1 is commit b40a813, signed off in run ``release-1.1.1``. If you tag it in your clone, name the tag ``v1.1.1``. It replaces the shift-mode hand-off SDC of ``views/eco1/`` and nothing else: the database, the GDS, the LEF, the Liberty views and ``bevp_func.sdc`` are those of release 1.1, so take ``views/eco1/bevp_shift.sdc`` again. The ECO ends scan chains 5, 6 and 7 on new ``aclk`` registers, so ``scan_out[5]`` to ``scan_out[7]`` are launched by ``aclk`` in shift mode. The 1.1 file held ``scan_en`` at 1 on the port. OpenSTA then passes no rising edge through an ASAP7 clock gate. The gate's only rise arc has no condition, and the timer treats it as the default arc and drops it once one of the conditional fall arcs between the same pins is known to be on, which happens with ENA or SE held at 1. Read alone with the platform's libraries, that file left the registers behind the 44 clock gates untimed and started ``aclk`` at its gate with no latency, so ``scan_out[5]`` to ``scan_out[7]`` read 8.04, 7.91 and 7.11 ps short of hold at SS although the block has no such miss (sign-off met shift hold with +12.9 ps at worst, FF). The 1.1.1 file holds ``scan_en`` at 1 on the SE pins of the 4,290 scan flops and leaves the gates' SE pins free, since ``scan_en`` drives nothing else. Every gate then passes ``clk`` through its own clock arc, as it does in shift, and every scan port is timed. Read alone in OpenSTA it gives ``scan_out[5]`` to ``scan_out[7]`` +149.7 to +150.6 ps of hold at SS (+68.9 to +70.1 ps at FF), and its worst port slack in shift is +16.81, +17.22 and +13.96 ps at SS, TT and FF, each equal to flat timing within 0.01 ps. This was chosen over a new stitch because the miss lay in how the timer reads the gate, not in the layout, and a new stitch would have left the gated registers untimed. If your chip-level shift analysis holds the SoC's scan enable at 1 on a net that reaches the block's ``scan_en``, the timer stops the clock at the gates again: hold it at the block's scan flops as the view does, or make the gates' clock arcs unconditional. The shift SDC of release 1.0 (``views/bevp_shift.sdc``) holds ``scan_en`` at the port in the same way. Read alone, it leaves 315 port checks at each corner without a path (among them ``result_data``, ``result_cell`` and ten of the 16 scan ports) and reads ``scan_in[0]`` setup 100 to 158 ps short of flat timing, with no negative slack. It is frozen with release 1.0.
 
 Hand-off note
 -------------

@@ -290,7 +290,17 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw and ``--seed 11``)
      - 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-dev-6`` for ``bevp_eco1``, which the release run ``release-1.1`` matched in its check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``release-1.1.1``
+     - b40a813
+     - Release run of release 1.1.1 (new shift-mode hand-off SDC, port-by-port views check, bench) from a fresh clone with an empty build folder: 1.0 rebuilt with SIGNOFF PASS and every own check passed, ``signoff run signoff/bevp_eco1.toml --release``: SIGNOFF PASS (31 passed), every own check passed, the views check's ``-bad`` twin failed on the 1.1 shift SDC; both final databases equal to ``release-1.1``'s, so no new DRC draw (`record <eco1.rst>`__)
+     - +7.5
+     - 0
+     - +12.9
+     - 0
+     - 0 (as ``release-1.1``)
+     - 
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp`` and ``eco1-dev-6`` for ``bevp_eco1``, which the release runs ``release-1.1`` and ``release-1.1.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

@@ -164,7 +164,7 @@ and at ``--seed 3``::
      - none. All 30 of 30, control 20 of 20
      - none. All 30 of 30, control 20 of 20
 
-The bars are 26 of 30 and 14 of 20.
+The bars are 26 of 30 and 14 of 20. The four draws were repeated on commit b40a813 with ``-j 4`` (folders ``b40-10-s2``, ``b40-10-s3``, ``b40-11-s2`` and ``b40-11-s3``) and left the same survivors: 95, 97 and 99 at ``--seed 2`` and 104 at ``--seed 3``, on both copies.
 
 Survivors and the tests that catch them
 ---------------------------------------
@@ -282,7 +282,7 @@ Not checked in the seed draws
 
 The reasons given for mutants 95, 97, 99 and 104 rest on the RTL and on identical logs. No proof was run.
 
-``gatesim`` was not run. On the netlists, the new scan-mode resets put the scan flops in scan mode with ``scan_en`` low, which is their capture setting, but no netlist run has been made with them.
+The runs above did not include ``gatesim``. On the netlists, the new scan-mode resets put the scan flops in scan mode with ``scan_en`` low, which is their capture setting. ``signoff run signoff/bevp.toml --only gatesim -j 4`` and the same on ``signoff/bevp_eco1.toml``, at commit b40a813 on the final databases of run ``eco1-dev-6`` (folders ``gatesim-10`` and ``gatesim-11``), then passed with the new bench on both copies: ``PASS  gatesim      24 of 24 items passed``.
 
 The RELU sweep takes the closing edge from the pipeline table's three edges between the accumulator and the result buffer. A stage added there must change ``CLOSE_TO_RESULT_EDGES``, because the check of equal latency across trials would not see a shift that is the same in every trial.
 

@@ -197,3 +197,67 @@ In 1.0 the sign-off figure came from ``u_gather.gen_lane[1].feature_q[15]``, the
      - The same registers, at 216.3 and 242.7 ps
 
 Every figure in this section comes from the build folder of run ``release-1.1``, which rebuilt and signed off 1.0 before the ECO. Its 1.0 figures are those recorded for run ``release-1`` in the table above. The registers behind the sign-off figures are those named in the two sign-off reports of that run (check ``clocks``, item ``port_skew/func/SS/clk``), and the scan chain ends come from the ``scan_out`` paths in their timing tables. The hand-off report names no port register, and its output from run ``release-1.1`` was not kept. Both final databases of that run (``eco/6_final.odb`` for 1.0 and ``eco1/6_final.odb`` for 1.1, each with its SPEF) were therefore timed again at SS in OpenROAD with ``scripts/clock_report.tcl`` plus a print of the earliest and latest port registers. That gave 26.3 and 26.4 ps again, and the report's ``all`` row, which counts the scan ports, gave 31.8 and 25.0 ps, within 0.1 ps of the sign-off. TT and FF were not timed again.
+
+Release run release-1.1.1
+-------------------------
+
+Release 1.1.1 changes the shift-mode hand-off SDC of ``views/eco1/``, the views check and the tests, and leaves the layout as it was. The shift SDC of 1.1 held ``scan_en`` at the port, and OpenSTA then drops the rise arc of every ASAP7 clock gate, so that file read ``scan_out[5]`` to ``scan_out[7]`` 8 ps short of hold and left the registers behind the gates untimed. The new file holds ``scan_en`` at the SE pins of the scan flops and leaves the gates' SE pins free. The cause was in how the timer reads the gate, so the constraints were changed rather than the stitch (the integration notes give the reasoning).
+
+Run ``release-1.1.1`` is the release run at commit b40a813, the commit that a ``v1.1.1`` tag names: a fresh clone with an empty build folder, 8 threads, one script without a stop, from 23:08 to 00:43:
+
+1. ``make eco BEVP_CORES=8``: the 1.0 flow to its final database (50 minutes).
+2. ``make signoff BEVP_CORES=4 SIGNOFF_CORES=4`` (1.0) beside ``make eco1-views BEVP_CORES=8`` (27 minutes).
+3. ``signoff run signoff/bevp_eco1.toml --release -j 8`` (10 minutes).
+4. ``make eco1-final-checks BEVP_CORES=4 SIGNOFF_CORES=4`` beside ``make eco1-check-views-shift-bad`` and ``make check-views-bad``, then ``cmp`` of every committed view and of both final databases.
+
+The tool's own lines:
+
+- 1.0: ``SIGNOFF PASS bevp: 29 passed; not applicable: frozen, antenna, levels, faults, record``, and every own check of ``make final-checks`` passed, with ``check-views: shift constraints of release 1.0 not compared port by port, because they hold scan_en at the port`` and ``check_timing_model: PASS, 0 failures``. The six committed 1.0 views were rebuilt byte for byte.
+- Change 1.1: ``SIGNOFF PASS bevp_eco1: 31 passed; not applicable: antenna, levels, faults``, with ``rebuilt 6 of 6 items passed`` (the 1.0 LEF and the five views of ``views/eco1/``, among them the new shift SDC), ``gatesim 24 of 24 items passed``, ``coverage 3 of 3 items passed`` (476 of 476 lines, 135 of 135 branches), ``mutants 2 of 2 items passed`` (30 of 30, 20 of 20) and ``record 19 of 19 items passed``.
+- ``make eco1-final-checks``: ``PASS floorplan check, 0 failed``, ``scan-shift: PASS every chain``, ``reset-x: PASS every control output known``, ``issue_latency: 5 cycles (min 5, max 5) over 192 pairs, limit 9: PASS``, ``PASS hold floor FF axi in: Liberty 14.28 ps, flat 29.92 ps, floor 10 ps`` and, port by port::
+
+    mode  corner ports checks    worst least margin untimed view only  result
+    func  SS       482    964    16.81        -0.01      82         0  PASS
+    func  TT       482    964    17.22        -0.01      82         0  PASS
+    func  FF       482    964    13.96        -0.01      82         0  PASS
+    shift SS       482    964    16.81        -0.01      80         0  PASS
+    shift TT       482    964    17.22        -0.01      80         0  PASS
+    shift FF       482    964    13.96        -0.01      80         0  PASS
+    check_timing_model: PASS, 0 failures
+
+- ``make eco1-check-views-shift-bad``, on the shift SDC of commit 6d8c16c: ``check_timing_model: FAIL, 317 failures`` and ``eco1-check-views-shift-bad: failed as expected``.
+- The bench of the patched copy printed the RELU sweep in both directions: ``RELU 0 to 1, closing minus write in cycles, o old, n new: -6:o -5:o -4:o -3:o -2:o -1:o 0:o 1:n 2:n 3:n 4:n 5:n 6:n``, and the same for ``RELU 1 to 0``.
+
+Both final databases (``eco/6_final.odb`` of 1.0 and ``eco1/6_final.odb`` of the ECO) are byte for byte those of run ``release-1.1``, so the layout did not change and no new ``--seed`` DRC draw was made. The GDS was not compared byte for byte, since its header carries the date of writing. The LEF and the Liberty views rebuilt equal to those committed. The sign-off's shift-mode figures agree with the new file read alone: worst shift hold 16.81 ps at SS in both, and worst shift setup 4,568.51 ps in OpenSTA against 4.568506 ns in sign-off.
+
+Before and after, run ``release-1.1`` against ``release-1.1.1``. Every other figure of the table above is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.1.1
+   * - Shift-mode hand-off SDC alone, ``scan_out[5]`` to ``[7]`` hold at SS
+     - -8.04, -7.91, -7.11 ps
+     - +149.68, +149.82, +150.61 ps
+   * - Shift-mode hand-off SDC alone, port checks with no path where flat timing has one, at SS
+     - 310 (among them 8 of the 16 scan ports)
+     - 0
+   * - Hand-off SDC files compared port by port with flat timing
+     - ``func`` by interface only
+     - both modes, every port bit, at SS, TT and FF
+   * - Branches covered, 1.0 and patched copy
+     - 97.7% and 97.8%
+     - 100% and 100%
+   * - Control mutants caught at ``--seed 2`` and ``--seed 3`` (both copies)
+     - 16 and 17 of 20
+     - 17 and 19 of 20, the rest listed as equivalent
+   * - CONTROL.RELU write against a closing cell
+     - untested
+     - swept from -6 to +6 cycles, both directions
+   * - SHIFT range of the ``relu`` case
+     - 0 to 17
+     - 0 to 31
+
+A chip team must take ``views/eco1/bevp_shift.sdc`` again. Nothing else changed.

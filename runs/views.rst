@@ -802,7 +802,7 @@ Port-by-port check of the hand-off constraints
 
 ``check_timing_model.py`` now times each hand-off SDC alone, in both modes and at SS, TT and FF, port bit by port bit, and compares every setup and hold slack with flat timing of the final database under the project's SDC in the same mode. A port check fails when the view shows negative slack, less slack than flat timing by more than the 15 ps allowed to the Liberty views, or no path where flat timing has one. A check with no path in either is listed in ``ports_MODE_CORNER.txt`` of the check folder and printed as a count. In shift mode the flat reference holds ``scan_en`` at the SE pins of the scan flops rather than at the port, so that OpenSTA passes ``clk`` through the open clock gates as the gates do. With ``scan_en`` held at the port, the rise arc of the ASAP7 clock gate, which is the Liberty's only rise arc and has no condition, is dropped as a default arc once the conditional fall arc is known to be on. A session of OpenSTA with ENA or SE of one gate held at 1 showed no rising arrival at its GCLK, and with SE free the rise passed. This reference gave +12.93 ps as the worst shift hold at FF on the 1.1 database, where sign-off reported +12.934 ps.
 
-On the 1.1 database, with the views of ``build/flow/views-eco1`` and the 1.1.1 shift SDC (``make eco1-check-views``, run ``views-1.1.1-dev``, working tree after commit 4ce5f83)::
+On the 1.1 database, with the views of ``build/flow/views-eco1`` and the 1.1.1 shift SDC (``make eco1-check-views`` within ``make eco1-final-checks`` of run ``release-1.1.1``, commit b40a813)::
 
   mode  corner ports checks    worst least margin untimed view only  result
   func  SS       482    964    16.81        -0.01      82         0  PASS
@@ -813,7 +813,7 @@ On the 1.1 database, with the views of ``build/flow/views-eco1`` and the 1.1.1 s
   shift FF       482    964    13.96        -0.01      80         0  PASS
   check_timing_model: PASS, 0 failures
 
-The checks untimed in both are the unread AXI4-Lite address, data and strobe bits, the constant response outputs, the hold of both reset pins and the scan pins held by case analysis. With the shift SDC of release 1.1 at commit 6d8c16c (``make eco1-check-views-shift-bad``), the same check failed 317 times at SS::
+The checks untimed in both are the unread AXI4-Lite address, data and strobe bits, the constant response outputs, the hold of both reset pins and the scan pins held by case analysis. With the shift SDC of release 1.1 at commit 6d8c16c (``make eco1-check-views-shift-bad`` in the same run), the same check failed 317 times at SS::
 
   FAIL hand-off SDC shift SS port scan_out[0] hold: no path, flat 150.88
   FAIL hand-off SDC shift SS port scan_out[5] hold: -8.04 ps
@@ -821,4 +821,4 @@ The checks untimed in both are the unread AXI4-Lite address, data and strobe bit
   check_timing_model: FAIL, 317 failures
   eco1-check-views-shift-bad: failed as expected
 
-The shift SDC of release 1.0 fails the same comparison on the 1.0 database (945 failures over the three corners, 315 at each). Each is a check with no path in the view, among them ``result_data``, ``result_cell``, ``scan_en`` and eight of the 16 scan ports, or ``scan_in[0]`` setup, which reads 100 to 158 ps short of flat timing because ``aclk`` captures it with no latency. None shows negative slack. The 1.0 views are frozen, so ``make check-views`` compares ``func`` alone port by port and prints that the 1.0 shift constraints were not compared.
+The shift SDC of release 1.0 fails the same comparison on the 1.0 database of run ``release-1.1`` (945 failures over the three corners, 315 at each, in a session outside make with the check script of commit 0b99185). Each is a check with no path in the view, among them ``result_data``, ``result_cell``, ``scan_en`` and ten of the 16 scan ports, or ``scan_in[0]`` setup, which reads 100 to 158 ps short of flat timing because ``aclk`` captures it with no latency. None shows negative slack. The 1.0 views are frozen, so ``make check-views`` compares ``func`` alone port by port and prints that the 1.0 shift constraints were not compared.

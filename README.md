@@ -70,8 +70,27 @@ Every figure is from run `release-1.1` (commit 6d8c16c), on the ECO's final data
 | Scan | eight chains within one flop of each other | 535 and 536 flops | 537, 537 and six of 536 flops, three more lockup latches; every chain shifts | `make eco1-final-checks` |
 | Power on the workload | reported | 38.8 mW at SS | 38.9 mW at SS (estimate) | sign-off |
 | Static IR drop | <= 3% per rail | 0.77% | 0.77% (estimate) | sign-off |
-| Shift-mode hand-off SDC, `scan_out` hold at SS in OpenSTA alone | not a target; a listed weakness | +193.16 ps | -8.04 ps on `scan_out[5]` to `[7]`, now launched by `aclk` registers whose gate OpenSTA passes no clock through in shift; sign-off met shift hold (see the integration notes) | `make eco1-check-views` note |
+| Shift-mode hand-off SDC, `scan_out` hold at SS in OpenSTA alone | not a target; a listed weakness | +193.16 ps | -8.04 ps on `scan_out[5]` to `[7]`, now launched by `aclk` registers whose gate OpenSTA passes no clock through in shift; sign-off met shift hold. Fixed in release 1.1.1 | `make eco1-check-views` note |
 | DRC and LVS | clean | default draw and `--seed 7` | default draw and `--seed 11`: no marker outside the rules that stock blocks break; LVS clean | sign-off, `signoff run --only drc --seed 11` |
+
+### Release 1.1.1
+
+**Released as 1.1.1 at commit b40a813, run `release-1.1.1`** (its tag, if you make one, is `v1.1.1` on that commit). **A chip team must take `views/eco1/bevp_shift.sdc` again. The final database, the LEF, the Liberty views and `bevp_func.sdc` are byte for byte those of release 1.1, and the GDS is written from that same database.** Release 1.1.1 fixes the shift-mode hand-off SDC of change 1.1, which read three scan outputs short of hold in OpenSTA alone although the block has no such miss. It also adds a views check that times both hand-off SDC files port by port against flat timing, and strengthens the bench. In a fresh clone with an empty build folder at that commit, at 8 threads, `make signoff` rebuilt 1.0 and its six views byte for byte (SIGNOFF PASS, 29 passed, every own check passed), `make eco1-views` rebuilt the ECO, and `signoff run signoff/bevp_eco1.toml --release` gave SIGNOFF PASS with nothing open (31 passed). `make eco1-final-checks` passed, and the views check's `-bad` twin failed on the shift SDC of 1.1 as it should. Both final databases equal those of run `release-1.1`, so the figures of the table of change 1.1 stand and no new DRC draw was made. `runs/eco1.rst` records the run, and the integration notes explain the shift SDC.
+
+| Target | Specification or issue | 1.1 | 1.1.1 | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed | **SIGNOFF PASS**, 31 passed, 3 not applicable (antenna, levels, faults) | `signoff run signoff/bevp_eco1.toml --release` |
+| Release 1.0 rebuilt | SIGNOFF PASS, views byte for byte | SIGNOFF PASS | SIGNOFF PASS, 29 passed; six views equal | `make signoff` |
+| Shift-mode hand-off SDC alone, `scan_out[5]` to `[7]` hold at SS | no violation that sign-off does not show | -8.04, -7.91, -7.11 ps | +149.68, +149.82, +150.61 ps | `make eco1-check-views` |
+| Hand-off SDC files alone against flat timing, port by port, both modes, SS, TT and FF | no negative slack, none more than 15 ps below flat timing, no port untimed that flat timing times | not checked port by port; the shift file left 310 port checks untimed at SS | 0 failures; least margin -0.01 ps; worst port slack +16.81 / +17.22 / +13.96 ps in both modes | `make eco1-check-views` |
+| Views check on the shift SDC of 1.1 | fails | | fails, 317 failures at SS | `make eco1-check-views-shift-bad` |
+| Bench coverage, patched copy | 90% of lines and branches | 100% of lines, 97.8% of branches | 100% of lines (476), 100% of branches (135) | sign-off |
+| Mutants caught, default seed | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Control mutants caught at `--seed 2` and `--seed 3`, both copies | every survivor caught or listed as equivalent | 16 and 17 of 20 | 17 and 19 of 20; the four left are listed as equivalent, with reasons but no proof | `runs/bench-mutants.rst` |
+| CONTROL.RELU written against a closing cell | old or new value within four `clk` cycles, new value outside | untested | old value at 0 cycles or earlier, new value from 1 cycle, both directions, -6 to +6 cycles | bench run `registers` |
+| SHIFT range of the `relu` case | 0 to 31 | 0 to 17 | 0 to 31 | bench run `cases` |
+
+Listed and not fixed: the shift SDC of release 1.0 is frozen and still holds `scan_en` at the port, so OpenSTA alone leaves 315 of its port checks without a path at each corner (no negative slack), and `make check-views` compares only its `func` file port by port. The four mutants left at `--seed 2` and `--seed 3` are argued equivalent from the RTL and from identical logs of all twelve runs, without a proof. A chip-level shift analysis that holds the SoC's scan enable at 1 on the net into `scan_en` stops the clock at the block's gates again, as the integration notes explain.
 
 ## RTL freeze
 
