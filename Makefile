@@ -46,3 +46,4 @@ signoff: eco
 	exit $$status
 
 include eco/eco1.mk
+include sg1200/sg1200.mk

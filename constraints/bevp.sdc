@@ -18,11 +18,29 @@ if {$mode ni {func shift}} {
     error "bevp.sdc: unknown mode $mode"
 }
 
+# Speed grade
+# Release 1.0 and change 1.1 run clk at 938 ps. The 1,200 MHz speed grade of
+# release 1.2 (BEVP_GRADE sg1200) runs it at 833 ps, and each port budget keeps
+# its share of the period (the specification's targets of the speed grade).
+set grade [bevp_setting BEVP_GRADE]
+if {$grade eq ""} {
+    set grade base
+}
+if {$grade eq "base"} {
+    set func_period 938.0
+    set func_budgets {fill 420 list 375 result 470 axi 750}
+} elseif {$grade eq "sg1200"} {
+    set func_period 833.0
+    set func_budgets {fill 373 list 333 result 417 axi 666}
+} else {
+    error "bevp.sdc: unknown speed grade $grade"
+}
+
 # clk
 if {$mode eq "shift"} {
     set clk_period 10000.0
 } else {
-    set clk_period 938.0
+    set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -84,7 +102,7 @@ proc bevp_port_delay {reference budget inputs outputs} {
 if {$mode eq "shift"} {
     set fill_budget [expr {0.4 * $clk_period}]
 } else {
-    set fill_budget 420
+    set fill_budget [dict get $func_budgets fill]
 }
 bevp_port_delay $clk_outside $fill_budget \
     [get_ports {fill_valid fill_bank[*] fill_addr[*] fill_data[*]}] [get_ports fill_ready]
@@ -93,7 +111,7 @@ bevp_port_delay $clk_outside $fill_budget \
 if {$mode eq "shift"} {
     set list_budget [expr {0.4 * $clk_period}]
 } else {
-    set list_budget 375
+    set list_budget [dict get $func_budgets list]
 }
 bevp_port_delay $clk_outside $list_budget \
     [get_ports {list_valid list_data[*]}] [get_ports list_ready]
@@ -102,7 +120,7 @@ bevp_port_delay $clk_outside $list_budget \
 if {$mode eq "shift"} {
     set result_budget [expr {0.4 * $clk_period}]
 } else {
-    set result_budget 470
+    set result_budget [dict get $func_budgets result]
 }
 bevp_port_delay $clk_outside $result_budget \
     [get_ports result_ready] [get_ports {result_valid result_data[*] result_cell[*] result_group[*]}]
@@ -111,7 +129,7 @@ bevp_port_delay $clk_outside $result_budget \
 if {$mode eq "shift"} {
     set axi_budget [expr {0.4 * $clk_period}]
 } else {
-    set axi_budget 750
+    set axi_budget [dict get $func_budgets axi]
 }
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
     s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]

@@ -42,6 +42,12 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            # Read an included settings file in place, as make does
+            included = re.match(r"^\s*include\s+\$\(BEVP_ROOT\)/(\S+)\s*$", line)
+            if included:
+                root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+                settings.update(read_settings(os.path.join(root, included.group(1))))
+                continue
             match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
