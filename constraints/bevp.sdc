@@ -82,6 +82,17 @@ if {$named_mode ne ""} {
     set_case_analysis $scan_value [get_ports scan_en]
 }
 
+# Leave the scan pins' setup to the shift clock
+# The flow names no mode and times scan_mode and scan_en against the func
+# clock. Both are held at 0 in func, and shift times them against its own
+# 10 ns clock, so their setup at the func period exists in no mode. The flow
+# of the speed grade sets BEVP_SCAN_SETUP_SHIFT_ONLY, because at 833 ps that
+# check made hold repair refuse every delay on the scan enable tree. Hold
+# from both pins is still repaired, and sign-off times both named modes.
+if {$named_mode eq "" && [bevp_setting BEVP_SCAN_SETUP_SHIFT_ONLY] eq "1"} {
+    set_false_path -setup -from [get_ports {scan_mode scan_en}]
+}
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
@@ -136,6 +147,16 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdat
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
     s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 bevp_port_delay $aclk_outside $axi_budget $axi_inputs $axi_outputs
+
+# Raise the AXI4-Lite input hold aim in the flow only
+# The flow of the speed grade sets BEVP_AXI_HOLD_AIM, so that hold repair
+# leaves that much more margin at these inputs. A timing model loses about
+# 15 ps of common-path credit there, and the FF Liberty view must still show
+# 10 ps of hold. Sign-off and the hand-off views leave it unset.
+set axi_hold_aim [bevp_setting BEVP_AXI_HOLD_AIM]
+if {$axi_hold_aim ne "" && $named_mode eq ""} {
+    set_input_delay {*}$aclk_outside -min [expr {-$axi_hold_aim}] $axi_inputs
+}
 
 # aclk phase
 bevp_port_delay $clk_outside [expr {0.4 * $clk_period}] {} [get_ports aclk_phase]

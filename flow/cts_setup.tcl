@@ -151,11 +151,15 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Group the gates by sixth of the core and give each group its buffer
+# The bank gates beside the macro row form the north band, and every other
+# gate the south band, wherever it is placed. A logic gate placed just north
+# of the middle otherwise joins a bank branch 60 um away (run sg-a1: the
+# issue gate's clock pin 57 ps after the other gates').
 set regions {}
 foreach gate $gates {
     set box [$gate getBBox]
     set column [expr {min(2, 3 * (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / [$core dx])}]
-    set band [expr {min(1, 2 * (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / [$core dy])}]
+    set band [expr {[regexp {^u_(feature|depth)[0-9]+\.u_gate\.u_icg$} [$gate getName]] ? 1 : 0}]
     dict lappend regions ${band}_${column} $gate
 }
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]

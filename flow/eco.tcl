@@ -46,16 +46,21 @@ puts "eco: [dict size $slow_drivers] drivers of nets over their slew limit"
 # Find the clock leaf nets with slow edges
 # The limit on register clock pins is 60 ps at the typical corner. The slew
 # at the slow corner is higher on every net, so it is held to 60 ps here.
+# BEVP_ECO_CLOCK_SLEW lowers the limit to try the split on more leaves.
+set clock_slew_limit 60.0
+if {[info exists ::env(BEVP_ECO_CLOCK_SLEW)]} {
+    set clock_slew_limit $::env(BEVP_ECO_CLOCK_SLEW)
+}
 set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
-    if {$slew ne "" && $slew > 60.0} {
+    if {$slew ne "" && $slew > $clock_slew_limit} {
         # Keep the database's name, which escapes brackets where the timer's does not
         set net [get_nets -of_objects $pin]
         dict set slow_leaves [[sta::sta_to_db_net $net] getName] 1
     }
 }
-puts "eco: [dict size $slow_leaves] clock nets with a register clock pin over 60 ps"
+puts "eco: [dict size $slow_leaves] clock nets with a register clock pin over [format %g $clock_slew_limit] ps"
 
 # Start incremental routing before any edit
 remove_fillers
@@ -102,14 +107,38 @@ foreach name [dict keys $slow_drivers] {
     puts "eco: $name from $master to [$chosen getName]"
 }
 
+# Name a new cell and its net
+# The 1.1 ECO runs on the final database of 1.0, which already holds the
+# cells and nets that this script made there, and odb returns NULL for a
+# name that is taken. Each new cell therefore takes the first free number.
+proc bevp_free_name {block stem} {
+    set index 0
+    while {[$block findInst ${stem}_$index] ne "NULL" || [$block findNet ${stem}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    return ${stem}_$index
+}
+
 # Split each slow clock leaf in two
 # A copy of the leaf buffer, fed from the same net and placed at the middle
 # of its sinks, takes the half of the sinks farther along the net's longer
-# side.
-set split_count 0
+# side. A leaf with one sink, or driven by a port or by a cell other than a
+# buffer or an inverter, is reported and left as it is. A copy of a clock
+# gate would take its sinks off any clock generated at the gate.
 foreach name [dict keys $slow_leaves] {
     set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        puts "eco: $name not split, it has no driving cell"
+        continue
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    set cell [get_lib_cells -quiet */$master]
+    if {$cell eq "" || !([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])} {
+        puts "eco: $name not split, its driver [$driver getName] ($master) is not a buffer or an inverter"
+        continue
+    }
     set sinks {}
     set xs {}
     set ys {}
@@ -122,12 +151,17 @@ foreach name [dict keys $slow_leaves] {
         lappend xs [$box xMin]
         lappend ys [$box yMin]
     }
+    if {[llength $sinks] < 2} {
+        puts "eco: $name not split, it drives one sink only"
+        continue
+    }
     set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sinks [lsort -integer -index [expr {$across >= $up ? 1 : 2}] $sinks]
     set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$split_count]
-    set copy_net [odb::dbNet_create $block eco_clock_split_${split_count}_net]
+    set copy_name [bevp_free_name $block eco_clock_split]
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -143,7 +177,6 @@ foreach name [dict keys $slow_leaves] {
     $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $copy setPlacementStatus PLACED
     puts "eco: $name split, [llength $moved] of [llength $sinks] sinks to [$copy getName]"
-    incr split_count
 }
 
 # Buffer the ports that reach logic directly
@@ -236,7 +269,92 @@ for {set round 1} {$round <= 2} {incr round} {
     # Repair hold on the extracted wires
     set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$hold_before < 10.0} {
-        repair_timing -hold -hold_margin 15 -verbose
+        set hold_margin 15
+
+        # List the inputs of dont_touch cells
+        # The repair leaves such an input out of a hold buffer's loads, and it
+        # stops with RSZ-3009 when those are the only failing loads of a net.
+        set kept_pins {}
+        if {[lsearch -exact [lmap inst [$block getInsts] {$inst isDoNotTouch}] 1] >= 0} {
+            foreach instance [get_cells *] {
+                if {![[sta::sta_to_db_inst $instance] isDoNotTouch]} {
+                    continue
+                }
+                foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+                    set net [[sta::sta_to_db_pin $pin] getNet]
+                    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}
+                        && ![sta::is_clock $pin]} {
+                        lappend kept_pins $pin
+                    }
+                }
+            }
+        }
+
+        # Buffer the kept inputs under the margin on the load side
+        # The kept inputs of a net that fail hold move behind a new buffer,
+        # which the repair may pad on its input. Odb refuses to move a pin of
+        # a dont_touch cell (ODB-0370), so the mark is lifted for the move and
+        # set again. The cell keeps its master and place.
+        set short [dict create]
+        foreach pin $kept_pins {
+            if {[get_property $pin slack_min] < $hold_margin} {
+                set iterm [sta::sta_to_db_pin $pin]
+                dict lappend short [$iterm getNet] $iterm
+            }
+        }
+        dict for {net iterms} $short {
+            set buffer_name [bevp_free_name $block eco_kept_buffer]
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+            set buffered [odb::dbNet_create $block ${buffer_name}_net]
+            foreach iterm $iterms {
+                set inst [$iterm getInst]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $buffered
+                $inst setDoNotTouch 1
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+            $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            puts "eco: round $round, $buffer_name on [$net getName] for [llength $iterms] dont_touch pins"
+        }
+
+        # Hold the nets that feed only kept cells out of the repair
+        # A dont_touch net is never buffered, so the repair pads such a path
+        # further upstream instead of stopping. The marks are taken off again
+        # after the repair.
+        set held {}
+        foreach pin $kept_pins {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[$net isDoNotTouch]} {
+                continue
+            }
+            set free 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+                    set free 1
+                    break
+                }
+            }
+            if {!$free} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+
+        repair_timing -hold -hold_margin $hold_margin -verbose
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
+
+        # Report the kept inputs still short of hold
+        foreach pin $kept_pins {
+            set slack [get_property $pin slack_min]
+            if {$slack < 10.0} {
+                puts [format "eco: round %d, hold %.1f ps at dont_touch pin %s" $round $slack [get_full_name $pin]]
+            }
+        }
     }
     puts [format "eco: round $round, worst hold slack %.1f ps before, %.1f ps after" $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

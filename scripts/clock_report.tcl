@@ -61,17 +61,32 @@ foreach net [get_nets -of_objects [all_registers -edge_triggered -clock_pins]] {
     }
 }
 
-# Time the built tree
-puts "clock_report: timing func mode with the built tree"
-set ::BEVP_MODE func
-set ::clock_tree_built 1
-source $::env(BEVP_SDC)
+# Read the extracted parasitics before the SDC
+# The SDC takes the register nearest the mean clock arrival as the reference
+# pin of the port delays, and it must see the extracted clock wires to find
+# it. With the SPEF read after the SDC, the choice at SS fell on a gated
+# register far from the mean, and the report read 16 ps less setup than
+# sign-off.
 set spef_file [setting BEVP_CLOCK_SPEF ""]
 if {$spef_file ne ""} {
     if {![file exists $spef_file]} {
         fail "parasitics '$spef_file' not found"
     }
     puts "clock_report: reading extracted parasitics from $spef_file"
+    read_spef $spef_file
+}
+
+# Time the built tree
+puts "clock_report: timing func mode with the built tree"
+set ::BEVP_MODE func
+set ::clock_tree_built 1
+source $::env(BEVP_SDC)
+
+# Load the parasitics after the SDC
+# A SPEF is read a second time, as sign-off does. Without one, the wires are
+# estimated from placement, which needs the clocks of the SDC.
+if {$spef_file ne ""} {
+    puts "clock_report: reading extracted parasitics again after the SDC"
     read_spef $spef_file
 } else {
     puts "clock_report: estimating parasitics from placement"

@@ -147,6 +147,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True, help="scratch folder")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of the RTL to simulate")
+    parser.add_argument("--period", type=int, default=CLOCK_PERIOD_PS, help="clk period in ps")
     args = parser.parse_args()
     started = time.time()
 
@@ -168,7 +169,7 @@ def main():
         f"      unknown = unknown + 1;\n"
         f"    end"
         for name in CONTROL_OUTPUTS)
-    bench = (BENCH.replace("@HALF@", str(CLOCK_PERIOD_PS // 2)).replace("@RESET@", str(RESET_CYCLES))
+    bench = (BENCH.replace("@HALF@", str(args.period // 2)).replace("@RESET@", str(RESET_CYCLES))
              .replace("@AFTER@", str(CHECK_CYCLES)).replace("@CHECKS@", checks))
     (build / "reset_x_tb.sv").write_text(bench)
 

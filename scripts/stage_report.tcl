@@ -33,7 +33,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $odb_file
 puts "stage_report: $odb_file at the $corner corner, grade [setting BEVP_GRADE base]"
 
-# Constrain func mode as sign-off does
+# Find out whether the clock tree is built
 # A database without a tree is timed with ideal clocks, since the port
 # budgets count from the mean arrival of a built tree only.
 set has_tree 1
@@ -42,12 +42,6 @@ foreach net [get_nets -of_objects [all_registers -edge_triggered -clock_pins]] {
         set has_tree 0
         break
     }
-}
-set ::BEVP_MODE func
-set ::clock_tree_built $has_tree
-source $::env(BEVP_SDC)
-if {!$has_tree} {
-    unset_propagated_clock [all_clocks]
 }
 set spef_file [setting BEVP_STAGE_SPEF ""]
 if {$spef_file ne ""} {
@@ -61,6 +55,19 @@ if {$spef_file ne ""} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+}
+
+# Read the SDC once the clock wires have parasitics
+# The SDC takes the register nearest the mean clock arrival as the reference
+# of the port delays, so it must see the clock wires as sign-off does.
+set ::BEVP_MODE func
+set ::clock_tree_built $has_tree
+source $::env(BEVP_SDC)
+if {!$has_tree} {
+    unset_propagated_clock [all_clocks]
+}
+if {$spef_file ne ""} {
+    read_spef $spef_file
 }
 puts "stage_report: clocks [expr {$has_tree ? "propagated" : "ideal"}]"
 

@@ -87,3 +87,186 @@ sg1200-finish: sg1200-route
 # Run any other ORFS step in the 1.2 build folder
 sg1200-orfs-%:
 	$(BEVP_SG_ORFS) $*
+
+# Run the electrical ECO on the routed block, as release 1.0 does
+# The routed database, its SPEF and SDC are the input of the flow variant
+# eco, whose 6_1_fill.odb gives the final report and the GDS.
+BEVP_SG_ECO = $(BEVP_SG_WORK)/results/asap7/bevp/eco
+BEVP_SG_FINAL = $(BEVP_SG_ECO)/6_final.odb
+BEVP_SG_ECO_INPUTS = $(BEVP_SG_RESULTS)/6_final.odb $(BEVP_SG_RESULTS)/6_final.sdc $(BEVP_SG_RESULTS)/6_final.spef
+
+.PHONY: sg1200-eco
+sg1200-eco: sg1200-finish
+	$(call bevp_stale,$(BEVP_SG_ECO)/6_final.gds,flow/eco.tcl flow/eco_extract.tcl flow/final_report.tcl $(BEVP_SG_ECO_INPUTS))
+	if [ ! -e $(BEVP_SG_ECO)/6_final.gds ]; then \
+		rm -rf $(BEVP_SG_ECO) $(BEVP_SG_WORK)/logs/asap7/bevp/eco $(BEVP_SG_WORK)/reports/asap7/bevp/eco; \
+		mkdir -p $(BEVP_SG_ECO); \
+		cp $(BEVP_SG_RESULTS)/6_final.odb $(BEVP_SG_ECO)/5_9_eco_in.odb; \
+		cp $(BEVP_SG_RESULTS)/6_final.sdc $(BEVP_SG_ECO)/5_9_eco_in.sdc; \
+		cp $(BEVP_SG_RESULTS)/6_final.spef $(BEVP_SG_ECO)/5_9_eco_in.spef; \
+		set -o pipefail; \
+		$(BEVP_SG_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
+		cp $(BEVP_SG_ECO)/5_9_eco_in.sdc $(BEVP_SG_ECO)/6_1_fill.sdc && \
+		$(BEVP_SG_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+
+# Own checks of the speed grade
+BEVP_SG_VARS = $(BEVP_SG_WORK)/objects/asap7/bevp/base/vars.tcl
+BEVP_SG_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py \
+	--floorplan-odb $(BEVP_SG_RESULTS)/2_1_floorplan.odb --config sg1200/config.mk --odb
+
+.PHONY: sg1200-check-floorplan sg1200-check-floorplan-bad sg1200-check-cells-bad sg1200-early sg1200-ci-flow \
+	sg1200-stage-report sg1200-clock-handoff sg1200-clock-handoff-bad sg1200-scan-shift sg1200-scan-shift-bad \
+	sg1200-reset-x sg1200-reset-x-bad sg1200-issue-latency sg1200-issue-latency-bad sg1200-final-checks \
+	sg1200-function sg1200-signoff
+
+$(BEVP_SG_VARS): sg1200/config.mk flow/config.mk
+	$(BEVP_SG_ORFS) vars > /dev/null
+
+sg1200-check-floorplan: sg1200-place
+	$(BEVP_SG_CHECK) $(BEVP_SG_RESULTS)/3_place.odb
+
+# Show the floorplan check failing on a die 2 um wider
+sg1200-check-floorplan-bad: sg1200-gp
+	openroad -python -exit -no_splash scripts/move_outline.py $(BEVP_SG_RESULTS)/2_1_floorplan.odb $(BEVP_SG_WORK)/floorplan-moved.odb
+	set -o pipefail; if openroad -python -exit -no_splash scripts/check_floorplan.py --floorplan-odb $(BEVP_SG_WORK)/floorplan-moved.odb \
+		--odb $(BEVP_SG_RESULTS)/3_3_place_gp.odb --config sg1200/config.mk | tee $(BEVP_SG_WORK)/check-floorplan-bad.log; then \
+		echo "sg1200-check-floorplan-bad: the check passed a moved outline"; exit 1; \
+	elif grep -q '^FAIL die outline' $(BEVP_SG_WORK)/check-floorplan-bad.log; then \
+		echo "sg1200-check-floorplan-bad: failed as expected"; \
+	else \
+		echo "sg1200-check-floorplan-bad: failed before the outline check"; exit 1; \
+	fi
+
+# Show the SLVT share check failing on a limit of 1%
+sg1200-check-cells-bad: sg1200-gp
+	set -o pipefail; if $(BEVP_SG_CHECK) $(BEVP_SG_RESULTS)/3_3_place_gp.odb --slvt-limit 1 \
+		| tee $(BEVP_SG_WORK)/check-cells-bad.log; then \
+		echo "sg1200-check-cells-bad: the check passed a 1% SLVT limit"; exit 1; \
+	elif grep -q '^FAIL SLVT share' $(BEVP_SG_WORK)/check-cells-bad.log; then \
+		echo "sg1200-check-cells-bad: failed as expected"; \
+	else \
+		echo "sg1200-check-cells-bad: failed before the SLVT check"; exit 1; \
+	fi
+
+sg1200-early: sg1200-place
+	signoff run signoff/bevp_sg1200.toml -j 8 --early $(BEVP_SG_RESULTS)/3_place.odb --out build/signoff-sg1200-early
+
+# Run the 1.2 flow through global placement with its checks, as CI does
+sg1200-ci-flow: sg1200-gp
+	$(BEVP_SG_CHECK) $(BEVP_SG_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory sg1200-check-floorplan-bad sg1200-check-cells-bad
+	signoff run signoff/bevp_sg1200.toml -j 8 --early $(BEVP_SG_RESULTS)/3_3_place_gp.odb --out build/signoff-sg1200-early
+
+# Time each pipeline stage and the issue loop at SS
+# Arguments: database, parasitics (empty for estimates), log
+bevp_sg_stages = mkdir -p $(BEVP_SG)/stages; \
+	set -o pipefail; env BEVP_VARS=$(BEVP_SG_VARS) BEVP_GRADE=sg1200 BEVP_STAGE_ODB=$(1) BEVP_STAGE_SPEF=$(2) \
+		openroad -exit -no_splash -threads 4 scripts/stage_report.tcl | tee $(BEVP_SG)/stages/$(3).log \
+		| sed -n '/^stage  /,/^issue loop (from/p'
+
+BEVP_RELEASED_FINAL = $(BEVP_ECO)/6_final.odb
+
+sg1200-stage-report: $(BEVP_SG_VARS)
+	$(call bevp_sg_stages,$(BEVP_ECO)/6_final.odb,$(BEVP_ECO)/6_final.spef,release-1.0-at-833)
+	$(call bevp_sg_stages,$(BEVP_SG_RESULTS)/3_place.odb,,place)
+	if [ -e $(BEVP_SG_FINAL) ]; then $(call bevp_sg_stages,$(BEVP_SG_FINAL),$(BEVP_SG_ECO)/6_final.spef,final); fi
+
+# Measure the hand-off clock figures at SS, TT and FF
+BEVP_SG_CLOCK_REPORT = env BEVP_VARS=$(BEVP_SG_VARS) BEVP_GRADE=sg1200 \
+	BEVP_CLOCK_ODB=$(BEVP_SG_FINAL) BEVP_CLOCK_SPEF=$(BEVP_SG_ECO)/6_final.spef \
+	openroad -exit -no_splash -threads 1 scripts/clock_report.tcl
+
+sg1200-clock-handoff: $(BEVP_SG_VARS)
+	status=0; \
+	for corner in slow typical fast; do \
+		BEVP_CLOCK_CORNER=$$corner $(BEVP_SG_CLOCK_REPORT) || status=1; \
+	done; \
+	exit $$status
+
+# Show the typical corner failing on a clk limit of 100 ps
+sg1200-clock-handoff-bad: $(BEVP_SG_VARS)
+	set -o pipefail; if BEVP_CLOCK_CORNER=typical BEVP_CLK_LIMIT=100 $(BEVP_SG_CLOCK_REPORT) \
+		| tee $(BEVP_SG_WORK)/clock-handoff-bad.log; then \
+		echo "sg1200-clock-handoff-bad: the report passed a 100 ps limit"; exit 1; \
+	elif grep -q '^clock_report: FAIL at the typical corner$$' $(BEVP_SG_WORK)/clock-handoff-bad.log; then \
+		echo "sg1200-clock-handoff-bad: failed as expected"; \
+	else \
+		echo "sg1200-clock-handoff-bad: failed before the limit check"; exit 1; \
+	fi
+
+# Shift every chain of the final netlist
+sg1200-scan-shift:
+	$(BEVP_PYTHON) scripts/scan_shift.py --odb $(BEVP_SG_FINAL) --build $(BEVP_SG)/scan/shift
+
+# Show the shift simulation failing on a netlist with one SI pin moved to scan_mode
+sg1200-scan-shift-bad:
+	mkdir -p $(BEVP_SG)/scan
+	echo "read_db $(BEVP_SG_FINAL); write_verilog $(BEVP_SG)/scan/bevp_scan_bad.v" | openroad -no_splash -exit
+	sed -i '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_mode)/' $(BEVP_SG)/scan/bevp_scan_bad.v
+	set -o pipefail; if $(BEVP_PYTHON) scripts/scan_shift.py --netlist $(BEVP_SG)/scan/bevp_scan_bad.v --build $(BEVP_SG)/scan/shift-bad \
+		| tee $(BEVP_SG)/scan/shift-bad.log; then \
+		echo "sg1200-scan-shift-bad: a broken chain passed"; exit 1; \
+	elif grep -q '^FAIL chain' $(BEVP_SG)/scan/shift-bad.log; then \
+		echo "sg1200-scan-shift-bad: failed as expected"; \
+	else \
+		echo "sg1200-scan-shift-bad: failed before the chain check"; exit 1; \
+	fi
+
+# Four-state reset of the 1.2 RTL at 833 ps
+sg1200-reset-x: sg1200-copy
+	$(BEVP_PYTHON) scripts/reset_x.py --rtl $(BEVP_SG_COPY)/rtl --period 833 --build $(BEVP_SG)/scan/reset-x
+
+# Show it failing on 1.2 RTL whose result buffer count has no reset
+sg1200-reset-x-bad: sg1200-copy
+	rm -rf $(BEVP_SG)/scan/reset-x-bad-rtl
+	mkdir -p $(BEVP_SG)/scan
+	cp -r $(BEVP_SG_COPY)/rtl $(BEVP_SG)/scan/reset-x-bad-rtl
+	sed -i "/^      count_q <= 2'd0;$$/d" $(BEVP_SG)/scan/reset-x-bad-rtl/bevp_result.sv
+	set -o pipefail; if $(BEVP_PYTHON) scripts/reset_x.py --rtl $(BEVP_SG)/scan/reset-x-bad-rtl --period 833 \
+		--build $(BEVP_SG)/scan/reset-x-bad | tee $(BEVP_SG)/scan/reset-x-bad.log; then \
+		echo "sg1200-reset-x-bad: RTL without the count reset passed"; exit 1; \
+	elif grep -q 'result_valid is x' $(BEVP_SG)/scan/reset-x-bad.log; then \
+		echo "sg1200-reset-x-bad: failed as expected"; \
+	else \
+		echo "sg1200-reset-x-bad: failed before the check"; exit 1; \
+	fi
+
+# Issue to accumulator latency of the 1.2 RTL
+sg1200-issue-latency: sg1200-copy
+	$(BEVP_PYTHON) scripts/issue_latency.py --rtl $(BEVP_SG_COPY)/rtl --build $(BEVP_SG)/latency/run
+
+# Show it failing on 1.2 RTL with five stages added before the accumulator
+sg1200-issue-latency-bad: sg1200-copy
+	mkdir -p $(BEVP_SG)/latency
+	set -o pipefail; if $(BEVP_PYTHON) scripts/issue_latency.py --rtl $(BEVP_SG_COPY)/rtl --extra-stages 5 \
+		--build $(BEVP_SG)/latency/bad | tee $(BEVP_SG)/latency/bad.log; then \
+		echo "sg1200-issue-latency-bad: RTL with five added stages passed"; exit 1; \
+	elif grep -q '^issue_latency: [0-9]* cycles .*limit 9: FAIL$$' $(BEVP_SG)/latency/bad.log; then \
+		echo "sg1200-issue-latency-bad: failed as expected"; \
+	else \
+		echo "sg1200-issue-latency-bad: failed before the check"; exit 1; \
+	fi
+
+# Run the own checks of the speed grade on its final database and RTL
+# Every check runs before the target fails, so one miss does not hide another.
+sg1200-final-checks: sg1200-copy $(BEVP_SG_VARS)
+	status=0; \
+	$(BEVP_SG_CHECK) $(BEVP_SG_FINAL) || status=1; \
+	$(MAKE) --no-print-directory sg1200-clock-handoff || status=1; \
+	$(MAKE) --no-print-directory sg1200-scan-shift || status=1; \
+	$(MAKE) --no-print-directory sg1200-reset-x || status=1; \
+	$(MAKE) --no-print-directory sg1200-issue-latency || status=1; \
+	$(MAKE) --no-print-directory sg1200-check-views || status=1; \
+	exit $$status
+
+# Run the sign-off function checks on the 1.2 copy
+sg1200-function: sg1200-copy
+	signoff run signoff/bevp_sg1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-sg1200-function
+
+# Build the speed grade to GDS and its views, sign it off and run the own checks
+sg1200-signoff: sg1200-views
+	status=0; \
+	signoff run signoff/bevp_sg1200.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory sg1200-final-checks || status=1; \
+	exit $$status
