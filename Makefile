@@ -9,11 +9,15 @@ include flow/flow.mk
 include flow/views.mk
 
 # Run what CI runs
-ci: test-model eco1-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flow
+ci: test-model eco1-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flows
 
-# Run the function checks of release 1.0 and of change 1.1 side by side
+# Run the function checks of release 1.0, change 1.1 and release 1.2 side by side
 functions:
-	$(MAKE) --no-print-directory -j 2 function eco1-function
+	$(MAKE) --no-print-directory -j 3 function eco1-function sg1200-ci-function
+
+# Run the flows of release 1.0 and release 1.2 through global placement side by side
+ci-flows:
+	$(MAKE) --no-print-directory -j 2 ci-flow sg1200-ci-flow
 
 # Test the reference model
 test-model:
@@ -47,3 +51,4 @@ signoff: eco
 
 include eco/eco1.mk
 include sg1200/sg1200.mk
+include sg1200/views.mk

@@ -189,7 +189,7 @@ Each port has a budget, which is the part of the clock period that the block lea
      - at most 938 to the synchronizers, no hold check
      - at most 10,000
 
-The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
+The hand-off constraints ``views/bevp_func.sdc`` and ``views/bevp_shift.sdc`` state these clocks and budgets, so that you can budget the SoC's side of each path against them. The views check fails a hand-off SDC file whose clock periods, uncertainties or budgets differ from the limits of its release. The Liberty views are timing models built from the same database. They carry the block's side of the same paths as arcs from the ``clk`` pin: setup and hold at each input, and clock to output at each output, each with the block's own clock insertion inside it. In a chip-level timing run with the Liberty views, a port path closes when the SoC's logic fits the budget and the neighbor's register receives ``clk`` as late after the block's ``clk`` pin as the block's own flops do on average.
 
 On run ``release-1``, the Liberty views agree with the block's flat timing within 4.8 ps on every input and read output setup and hold up to 13.0 and 9.4 ps better, because each output has one clock-to-output table from the late analysis. One input path needs your attention. The AXI4-Lite inputs meet hold at FF by 16.6 ps in flat timing, 15.4 ps of it common-path credit: their budget counts from a register inside the block that shares the ``aclk`` gate with the capture registers. A timing model cannot carry that credit, so a chip-level run with the Liberty views shows these inputs 1.0 ps above their hold budget at FF. Keep your AXI4-Lite master's outputs inside the budget with that little margin in mind, or time this interface flat. The record of the views gives the comparison for every interface and corner.
 

@@ -8,7 +8,15 @@ BEVP_VIEWS_OUT ?= $(BEVP_WORK)/views
 # Run three sessions at a time, one thread each
 BEVP_VIEWS_JOBS ?= 3
 
-BEVP_VIEWS_VARS = $(BEVP_WORK)/objects/asap7/bevp/base/vars.tcl
+# Speed grade
+# Left empty, the scripts take release 1.0's grade, its 938 ps and budgets.
+# The budgets are a Tcl dict of fill, list, result and axi in ps.
+BEVP_VIEWS_GRADE ?=
+BEVP_VIEWS_PERIOD ?=
+BEVP_VIEWS_BUDGETS ?=
+
+BEVP_VIEWS_FLOW_VARS = $(BEVP_WORK)/objects/asap7/bevp/base/vars.tcl
+BEVP_VIEWS_VARS = $(BEVP_VIEWS_FLOW_VARS)
 BEVP_VIEWS_CORNERS = ss tt ff
 BEVP_VIEWS_FILES = $(addprefix $(BEVP_VIEWS_OUT)/,bevp.gds bevp.v bevp.lef \
 	$(foreach corner,$(BEVP_VIEWS_CORNERS),bevp_$(corner).spef bevp_$(corner).lib) \
@@ -22,7 +30,8 @@ BEVP_VIEWS_COMMITTED = bevp.lef $(foreach corner,$(BEVP_VIEWS_CORNERS),bevp_$(co
 # Arguments: log name, script, more settings
 bevp_views_session = mkdir -p $(BEVP_VIEWS_OUT)/logs; \
 	env BEVP_ROOT=$(BEVP_ROOT) BEVP_SDC=$(BEVP_ROOT)/constraints/bevp.sdc BEVP_VARS=$(BEVP_VIEWS_VARS) \
-		BEVP_VIEWS_IN=$(BEVP_VIEWS_IN) BEVP_VIEWS_OUT=$(BEVP_VIEWS_OUT) $(3) \
+		BEVP_VIEWS_IN=$(BEVP_VIEWS_IN) BEVP_VIEWS_OUT=$(BEVP_VIEWS_OUT) BEVP_GRADE=$(BEVP_VIEWS_GRADE) \
+		BEVP_VIEWS_PERIOD=$(BEVP_VIEWS_PERIOD) BEVP_VIEWS_BUDGETS="$(BEVP_VIEWS_BUDGETS)" $(3) \
 		openroad -exit -no_splash -threads 1 $(2) > $(BEVP_VIEWS_OUT)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	grep -h '^views:\|ERROR\|^Error' $(BEVP_VIEWS_OUT)/logs/$(1).log; \
@@ -43,8 +52,14 @@ endif
 # The sign-off run compares the committed views with these
 signoff: views
 
-$(BEVP_VIEWS_VARS): flow/config.mk
+# Write the flow settings of release 1.0 without the views' own settings
+# ORFS writes every exported variable into vars.tcl, and each session sources
+# it after make has set its environment. Written under eco1-views, it would
+# send every later session to the ECO's database and views folder. Settings
+# given in BEVP_VIEWS_VARS are another flow's and are not written here.
+$(BEVP_VIEWS_FLOW_VARS): flow/config.mk
 	$(BEVP_ORFS) vars > /dev/null
+	sed -i '/^set env(BEVP_VIEWS_/d' $@
 
 # Copy the layout and the netlist
 $(BEVP_VIEWS_OUT)/bevp.gds: $(BEVP_VIEWS_IN)/6_final.gds
@@ -77,16 +92,18 @@ $(BEVP_VIEWS_OUT)/arrival_%.tcl: $(BEVP_VIEWS_OUT)/bevp_%.spef flow/views_arriva
 # Shift mode holds scan_en at the port in the 1.0 views. Set
 # BEVP_VIEWS_SCAN_ENABLE=flops to hold it at the scan flops' SE pins.
 BEVP_VIEWS_SCAN_ENABLE ?= port
+BEVP_VIEWS_SDC_SETTINGS = scan_en $(BEVP_VIEWS_SCAN_ENABLE), period $(or $(BEVP_VIEWS_PERIOD),default), budgets $(or $(BEVP_VIEWS_BUDGETS),default)
 
 $(BEVP_VIEWS_OUT)/bevp_func.sdc $(BEVP_VIEWS_OUT)/bevp_shift.sdc &: \
 		$(foreach corner,$(BEVP_VIEWS_CORNERS),$(BEVP_VIEWS_OUT)/arrival_$(corner).tcl) flow/views_sdc.tcl \
-		$(BEVP_VIEWS_OUT)/scan-enable.txt
-	BEVP_VIEWS_OUT=$(BEVP_VIEWS_OUT) BEVP_VIEWS_SCAN_ENABLE=$(BEVP_VIEWS_SCAN_ENABLE) tclsh flow/views_sdc.tcl
+		$(BEVP_VIEWS_OUT)/sdc-settings.txt
+	BEVP_VIEWS_OUT=$(BEVP_VIEWS_OUT) BEVP_VIEWS_SCAN_ENABLE=$(BEVP_VIEWS_SCAN_ENABLE) \
+		BEVP_VIEWS_PERIOD=$(BEVP_VIEWS_PERIOD) BEVP_VIEWS_BUDGETS="$(BEVP_VIEWS_BUDGETS)" tclsh flow/views_sdc.tcl
 
-# Record the scan_en setting, touched only when it changes
-$(BEVP_VIEWS_OUT)/scan-enable.txt: FORCE
+# Record the settings of the constraints, touched only when they change
+$(BEVP_VIEWS_OUT)/sdc-settings.txt: FORCE
 	mkdir -p $(@D)
-	echo $(BEVP_VIEWS_SCAN_ENABLE) | cmp -s - $@ || echo $(BEVP_VIEWS_SCAN_ENABLE) > $@
+	echo "$(BEVP_VIEWS_SDC_SETTINGS)" | cmp -s - $@ || echo "$(BEVP_VIEWS_SDC_SETTINGS)" > $@
 
 .PHONY: FORCE
 FORCE:

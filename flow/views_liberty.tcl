@@ -2,7 +2,16 @@
 
 source $::env(BEVP_ROOT)/flow/views_load.tcl
 set lower [string tolower $corner]
+
+# Take the func period of the speed grade, release 1.0's by default
 set clk_period 938.0
+if {[info exists ::env(BEVP_VIEWS_PERIOD)] && $::env(BEVP_VIEWS_PERIOD) ne ""} {
+    if {![string is double -strict $::env(BEVP_VIEWS_PERIOD)]} {
+        error "views: BEVP_VIEWS_PERIOD must be a period in ps, not $::env(BEVP_VIEWS_PERIOD)"
+    }
+    set clk_period [expr {double($::env(BEVP_VIEWS_PERIOD))}]
+}
+puts "views: clk at $clk_period ps"
 
 # Constrain the model in func mode
 # The model is written without drivers, loads or port delays, because the

@@ -37,13 +37,40 @@ if {$scan_enable_hold ni {port flops}} {
     error "views_sdc: BEVP_VIEWS_SCAN_ENABLE must be port or flops, not $scan_enable_hold"
 }
 
+# Take the func period and budgets of the speed grade
+# Release 1.0's 938 ps and budgets are the defaults. aclk_phase and the scan
+# ports get 40% of the period.
+set func_period 938
+if {[info exists ::env(BEVP_VIEWS_PERIOD)] && $::env(BEVP_VIEWS_PERIOD) ne ""} {
+    set func_period $::env(BEVP_VIEWS_PERIOD)
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "views_sdc: BEVP_VIEWS_PERIOD must be a period in ps, not $func_period"
+}
+set func_budgets {fill 420 list 375 result 470 axi 750}
+if {[info exists ::env(BEVP_VIEWS_BUDGETS)] && $::env(BEVP_VIEWS_BUDGETS) ne ""} {
+    set func_budgets $::env(BEVP_VIEWS_BUDGETS)
+}
+if {[catch {lsort [dict keys $func_budgets]} names] || $names ne {axi fill list result}} {
+    error "views_sdc: BEVP_VIEWS_BUDGETS must give fill, list, result and axi, not $func_budgets"
+}
+dict for {name budget} $func_budgets {
+    if {![string is double -strict $budget] || $budget <= 0} {
+        error "views_sdc: $name budget must be a time in ps, not $budget"
+    }
+}
+set share [format %g [expr {0.4 * $func_period}]]
+dict set func_budgets phase $share
+dict set func_budgets scan $share
+puts "views: func mode at $func_period ps, budgets $func_budgets"
+
 # Write one file a mode
 foreach mode {func shift} {
     if {$mode eq "func"} {
-        set period 938
+        set period $func_period
         set aclk_edges "-edges {1 2 5}"
         set scan_value 0
-        set budgets {fill 420 list 375 result 470 axi 750 phase 375.2 scan 375.2}
+        set budgets $func_budgets
     } else {
         set period 10000
         set aclk_edges "-divide_by 1"

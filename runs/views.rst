@@ -822,3 +822,56 @@ The checks untimed in both are the unread AXI4-Lite address, data and strobe bit
   eco1-check-views-shift-bad: failed as expected
 
 The shift SDC of release 1.0 fails the same comparison on the 1.0 database of run ``release-1.1`` (945 failures over the three corners, 315 at each, in a session outside make with the check script of commit 0b99185). Each is a check with no path in the view, among them ``result_data``, ``result_cell``, ``scan_en`` and ten of the 16 scan ports, or ``scan_in[0]`` setup, which reads 100 to 158 ps short of flat timing because ``aclk`` captures it with no latency. None shows negative slack. The 1.0 views are frozen, so ``make check-views`` compares ``func`` alone port by port and prints that the 1.0 shift constraints were not compared.
+
+Period and budgets of a speed grade
+-----------------------------------
+
+``flow/views_sdc.tcl`` wrote ``clk`` at 938 ps and the 1.0 budgets as constants, ``flow/views_liberty.tcl`` created ``clk`` at 938 ps, and ``check_timing_model.py`` read the limits of release 1.0 only. Views of the 1,200 MHz speed grade would have stated 938 ps, and the port-by-port comparison would have passed them, because a longer period only adds slack at the ports (row R19 of the design review).
+
+Both scripts now take the ``func`` period from ``BEVP_VIEWS_PERIOD`` and the budgets of ``fill``, ``list``, ``result`` and ``axi`` from ``BEVP_VIEWS_BUDGETS``, a Tcl dict in ps. Left empty, they give the 938 ps and budgets of release 1.0. ``aclk_phase`` and the scan ports get 40% of the period, and ``shift`` stays at 10 ns. ``flow/views.mk`` passes both, and ``BEVP_VIEWS_GRADE`` as ``BEVP_GRADE`` to the sessions that read ``constraints/bevp.sdc``. ``make sg1200-views`` sets 833 ps, budgets of 373, 333, 417 and 666 ps and the grade ``sg1200``, and holds ``scan_en`` at the scan flops in ``shift`` as change 1.1 does.
+
+``check_timing_model.py`` takes the limits file with ``--limits`` (``signoff/bevp.limits.toml`` unless given) and the grade of its flat timing with ``--grade`` (``BEVP_GRADE``, else ``base``). Before it starts a session, it reads every hand-off SDC that it checks and compares the periods of ``clk`` and ``aclk``, both uncertainties, the bound on the reset pins and the ``-max`` and ``-min`` delay of every interface side with the limits of that mode. It also holds the clock periods of its flat timing to the same limits, which catches a wrong grade. A miss is a ``FAIL hand-off SDC MODE limits`` or ``FAIL flat timing`` line, and a constraint line that it can't read fails too.
+
+Two settings leaked into the sessions through the flow's ``vars.tcl``, which ORFS writes with every exported variable and each session sources after make has set its environment. Written under ``make eco1-views``, the 1.0 file set ``BEVP_VIEWS_IN`` and ``BEVP_VIEWS_OUT`` to the ECO's database and views folder, so a later 1.0 views session would have read and written those. The rule that writes it now deletes the views' own settings, and ``make sg1200-views`` does the same for the 1.2 file. The flow of the speed grade also exports ``BEVP_AXI_HOLD_AIM=20`` for its hold repair, which lowered the flat AXI4-Lite input hold by 20.00 ps at every corner against the hand-off SDC. The flat sessions of the check now keep the flow settings for the libraries only.
+
+The 1.0 and 1.1 views were rebuilt with ``make views-files`` from the final databases of release 1.0 and change 1.1 (``BEVP_VIEWS_IN`` and ``BEVP_VIEWS_OUT`` set, ``BEVP_VIEWS_SCAN_ENABLE=flops`` for 1.1), three sessions at a time. Every file equals the committed one byte for byte: the LEF, the three Liberty files and both SDC files in ``views/``, and the Liberty and SDC files in ``views/eco1/``, with the 1.1 LEF equal to ``views/bevp.lef``. An SS Liberty written with ``BEVP_VIEWS_PERIOD=938`` given is also equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Check, views
+     - Limits, grade
+     - Result
+   * - ``make check-views``, 1.0
+     - 1.0, ``base``
+     - PASS, 0 failures, both SDC limits comparisons pass
+   * - ``eco1-check-views`` commands, 1.1
+     - 1.0, ``base``
+     - PASS, 0 failures, hold floor 14.28 ps (Liberty) and 29.92 ps (flat) at FF
+   * - ``make check-views-bad``, ``eco1-check-views-bad``, ``eco1-check-views-shift-bad`` commands
+     - 1.0, ``base``
+     - failed as expected (319, 1 and 317 failures)
+   * - 1.0, ``func`` at SS
+     - 1.2, ``sg1200``
+     - FAIL, 25 failures, 14 of them limits lines. The port-by-port comparison alone passed (worst +17.51 ps)
+   * - 1.0, ``func`` at SS
+     - 1.0, ``sg1200``
+     - FAIL, 24 failures, among them ``FAIL flat timing func SS: clk period 833 ps, limits give 938 ps (grade sg1200)``
+   * - ``make sg1200-check-views`` on the 1.0 database
+     - 1.2, ``sg1200``
+     - both SDC files pass the limits comparison; FAIL, 4 failures
+   * - ``make sg1200-check-views-bad`` on the 1.0 database
+     - 1.2, ``sg1200``
+     - failed as expected (25 failures)
+
+The 1.0 views against the limits of the speed grade::
+
+  FAIL hand-off SDC func limits: clk period 938 ps, limits give 833 ps
+  FAIL hand-off SDC func limits: aclk period 1876 ps, limits give 1666 ps
+  FAIL hand-off SDC func limits: reset bound 938 ps, limits give 833 ps
+  FAIL hand-off SDC func limits: fill in -max budget 420 ps, limits give 373 ps
+  FAIL hand-off SDC func limits: axi in -max budget 750 ps, limits give 666 ps
+  func  SS       482    964    17.51        -0.01      82         0  PASS
+
+The 1.2 final database does not exist yet, so the ``sg1200-*`` targets were run with ``BEVP_SG_FINAL_DIR`` at the 1.0 database and their own work folder. The views came out at 833 ps with the 1.0 arrivals and the 1.0 LEF, and the Liberty files differ from the 1.0 ones only in check arcs, by at most 0.0003 ps of rounding. On that database at 833 ps the check fails where the block itself does: ``fill_valid``, ``list_valid`` and ``result_ready`` setup at SS (-16.41, -31.87 and -27.64 ps) and the AXI4-Lite hold floor at FF (1.00 ps in the Liberty). Views of the 1.2 database were not built or checked.

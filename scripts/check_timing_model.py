@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import fnmatch
 import json
+import os
 import re
 import subprocess
 import sys
@@ -37,6 +38,7 @@ INTERFACES = [
 TOLERANCE_PS = 15.0
 NOTE_PS = 3.0
 SDC_TOLERANCE_PS = 0.05
+LIMITS_TOLERANCE_PS = 0.005
 TIMEOUT_S = 1800
 
 # Worst slack of each interface, printed as ROW lines
@@ -127,15 +129,26 @@ proc set_case_analysis {value objects} {
 """
 
 # Flat timing with the project's constraints
+# The flow settings are kept for the libraries only. A speed grade's flow
+# exports settings of its own repair (a higher AXI4-Lite hold aim), which
+# sign-off does not read, so the environment is put back before the SDC.
 FLAT_TCL = r"""
+set environment [array get ::env]
 source {vars}
 suppress_msg 1212
 foreach library {libraries} {{
     read_liberty $library
 }}
+foreach name [array names ::env] {{
+    if {{![dict exists $environment $name]}} {{
+        unset ::env($name)
+    }}
+}}
+array set ::env $environment
 read_db {odb}
 read_spef {spef}
 set ::BEVP_MODE {mode}
+set ::BEVP_GRADE {grade}
 set ::clock_tree_built 1
 {hold}
 source {sdc}
@@ -148,6 +161,9 @@ foreach {{clock reference}} [list clk $clk_outside aclk $aclk_outside] {{
 {ports}
 {interface_call}
 report_ports flat
+foreach clock {{clk aclk}} {{
+    puts [format "PERIOD %s %.4f" $clock [get_property [get_clocks $clock] period]]
+}}
 """
 
 # Flat timing with the hand-off constraints, in OpenSTA alone
@@ -222,13 +238,18 @@ def tcl_interfaces(interfaces):
 
 
 def budgets(limits, interfaces, mode="func"):
-    # First [[timing.port]] entry that matches binds, as sign-off reads them
+    # First [[timing.clock]] and [[timing.port]] entry that matches binds, as
+    # sign-off reads them
     periods = {}
     uncertainty = {}
-    for clock in limits["timing"]["clock"]:
-        if mode in clock.get("modes", [mode]):
-            periods.setdefault(clock["name"], clock["period_ns"] * 1000)
-            uncertainty.setdefault(clock["name"], [value * 1000 for value in clock["uncertainty_ns"]])
+    for name in ("clk", "aclk"):
+        for clock in limits["timing"]["clock"]:
+            if mode in clock.get("modes", [mode]) and fnmatch.fnmatchcase(name, clock["name"]):
+                periods[name] = clock["period_ns"] * 1000
+                uncertainty[name] = [value * 1000 for value in clock["uncertainty_ns"]]
+                break
+        else:
+            raise SystemExit(f"check_timing_model: no {mode} period for {name} in the limits")
     found = {}
     drivers = set()
     loads = set()
@@ -254,6 +275,96 @@ def budgets(limits, interfaces, mode="func"):
     if len(drivers) != 1 or len(loads) != 1:
         raise SystemExit(f"check_timing_model: ports differ in driver or load: {drivers} {loads}")
     return periods, uncertainty, found, drivers.pop(), loads.pop()
+
+
+def sdc_statements(path, interfaces):
+    # Clocks, uncertainty and port delays as a hand-off SDC states them
+    bits = {bit: (name, direction) for name, direction, _, found in interfaces for bit in found}
+    stated = {"delays": {}, "unparsed": []}
+    text = re.sub(r"\s*\\\n\s*", " ", path.read_text())
+    for line in text.splitlines():
+        line = line.strip()
+        command = line.split(" ", 1)[0]
+        if command not in ("create_clock", "create_generated_clock", "set_clock_uncertainty",
+                           "set_input_delay", "set_output_delay", "set_max_delay"):
+            continue
+        match = re.fullmatch(r"create_clock -name (\S+) -period ([0-9.]+) \[get_ports (\S+)\]", line)
+        if match:
+            stated[f"period {match[1]}"] = float(match[2])
+            continue
+        match = re.fullmatch(r"create_generated_clock -name (\S+) -source \[get_ports (\S+)\] "
+                             r"(?:-edges \{(\d+) (\d+) (\d+)\}|-divide_by (\d+)) \[get_pins \S+\]", line)
+        if match and f"period {match[2]}" in stated:
+            source = stated[f"period {match[2]}"]
+            if match[6]:
+                stated[f"period {match[1]}"] = source * int(match[6])
+            else:
+                stated[f"period {match[1]}"] = source * (int(match[5]) - int(match[3])) / 2
+            continue
+        match = re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) \[all_clocks\]", line)
+        if match:
+            stated[f"uncertainty {match[1]}"] = float(match[2])
+            continue
+        match = re.fullmatch(r"set_max_delay -ignore_clock_latency ([0-9.]+) -from \[get_ports \{([^}]*)\}\]", line)
+        if match and set(match[2].split()) == RESETS:
+            stated["reset bound"] = float(match[1])
+            continue
+        match = re.fullmatch(r"set_input_delay -clock (\S+) 0 \[get_ports \{([^}]*)\}\]", line)
+        if match and set(match[2].split()) == RESETS:
+            continue
+        match = re.fullmatch(r"set_(input|output)_delay -clock (\S+) -(max|min) (.+?) \[get_ports \{([^}]*)\}\]", line)
+        if not match:
+            stated["unparsed"].append(line)
+            continue
+        kind, clock, bound, expression, ports = match.groups()
+        direction = "in" if kind == "input" else "out"
+        # Each delay is the budget plus the input's or less the output's
+        # clock arrival, late for -max and early for -min
+        term = re.fullmatch(r"(?:\[expr \{)?(?:([0-9.]+) )?([+-] ?)?\$(\w+)_(late|early)(?:\}\])?", expression)
+        sign = "+" if direction == "in" else "-"
+        owners = {bits.get(port) for port in ports.split()}
+        if (not term or term[3] != clock or term[4] != ("late" if bound == "max" else "early")
+                or (term[2] or "+").strip() != sign or len(owners) != 1 or None in owners
+                or owners.pop()[1] != direction):
+            stated["unparsed"].append(line)
+            continue
+        name = bits[ports.split()[0]][0]
+        key = (name, direction, bound)
+        if key in stated["delays"]:
+            stated["unparsed"].append(line)
+            continue
+        stated["delays"][key] = (clock, float(term[1] or 0), set(ports.split()))
+    return stated
+
+
+def compare_limits(path, mode, interfaces, limits_name, periods, uncertainty, limits_budgets):
+    # Hold what the SDC states to the limits of its release
+    stated = sdc_statements(path, interfaces)
+    misses = [f"unparsed line: {line}" for line in stated["unparsed"]]
+    figures = [(f"{clock} period", stated.get(f"period {clock}"), periods[clock]) for clock in ("clk", "aclk")]
+    figures += [(f"{check} uncertainty", stated.get(f"uncertainty {check}"), uncertainty["clk"][index])
+                for index, check in enumerate(("hold", "setup"))]
+    figures.append(("reset bound", stated.get("reset bound"), periods["clk"]))
+    for name, direction, clock, bits in interfaces:
+        low, high = limits_budgets[(name, direction)]
+        for bound, expected in (("max", high), ("min", low)):
+            given = stated["delays"].get((name, direction, bound))
+            if given is None:
+                misses.append(f"no -{bound} delay on {name} {direction}")
+                continue
+            if given[0] != clock or given[2] != set(bits):
+                misses.append(f"{name} {direction} -{bound} delay on {given[0]} and ports {' '.join(sorted(given[2]))}")
+            figures.append((f"{name} {direction} -{bound} budget", given[1], expected))
+    for label, given, expected in figures:
+        if given is None:
+            misses.append(f"no {label} stated")
+        elif abs(given - expected) > LIMITS_TOLERANCE_PS:
+            misses.append(f"{label} {given:g} ps, limits give {expected:g} ps")
+    for miss in misses:
+        print(f"FAIL hand-off SDC {mode} limits: {miss}", flush=True)
+    if not misses:
+        print(f"PASS hand-off SDC {mode} states the periods, uncertainty and budgets of {limits_name}", flush=True)
+    return len(misses)
 
 
 def write_wrapper(path, ports):
@@ -356,6 +467,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--hold-floor", action="append", default=[], metavar="CORNER:INTERFACE:PS",
                         help="least input hold slack, in the Liberty and in flat timing")
+    parser.add_argument("--limits", default="signoff/bevp.limits.toml", help="limits of the release, from the root")
+    parser.add_argument("--grade", default=os.environ.get("BEVP_GRADE") or "base",
+                        help="speed grade of the project's SDC for flat timing")
     args = parser.parse_args()
     floors = {}
     for entry in args.hold_floor:
@@ -366,11 +480,17 @@ def main():
     views = Path(args.views).resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    limits = tomllib.loads((root / "signoff/bevp.limits.toml").read_text())
+    limits_file = root / args.limits
+    if not limits_file.is_file():
+        print(f"FAIL limits: no file {limits_file}", flush=True)
+        return 1
+    limits = tomllib.loads(limits_file.read_text())
     ports = rtl_ports(root)
     interfaces = interface_ports(ports)
     periods, uncertainty, limits_budgets, driver, load = budgets(limits, interfaces)
+    mode_limits = {mode: budgets(limits, interfaces, mode) for mode in args.modes}
     print(f"check_timing_model: {len(interfaces)} interface sides, corners {' '.join(args.corners)}", flush=True)
+    print(f"check_timing_model: limits {args.limits}, flat timing at grade {args.grade}", flush=True)
     for (name, direction), (low, high) in limits_budgets.items():
         print(f"check_timing_model: budget {name} {direction} {low:g} to {high:g} ps", flush=True)
 
@@ -391,6 +511,12 @@ def main():
         print(f"FAIL views: missing {' '.join(str(path) for path in missing)}", flush=True)
         return 1
 
+    # Compare the clocks and budgets of each hand-off SDC with the limits
+    for mode in args.modes:
+        mode_periods, mode_uncertainty, mode_budgets, _, _ = mode_limits[mode]
+        failures += compare_limits(views / f"bevp_{mode}.sdc", mode, interfaces, args.limits,
+                                   mode_periods, mode_uncertainty, mode_budgets)
+
     # Flat timing and the hand-off constraints, one mode and corner a session
     sessions = {}
     for mode in args.modes:
@@ -401,7 +527,7 @@ def main():
             flat = work / f"flat_{mode}_{lower}.tcl"
             flat.write_text(FLAT_TCL.format(
                 vars=vars_file, libraries=libraries[corner], odb=Path(args.odb).resolve(),
-                spef=views / f"bevp_{lower}.spef", sdc=root / "constraints/bevp.sdc", mode=mode,
+                spef=views / f"bevp_{lower}.spef", sdc=root / "constraints/bevp.sdc", mode=mode, grade=args.grade,
                 hold=SHIFT_HOLD_TCL if mode == "shift" else "", report=REPORT_TCL, ports=PORT_TCL,
                 interface_call=interface_call("flat")))
             handoff = work / f"handoff_{mode}_{lower}.tcl"
@@ -419,6 +545,22 @@ def main():
             key = futures[future]
             outputs[key] = future.result()
             print(f"check_timing_model: {' '.join(key)} {'done' if outputs[key][0] else outputs[key][1]}", flush=True)
+
+    # Hold the clocks of flat timing to the limits, which catches a wrong grade
+    for mode in args.modes:
+        for corner in args.corners:
+            text = outputs[("flat", mode, corner)][0]
+            if text is None:
+                continue
+            timed = {words[1]: float(words[2]) for words in (line.split() for line in text.splitlines())
+                     if words[:1] == ["PERIOD"]}
+            for clock, expected in mode_limits[mode][0].items():
+                given = timed.get(clock)
+                if given is None or abs(given - expected) > LIMITS_TOLERANCE_PS:
+                    failures += 1
+                    print(f"FAIL flat timing {mode} {corner}: {clock} period "
+                          f"{'not reported' if given is None else f'{given:g} ps'}, limits give {expected:g} ps "
+                          f"(grade {args.grade})", flush=True)
 
     # The Liberty in a wrapper, with the arrivals that flat timing counted from
     for corner in (args.corners if "func" in args.modes else []):

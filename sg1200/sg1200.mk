@@ -270,3 +270,8 @@ sg1200-signoff: sg1200-views
 	signoff run signoff/bevp_sg1200.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory sg1200-final-checks || status=1; \
 	exit $$status
+
+# Run the bench on the 1.2 copy at 833 ps, as CI does
+.PHONY: sg1200-ci-function
+sg1200-ci-function: sg1200-copy
+	signoff run signoff/bevp_sg1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-sg1200-function
