@@ -16,8 +16,18 @@ functions:
 	$(MAKE) --no-print-directory -j 3 function eco1-function sg1200-ci-function
 
 # Run the flows of release 1.0 and release 1.2 through global placement side by side
+# Each runs in a make of its own, because ORFS steps fail when a parallel
+# make's job slots reach them. Their logs are kept in build/.
 ci-flows:
-	$(MAKE) --no-print-directory -j 2 ci-flow sg1200-ci-flow
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory sg1200-ci-flow > build/sg1200-ci-flow.log 2>&1 & second=$$!; \
+	status=0; \
+	wait $$first || { status=1; echo "ci-flows: the 1.0 flow failed"; }; \
+	wait $$second || { status=1; echo "ci-flows: the 1.2 flow failed"; }; \
+	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/ci-flow.log; \
+	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/sg1200-ci-flow.log; \
+	exit $$status
 
 # Test the reference model
 test-model:
