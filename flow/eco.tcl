@@ -245,7 +245,12 @@ foreach bterm [$block getBTerms] {
 # follows if hold is still under 10 ps or setup under 0. Setup and hold are
 # repaired after the structural edits above, so that they see the split
 # clock leaves, the larger drivers and the port buffers.
-for {set round 1} {$round <= 2} {incr round} {
+# Set BEVP_ECO_ROUNDS to 1 to end the session after one round
+# A second round in the same session can stop in repair_timing with RSZ-0074
+# on a net that the first round rerouted (run sg-a2), so the speed grade runs
+# each further round as a new pass on the extracted database.
+set round_limit [expr {[info exists ::env(BEVP_ECO_ROUNDS)] ? $::env(BEVP_ECO_ROUNDS) : 2}]
+for {set round 1} {$round <= $round_limit} {incr round} {
     if {$round > 1} {
         # Record the cells and nets that the round starts from
         array unset before
