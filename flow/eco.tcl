@@ -5,6 +5,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_in.odb 5_9_eco_in.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_9_eco_in.spef
+
+# Set BEVP_ECO_SDC_AFTER_SPEF to take the port delays from the extracted tree
+# The SDC written by the flow keeps the reference pins of the port delays
+# that were chosen on estimated clock wires. Sign-off chooses them on the
+# extracted ones, and on run sg-a2 it read 4.3 ps of hold at FF on scan_in[2]
+# where this session read 14.5 ps.
+if {[info exists ::env(BEVP_ECO_SDC_AFTER_SPEF)] && $::env(BEVP_ECO_SDC_AFTER_SPEF) eq "1"} {
+    set ::clock_tree_built 1
+    source $::env(BEVP_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/5_9_eco_in.spef
+    puts "eco: port delays taken again from the extracted clock tree"
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -72,11 +85,13 @@ global_route -start_incremental
 # family and threshold voltage, or the strongest there is where none is that
 # large. Sizes with an f suffix count too: above x5, the buffers are x6f,
 # x12f and x16f.
+set unsized_drivers {}
 foreach name [dict keys $slow_drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*x)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> stem size flavor]} {
         puts "eco: no larger size for $name ($master)"
+        lappend unsized_drivers $name
         continue
     }
     set chosen ""
@@ -101,6 +116,7 @@ foreach name [dict keys $slow_drivers] {
     }
     if {$chosen eq ""} {
         puts "eco: no larger size for $name ($master)"
+        lappend unsized_drivers $name
         continue
     }
     $inst swapMaster $chosen
@@ -177,6 +193,65 @@ foreach name [dict keys $slow_leaves] {
     $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $copy setPlacementStatus PLACED
     puts "eco: $name split, [llength $moved] of [llength $sinks] sinks to [$copy getName]"
+}
+
+# Split each slow net whose driver has no larger size
+# On a long net with many loads the wire's resistance sets the slew, so a
+# stronger driver does not help (run sg-a2: a BUFx24 with 89 loads on M2
+# read 19 ps at its output and 363 ps at the far loads). The loads are cut
+# into groups of up to 24 along the net's longer side, and each group past
+# the first gets a copy of the driver, fed from the same net and placed at
+# the middle of its loads.
+foreach name $unsized_drivers {
+    set driver [$block findInst $name]
+    set cell [get_lib_cells -quiet */[[$driver getMaster] getName]]
+    if {$cell eq "" || !([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])} {
+        puts "eco: $name not split, it is not a buffer or an inverter"
+        continue
+    }
+    set input [$driver findITerm A]
+    set net [[$driver getFirstOutput] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [$box xMin] [$box yMin]]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set groups [expr {([llength $sinks] + 23) / 24}]
+    if {$groups < 2} {
+        puts "eco: $name not split, it drives [llength $sinks] loads"
+        continue
+    }
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$across >= $up ? 1 : 2}] $sinks]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set moved [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set copy_name [bevp_free_name $block eco_net_split]
+        set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $moved {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $copy setPlacementStatus PLACED
+        puts "eco: [$net getName] split, [llength $moved] of [llength $sinks] loads to $copy_name"
+    }
 }
 
 # Buffer the ports that reach logic directly

@@ -345,7 +345,7 @@ def driver_of(net):
 
 def traces_to_port(net, port, depth=0):
     driver = driver_of(net)
-    if driver is None or depth > 20:
+    if driver is None or depth > 64:
         return False
     if isinstance(driver, odb.dbBTerm):
         return driver.getName() == port
@@ -358,7 +358,7 @@ def traces_to_port(net, port, depth=0):
 
 def source_of(net, depth=0):
     driver = driver_of(net)
-    if driver is None or isinstance(driver, odb.dbBTerm) or depth > 20:
+    if driver is None or isinstance(driver, odb.dbBTerm) or depth > 64:
         return driver
 
     # Look through the buffers that repair puts on a chain

@@ -107,7 +107,7 @@ bevp_sg_eco_pass = rm -rf $(BEVP_SG_WORK)/results/asap7/bevp/$(3) $(BEVP_SG_WORK
 	cp $(2) $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.sdc; \
 	cp $(1)/6_final.spef $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.spef; \
 	set -o pipefail; \
-	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) BEVP_ECO_ROUNDS=1 run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
+	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) BEVP_ECO_ROUNDS=1 BEVP_ECO_SDC_AFTER_SPEF=1 run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
 	cp $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.sdc $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/6_1_fill.sdc && \
 	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
 
@@ -289,3 +289,12 @@ sg1200-signoff: sg1200-views
 .PHONY: sg1200-ci-function
 sg1200-ci-function: sg1200-copy
 	signoff run signoff/bevp_sg1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-sg1200-function
+
+# Draw the final layout, the global router's congestion and the overview of 1.2 for the records
+# (needs Xvfb: apt-get install xvfb)
+.PHONY: sg1200-picture
+sg1200-picture:
+	$(call bevp_picture,$(BEVP_SG_FINAL),sg1200-routed.png,1000)
+	$(call bevp_picture,$(BEVP_SG_RESULTS)/5_1_grt.odb,sg1200-congestion.png,1000,BEVP_PICTURE_CONGESTION=1)
+	TMPDIR=/tmp openroad -python -exit -no_splash -threads 4 flow/save_overview.py \
+		$(BEVP_SG_FINAL) $(BEVP_ROOT)/runs/sg1200-overview-small.png
