@@ -167,6 +167,22 @@ foreach name [dict keys $slow_leaves] {
         lappend xs [$box xMin]
         lappend ys [$box yMin]
     }
+    # Set BEVP_ECO_LEAF_MOVE to move a leaf driver that stands far from its sinks
+    # A split in an earlier pass leaves the driver where it was, and on run
+    # sg-a2 two flops kept by a BUFx24 55 um away read 64.8 ps at TT.
+    if {[info exists ::env(BEVP_ECO_LEAF_MOVE)] && $::env(BEVP_ECO_LEAF_MOVE) eq "1"} {
+        set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set location [$driver getLocation]
+        set distance [expr {(abs([lindex $location 0] - $middle_x) + abs([lindex $location 1] - $middle_y)) \
+            / double([$block getDbUnitsPerMicron])}]
+        if {$distance > 20.0} {
+            $driver setLocation $middle_x $middle_y
+            $driver setPlacementStatus PLACED
+            puts [format "eco: %s driver %s moved %.1f um to the middle of its sinks" $name [$driver getName] $distance]
+            continue
+        }
+    }
     if {[llength $sinks] < 2} {
         puts "eco: $name not split, it drives one sink only"
         continue

@@ -88,18 +88,21 @@ sg1200-finish: sg1200-route
 sg1200-orfs-%:
 	$(BEVP_SG_ORFS) $*
 
-# Run the electrical ECO on the routed block in two passes
+# Run the electrical ECO on the routed block in three passes
 # Each pass is one round of flow/eco.tcl in a session of its own: repair on
 # the extracted wires, incremental routing and extraction, then the final
 # report. The first pass (flow variant eco_pass1) starts from the routed
-# database and the second (variant eco) from the first pass's final database
-# and parasitics. A second round within one session stopped with RSZ-0074.
+# database, and each later pass from the previous pass's final database and
+# parasitics. A second round within one session stopped with RSZ-0074. The
+# third pass also moves a slow clock leaf's driver that stands far from its
+# sinks, where a split of the second pass left two flops 55 um away.
 BEVP_SG_ECO = $(BEVP_SG_WORK)/results/asap7/bevp/eco
 BEVP_SG_ECO1 = $(BEVP_SG_WORK)/results/asap7/bevp/eco_pass1
+BEVP_SG_ECO2 = $(BEVP_SG_WORK)/results/asap7/bevp/eco_pass2
 BEVP_SG_FINAL = $(BEVP_SG_ECO)/6_final.odb
 BEVP_SG_ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/final_report.tcl
 
-# Arguments: input folder, input SDC, flow variant
+# Arguments: input folder, input SDC, flow variant, more settings
 bevp_sg_eco_pass = rm -rf $(BEVP_SG_WORK)/results/asap7/bevp/$(3) $(BEVP_SG_WORK)/logs/asap7/bevp/$(3) \
 		$(BEVP_SG_WORK)/reports/asap7/bevp/$(3); \
 	mkdir -p $(BEVP_SG_WORK)/results/asap7/bevp/$(3); \
@@ -107,21 +110,28 @@ bevp_sg_eco_pass = rm -rf $(BEVP_SG_WORK)/results/asap7/bevp/$(3) $(BEVP_SG_WORK
 	cp $(2) $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.sdc; \
 	cp $(1)/6_final.spef $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.spef; \
 	set -o pipefail; \
-	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) BEVP_ECO_ROUNDS=1 BEVP_ECO_SDC_AFTER_SPEF=1 run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
+	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) BEVP_ECO_ROUNDS=1 BEVP_ECO_SDC_AFTER_SPEF=1 $(4) \
+		run RUN_SCRIPT=$(BEVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco && \
 	cp $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.sdc $(BEVP_SG_WORK)/results/asap7/bevp/$(3)/6_1_fill.sdc && \
 	$(BEVP_SG_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
 
-.PHONY: sg1200-eco sg1200-eco-pass1
+.PHONY: sg1200-eco sg1200-eco-pass1 sg1200-eco-pass2
 sg1200-eco-pass1: sg1200-finish
 	$(call bevp_stale,$(BEVP_SG_ECO1)/6_final.gds,$(BEVP_SG_ECO_SCRIPTS) $(BEVP_SG_RESULTS)/6_final.odb $(BEVP_SG_RESULTS)/6_final.spef)
 	if [ ! -e $(BEVP_SG_ECO1)/6_final.gds ]; then \
-		$(call bevp_sg_eco_pass,$(BEVP_SG_RESULTS),$(BEVP_SG_RESULTS)/6_final.sdc,eco_pass1); \
+		$(call bevp_sg_eco_pass,$(BEVP_SG_RESULTS),$(BEVP_SG_RESULTS)/6_final.sdc,eco_pass1,); \
 	fi
 
-sg1200-eco: sg1200-eco-pass1
-	$(call bevp_stale,$(BEVP_SG_ECO)/6_final.gds,$(BEVP_SG_ECO_SCRIPTS) $(BEVP_SG_ECO1)/6_final.odb $(BEVP_SG_ECO1)/6_final.spef)
+sg1200-eco-pass2: sg1200-eco-pass1
+	$(call bevp_stale,$(BEVP_SG_ECO2)/6_final.gds,$(BEVP_SG_ECO_SCRIPTS) $(BEVP_SG_ECO1)/6_final.odb $(BEVP_SG_ECO1)/6_final.spef)
+	if [ ! -e $(BEVP_SG_ECO2)/6_final.gds ]; then \
+		$(call bevp_sg_eco_pass,$(BEVP_SG_ECO1),$(BEVP_SG_ECO1)/6_1_fill.sdc,eco_pass2,); \
+	fi
+
+sg1200-eco: sg1200-eco-pass2
+	$(call bevp_stale,$(BEVP_SG_ECO)/6_final.gds,$(BEVP_SG_ECO_SCRIPTS) $(BEVP_SG_ECO2)/6_final.odb $(BEVP_SG_ECO2)/6_final.spef)
 	if [ ! -e $(BEVP_SG_ECO)/6_final.gds ]; then \
-		$(call bevp_sg_eco_pass,$(BEVP_SG_ECO1),$(BEVP_SG_ECO1)/6_1_fill.sdc,eco); \
+		$(call bevp_sg_eco_pass,$(BEVP_SG_ECO2),$(BEVP_SG_ECO2)/6_1_fill.sdc,eco,BEVP_ECO_LEAF_MOVE=1); \
 	fi
 
 # Own checks of the speed grade
