@@ -439,3 +439,53 @@ The SoC's clock tree must balance the registers of the DMA and the NoC port that
 At SS the port registers of ``fill`` arrive 3.4 ps before the mean, those of ``list`` 2.2 ps before and those of ``result`` 5.0 ps after it. The sign-off timed every port path with these arrivals against budgets counted from the mean, so the difference is already inside its slack figures.
 
 These figures were taken on the routed database, not on the views in ``views/``.
+
+Release 1.2 hand-off note
+-------------------------
+
+Release 1.2 is the 1,200 MHz speed grade of interface revision 2. You supply ``clk`` at 833 ps, and ``aclk`` runs at 1,666 ps. The outline, the pins and their layers are those of release 1.0, so ``views/bevp.lef`` stands unchanged in your floorplan, and the 1.2 build rebuilds it byte for byte. Take the new Liberty views ``views/sg1200/bevp_{ss,tt,ff}.lib``, the hand-off constraints ``views/sg1200/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make sg1200-views`` writes into ``build/sg1200/flow/views``. The port budgets keep their share of the period: fill 373 ps, list 333 ps, result 417 ps, AXI4-Lite 666 ps of 1,666, and 40% of the period for ``aclk_phase`` and the scan ports.
+
+The figures below come from the development run ``sg-a2`` (commit e9ac9d6), the final database of its third ECO pass with its extracted parasitics, one corner per session. ``make sg1200-clock-handoff`` measures them. Release 1.2 has not yet been run from an empty build folder, so these figures are not yet release figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``stall_enable`` setup slack
+     - +318.3
+     - +461.1
+     - +528.2
+   * - ``stall_enable`` hold slack
+     - +119.7
+     - +79.0
+     - +55.6
+   * - ``clk`` insertion to flops, max (limit 350)
+     - 264.5
+     - 210.9
+     - 182.6
+   * - ``clk`` insertion to SRAM clock pins, max (estimate)
+     - 243.8
+     - 193.4
+     - 166.9
+   * - ``aclk`` insertion to flops, max (limit 420)
+     - 232.6
+     - 179.8
+     - 151.9
+   * - ``clk`` mean over 4,237 flops (give this to your clock tree tool as the pin's insertion delay)
+     - 209.4
+     - 164.7
+     - 141.5
+   * - Skew at the 716 ``clk`` port registers, scan ports included (bar 41.7)
+     - 36.9
+     - 31.3
+     - 27.2
+   * - ``aclk`` mean over 57 flops
+     - 214.2
+     - 165.6
+     - 139.7
+
+The setup slack of the block at SS is +0.03 ps, so the block leaves no margin beyond the specification's 28 ps of uncertainty and 5% OCV. The worst paths are the SRAM reads into the gather weight registers. Hold at FF is +14.2 ps.

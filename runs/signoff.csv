@@ -33,3 +33,20 @@ bevp_eco1,setup_slack_ns,0.007461
 bevp_eco1,synth_cells,53268
 bevp_eco1,timed_endpoints,20013
 bevp_eco1,wire_length_um,371329
+bevp_sg1200,bench_latency_cycles,10
+bevp_sg1200,bench_nearfield_pairs_per_lane,0.478
+bevp_sg1200,bench_pairs_per_lane,0.932
+bevp_sg1200,bench_random_pairs_per_lane,0.745
+bevp_sg1200,cell_area_um2,7397.82
+bevp_sg1200,core_area_um2,34481.2
+bevp_sg1200,die_area_um2,36118.1
+bevp_sg1200,excepted_endpoints,572
+bevp_sg1200,exceptions,4
+bevp_sg1200,hold_slack_ns,0.014184
+bevp_sg1200,max_delays_ns,10.833
+bevp_sg1200,period_ns,0.833
+bevp_sg1200,power_mw,44.3264
+bevp_sg1200,setup_slack_ns,2.9e-05
+bevp_sg1200,synth_cells,53268
+bevp_sg1200,timed_endpoints,20006
+bevp_sg1200,wire_length_um,384578
