@@ -17,7 +17,7 @@ A fresh clone holds no tags. If you tag a release, put its tag on the commit nam
 | 1.1.1 (`v1.1.1`) | b40a813 | `release-1.1.1` | 938 ps | 1.1 with `views/eco1/bevp_shift.sdc` corrected; everything else byte for byte that of 1.1 |
 | 1.2 | not yet released | development run `sg-a2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
 
-The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`. Each release still rebuilds from this commit: `make signoff` rebuilds 1.0 and its views byte for byte, and `make eco1-signoff` rebuilds 1.1.1.
+The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`. `make signoff` builds 1.0 and its views, and `make eco1-signoff` builds 1.1.1. The scripts that they share with 1.2 (the constraints, the clock tree setup, the ECO, the views generators and checks) were changed only where their builds take the old path, and the views generators were shown to write the 1.0 and 1.1 views byte for byte. Neither release has been rebuilt from an empty build folder since, so that is still to be shown by the release run of 1.2.
 
 ## Release 1.2 against its targets
 
