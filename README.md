@@ -88,7 +88,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 on its patched copy and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.2 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. The two flows took 9 min 43 s side by side at 2 threads each. A whole CI run with the 1.2 flow in it has not been timed yet; before it, CI took about 13 minutes at 4 threads.
+It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 on its patched copy and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.2 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME at 4 threads, CI took 12 min 29 s at commit 131548b.
 
 | Command | What it does |
 |---|---|
