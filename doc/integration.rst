@@ -443,7 +443,9 @@ These figures were taken on the routed database, not on the views in ``views/``.
 Release 1.2 hand-off note
 -------------------------
 
-Release 1.2 is the 1,200 MHz speed grade of interface revision 2. You supply ``clk`` at 833 ps, and ``aclk`` runs at 1,666 ps. The outline, the pins and their layers are those of release 1.0, so ``views/bevp.lef`` stands unchanged in your floorplan, and the 1.2 build rebuilds it byte for byte. Take the new Liberty views ``views/sg1200/bevp_{ss,tt,ff}.lib``, the hand-off constraints ``views/sg1200/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make sg1200-views`` writes into ``build/sg1200/flow/views``. The port budgets keep their share of the period: fill 373 ps, list 333 ps, result 417 ps, AXI4-Lite 666 ps of 1,666, and 40% of the period for ``aclk_phase`` and the scan ports.
+Release 1.2 is the 1,200 MHz speed grade of interface revision 2. You supply ``clk`` at 833 ps, and ``aclk`` runs at 1,666 ps. The outline, the pins and their layers are those of release 1.0, so ``views/bevp.lef`` stands unchanged in your floorplan, and the 1.2 build rebuilds it byte for byte. Take the new Liberty views ``views/sg1200/bevp_{ss,tt,ff}.lib`` with their early models ``views/sg1200/bevp_{ss,tt,ff}_early.lib``, the hand-off constraints ``views/sg1200/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make sg1200-views`` writes into ``build/sg1200/flow/views``. The port budgets keep their share of the period: fill 373 ps, list 333 ps, result 417 ps, AXI4-Lite 666 ps of 1,666, and 40% of the period for ``aclk_phase`` and the scan ports.
+
+Read each corner's timing model for the late (setup) analysis and its early model for the early (hold) analysis, in OpenSTA ``read_liberty -max views/sg1200/bevp_ss.lib`` and ``read_liberty -min views/sg1200/bevp_ss_early.lib`` after the cell libraries. A Liberty gives an output one clock-to-output table, from the block's late analysis; the early model moves each table by the early arrival less the late one, measured on the extracted block at the output's own load (8 to 48 ps earlier, the most at SS). Timed with the timing model alone, output hold reads up to 17 ps optimistic at SS (``fill_ready``, whose path has a hold buffer). With both models the views check found every output's hold within 1.5 to 8.8 ps of flat timing, on the safe side; output setup reads up to 13.8 ps optimistic at SS in both, because the models assume an ideal clock edge at the ``clk`` pin, so leave that much margin on the outputs' setup at the top. The input setup and hold arcs are the same in both models.
 
 The figures below come from the development run ``sg-a2`` (commit e9ac9d6), the final database of its third ECO pass with its extracted parasitics, one corner per session. ``make sg1200-clock-handoff`` measures them. Release 1.2 has not yet been run from an empty build folder, so these figures are not yet release figures.
 

@@ -26,6 +26,16 @@ BEVP_VIEWS_FILES = $(addprefix $(BEVP_VIEWS_OUT)/,bevp.gds bevp.v bevp.lef \
 BEVP_VIEWS_COMMITTED = bevp.lef $(foreach corner,$(BEVP_VIEWS_CORNERS),bevp_$(corner).lib) \
 	bevp_func.sdc bevp_shift.sdc
 
+# Early timing models
+# Set BEVP_VIEWS_EARLY=1 to write an early model bevp_<corner>_early.lib
+# beside each timing model, for the top's early (hold) analysis. Release 1.0
+# and change 1.1 have none.
+BEVP_VIEWS_EARLY ?=
+BEVP_VIEWS_EARLY_LIBS = $(foreach corner,$(BEVP_VIEWS_CORNERS),bevp_$(corner)_early.lib)
+ifeq ($(BEVP_VIEWS_EARLY),1)
+BEVP_VIEWS_FILES += $(addprefix $(BEVP_VIEWS_OUT)/,$(BEVP_VIEWS_EARLY_LIBS))
+endif
+
 # Run one openroad session with its log in the views folder
 # Arguments: log name, script, more settings
 bevp_views_session = mkdir -p $(BEVP_VIEWS_OUT)/logs; \
@@ -80,8 +90,15 @@ $(BEVP_VIEWS_OUT)/bevp.lef: $(BEVP_VIEWS_IN)/6_final.odb flow/views_lef.tcl | $(
 	$(call bevp_views_session,lef,flow/views_lef.tcl)
 
 # Write a timing model, one corner a session
+# With BEVP_VIEWS_EARLY=1 the same session writes the early model.
+ifeq ($(BEVP_VIEWS_EARLY),1)
+$(BEVP_VIEWS_OUT)/bevp_%_early.lib $(BEVP_VIEWS_OUT)/bevp_%.lib: $(BEVP_VIEWS_OUT)/bevp_%.spef \
+		flow/views_liberty.tcl flow/views_load.tcl
+	$(call bevp_views_session,liberty_$*,flow/views_liberty.tcl,BEVP_VIEWS_CORNER=$* BEVP_VIEWS_EARLY=1)
+else
 $(BEVP_VIEWS_OUT)/bevp_%.lib: $(BEVP_VIEWS_OUT)/bevp_%.spef flow/views_liberty.tcl flow/views_load.tcl
 	$(call bevp_views_session,liberty_$*,flow/views_liberty.tcl,BEVP_VIEWS_CORNER=$*)
+endif
 
 # Measure the clock arrival behind the budgets, one corner a session
 $(BEVP_VIEWS_OUT)/arrival_%.tcl: $(BEVP_VIEWS_OUT)/bevp_%.spef flow/views_arrival.tcl flow/views_load.tcl \

@@ -65,6 +65,51 @@ foreach port $inputs {
     }
 }
 
+# Measure each output's early clock-to-output against the late one
+# write_timing_model gives an output one clock-to-output table an edge, from
+# the late analysis. The early analysis of the extracted nets counts less
+# load, so a top that times hold on that one table is optimistic by the
+# difference. With BEVP_VIEWS_EARLY set to 1, a second model
+# bevp_<corner>_early.lib is written for the top's early (hold) analysis: its
+# clock-to-output tables are the late ones moved by the early arrival less the
+# late arrival, measured at each output and edge without derates, as the
+# tables are, at the output's own load. The move is the same at every load of
+# the table. Everything else in it equals the late model.
+set views_early 0
+if {[info exists ::env(BEVP_VIEWS_EARLY)] && $::env(BEVP_VIEWS_EARLY) ne ""} {
+    if {$::env(BEVP_VIEWS_EARLY) ne "1"} {
+        error "views: BEVP_VIEWS_EARLY must be 1 or empty, not $::env(BEVP_VIEWS_EARLY)"
+    }
+    set views_early 1
+}
+if {$views_early} {
+    unset_input_delay -clock clk $inputs
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late 1.0 -net_delay
+    set_timing_derate -early 1.0 -cell_delay $sram_cells
+    set_timing_derate -late 1.0 -cell_delay $sram_cells
+    set outputs [all_outputs]
+    set_output_delay 0 -clock clk $outputs
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            # A search frees the paths of the one before it
+            set arrival {}
+            foreach delay {max min} {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $delay]
+                if {[llength $ends] == 1} {
+                    dict set arrival $delay [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+                }
+            }
+            if {[dict size $arrival] == 2} {
+                set shift($name,$edge) [expr {[dict get $arrival min] - [dict get $arrival max]}]
+            }
+        }
+    }
+}
+
 # Find the supply pins
 set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -144,3 +189,50 @@ close $file
 file delete $written
 puts [format "views: wrote bevp_%s.lib, %d check arcs with OCV, %+.1f to %+.1f ps" \
     $lower [llength $changes] [lindex $changes 0] [lindex $changes end]]
+
+# Write the early model from the late one
+if {$views_early} {
+    set early ""
+    set pin ""
+    set type ""
+    set table ""
+    set shifts {}
+    foreach line [split [string trimright $text "\n"] "\n"] {
+        if {[regexp {^/\* Okra-BEVP timing model at } $line]} {
+            set line "/* Okra-BEVP early timing model at $corner, written by flow/views_liberty.tcl */"
+        } elseif {[regexp {^library \(bevp_([a-z]+)\) \{$} $line]} {
+            set line "library (bevp_${lower}_early) \{"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type : (\S+);$} $line -> type]} {
+            set table ""
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+        } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+                  && [regexp {^(\s*values\(")([-0-9.,]+)("\);)$} $line -> head values tail]} {
+            set edge [string map {cell_ ""} $table]
+            if {![info exists shift($pin,$edge)]} {
+                error "views: no early arrival measured for $pin $edge"
+            }
+            if {$shift($pin,$edge) > 0.5} {
+                error [format "views: early arrival of %s %s is %.2f ps after the late one" $pin $edge $shift($pin,$edge)]
+            }
+            set moved {}
+            foreach value [split $values ","] {
+                lappend moved [format "%.5f" [expr {$value + $shift($pin,$edge)}]]
+            }
+            lappend shifts $shift($pin,$edge)
+            set line "$head[join $moved ,]$tail"
+        }
+        append early "$line\n"
+    }
+    if {![llength $shifts]} {
+        error "views: no clock-to-output table in the model"
+    }
+    set shifts [lsort -real $shifts]
+    set library $::env(BEVP_VIEWS_OUT)/bevp_${lower}_early.lib
+    set file [open $library w]
+    puts -nonewline $file $early
+    close $file
+    puts [format "views: wrote bevp_%s_early.lib, %d clock-to-output tables moved by %+.1f to %+.1f ps" \
+        $lower [llength $shifts] [lindex $shifts 0] [lindex $shifts end]]
+}

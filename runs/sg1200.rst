@@ -327,6 +327,35 @@ Own checks of run sg-a2
   SS     fill out   hold    298.87    0.00   316.21  +17.34  FAIL
   check_timing_model: FAIL, 1 failures
 
-The SS view gives ``fill_ready`` 17.34 ps less hold margin than flat timing, against the check's 15 ps tolerance. The view errs on the safe side, but the check is kept as it is and the item is listed in ``signoff/pending``. Its cause was not found.
+The columns are flat slack, credit, Liberty slack and their difference: the SS view gives ``fill_ready`` 17.34 ps *more* hold margin than flat timing, against the check's 15 ps tolerance, so the view was optimistic there. (The record of this run first said the view erred on the safe side; that read the columns the wrong way round.) The next section finds the cause and the fix.
+
+Early timing models (run sg-a2-views)
+-------------------------------------
+
+*Cause.* ``write_timing_model`` gives each output one clock-to-output table an edge, and it is taken from the late analysis. The extracted nets carry less load in the early analysis, so a top that times hold on that one table reads the output later than flat timing does. Flat timing of ``fill_ready`` at SS without derates, read for this record, shows the size of it: the output falls 525.85 ps after the clock edge at the port in the early analysis and 554.59 ps in the late one, 28.7 ps apart, because the path runs through a hold buffer (``hold19533``, HB4xp67) on the flop's QN net whose delay moves with its load (85 ps early, 124 ps late with derates). The model's fall table gave 526.4 ps at that load, the late figure less the clock driver. With the wrapper's 0.95 early derate the view then stood 17.34 ps after flat timing. Every other output of every corner was optimistic the same way, by 6.3 to 13.0 ps, within the tolerance; the setup comparisons of the outputs are optimistic by 2.2 to 13.8 ps, which comes from the clock pin (the limits' driver on ``clk`` reads 18.6 ps into the model's pin capacitance and 25.1 ps into the extracted net in flat timing at SS, and the model's tables assume an ideal clock edge at the pin); that part is not changed here.
+
+*Fix.* The views generator writes, with ``BEVP_VIEWS_EARLY=1`` (set by ``sg1200/views.mk`` only), an early model ``bevp_<corner>_early.lib`` beside each timing model. Its clock-to-output tables are the late ones moved by the early arrival less the late arrival, measured at each output and edge without derates at the output's own load; everything else equals the late model. A top reads it for the early analysis (``read_liberty -min``) and the timing model for the late one (``read_liberty -max``). The views check with ``--early`` reads both so. The 1.0 and 1.1 views are written as before: the generator's output for them does not change, and their single models keep the optimism of up to 12 ps on output hold that the check's comment states.
+
+*Run.* ``make sg1200-views`` and ``make sg1200-views-update`` on the final database of run sg-a2 (with the generator of the commit that adds this section), then ``make sg1200-check-views``, ``sg1200-check-views-bad`` and the new ``sg1200-check-views-early-bad``. The timing models came out byte for byte those committed from sg-a2; the early models moved the tables by::
+
+  views: wrote bevp_ss_early.lib, 390 clock-to-output tables moved by -47.8 to -13.8 ps
+  views: wrote bevp_tt_early.lib, 390 clock-to-output tables moved by -33.8 to -10.1 ps
+  views: wrote bevp_ff_early.lib, 390 clock-to-output tables moved by -25.5 to -8.1 ps
+
+The views check passed, every output now within 1.5 to 8.8 ps of flat timing on hold and on the safe side of it::
+
+  SS     fill out   hold    298.87    0.00   290.06   -8.81  PASS, differs
+  SS     result out hold     78.73    0.00    72.40   -6.33  PASS, differs
+  FF     result out hold     32.74    0.00    31.21   -1.53  PASS
+  PASS hold floor FF axi in: Liberty 22.12 ps, flat 39.49 ps, floor 10 ps
+  check_timing_model: PASS, 0 failures
+
+Its ``-bad`` twin for the early model, an SS early model whose ``result_*`` tables are 30 ps later, failed as it should, on hold alone::
+
+  SS     result out setup   151.28    0.00   165.03  +13.75  PASS, differs
+  SS     result out hold     78.73    0.00   100.90  +22.17  FAIL
+  sg1200-check-views-early-bad: failed as expected
+
+``sg1200-check-views-bad`` (a func SDC at 938 ps) failed as expected too. Still listed: the output setup comparisons remain optimistic by up to 13.8 ps at SS, within the tolerance, for the clock pin reason above.
 
 In the first run of these checks the scan check failed ``SE from scan_en``, because hold repair had padded the scan enable tree up to 24 buffers deep and the check followed at most 20. The check now follows up to 64, and by its code still rejects a scan enable pin that any cell other than a buffer drives. The views and stage report commands of that first run also started to rebuild the ECO passes, because a sub-make does not inherit ``-o``; that rebuild was stopped before it reached the final database.

@@ -30,11 +30,14 @@ INTERFACES = [
 ]
 
 # Agreement between the Liberty and flat timing
-# The Liberty has one clock-to-output table an output, from the late
-# analysis. Flat timing reads output hold up to 12 ps earlier, because its
-# early analysis of the extracted nets counts less load. A fault of the model
-# (a driving cell counted into the arcs, a slow view at the fast corner, a
-# shifted arc) is larger.
+# A Liberty has one clock-to-output table an output, from the late analysis.
+# Flat timing reads output hold up to 12 ps earlier in the views of 1.0 and
+# 1.1, because its early analysis of the extracted nets counts less load.
+# With --early, the wrapper reads each corner's early model,
+# bevp_<corner>_early.lib, for the early analysis and the late one for the
+# late analysis, as a top does with read_liberty -min and -max. A fault of
+# the model (a driving cell counted into the arcs, a slow view at the fast
+# corner, a shifted arc) is larger.
 TOLERANCE_PS = 15.0
 NOTE_PS = 3.0
 SDC_TOLERANCE_PS = 0.05
@@ -191,7 +194,7 @@ suppress_msg 1212
 foreach library {libraries} {{
     read_liberty $library
 }}
-read_liberty {model}
+{model}
 read_verilog {wrapper}
 link_design bevp_wrapper
 {constraints}
@@ -413,6 +416,14 @@ def wrapper_constraints(periods, uncertainty, limits_budgets, driver, load, inte
     return "\n".join(lines)
 
 
+def model_reads(views, lower, early):
+    # The late model alone, or the late and early models for the two analyses
+    if not early:
+        return f"read_liberty {views / f'bevp_{lower}.lib'}"
+    return (f"read_liberty -max {views / f'bevp_{lower}.lib'}\n"
+            f"read_liberty -min {views / f'bevp_{lower}_early.lib'}")
+
+
 def run_session(tool, script, log):
     # A crash, a time-out or an error in the session fails the check
     command = [tool, "-no_splash", "-exit"] + (["-threads", "1"] if tool == "openroad" else []) + [str(script)]
@@ -467,6 +478,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--hold-floor", action="append", default=[], metavar="CORNER:INTERFACE:PS",
                         help="least input hold slack, in the Liberty and in flat timing")
+    parser.add_argument("--early", action="store_true",
+                        help="read bevp_<corner>_early.lib for the early analysis")
     parser.add_argument("--limits", default="signoff/bevp.limits.toml", help="limits of the release, from the root")
     parser.add_argument("--grade", default=os.environ.get("BEVP_GRADE") or "base",
                         help="speed grade of the project's SDC for flat timing")
@@ -491,6 +504,7 @@ def main():
     mode_limits = {mode: budgets(limits, interfaces, mode) for mode in args.modes}
     print(f"check_timing_model: {len(interfaces)} interface sides, corners {' '.join(args.corners)}", flush=True)
     print(f"check_timing_model: limits {args.limits}, flat timing at grade {args.grade}", flush=True)
+    print(f"check_timing_model: {'late and early models' if args.early else 'one model'} a corner", flush=True)
     for (name, direction), (low, high) in limits_budgets.items():
         print(f"check_timing_model: budget {name} {direction} {low:g} to {high:g} ps", flush=True)
 
@@ -505,6 +519,7 @@ def main():
     failures = 0
     missing = [path for corner in args.corners for path in
                (views / f"bevp_{corner.lower()}.lib", views / f"bevp_{corner.lower()}.spef")]
+    missing += [views / f"bevp_{corner.lower()}_early.lib" for corner in args.corners if args.early]
     missing += [views / f"bevp_{mode}.sdc" for mode in args.modes] + [views / "bevp.v", Path(args.odb)]
     missing = [path for path in missing if not path.exists()]
     if missing:
@@ -575,7 +590,7 @@ def main():
         lower = corner.lower()
         script = work / f"model_{lower}.tcl"
         script.write_text(WRAPPER_TCL.format(
-            vars=vars_file, libraries=libraries[corner], model=views / f"bevp_{lower}.lib", wrapper=wrapper,
+            vars=vars_file, libraries=libraries[corner], model=model_reads(views, lower, args.early), wrapper=wrapper,
             constraints=wrapper_constraints(periods, uncertainty, limits_budgets, driver, load, interfaces, arrivals),
             report=REPORT_TCL, interfaces=tcl_interfaces(interfaces)))
         outputs[("model", "func", corner)] = run_session("sta", script, work / f"model_{lower}.log")

@@ -15,7 +15,7 @@ A fresh clone holds no tags. If you tag a release, put its tag on the commit nam
 | 1.0 (`v1.0`) | 1b9191e | `release-1` | 938 ps (1,066 MHz) | `views/bevp.lef`, `views/bevp_{ss,tt,ff}.lib`, `views/bevp_func.sdc`, `views/bevp_shift.sdc`, and the GDS, netlist and SPEF that `make views` writes |
 | 1.1 (`v1.1`) | 6d8c16c | `release-1.1` | 938 ps | interface revision 2 (CONTROL.RELU) as an ECO on 1.0: the 1.0 LEF, `views/eco1/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make eco1-views` writes |
 | 1.1.1 (`v1.1.1`) | b40a813 | `release-1.1.1` | 938 ps | 1.1 with `views/eco1/bevp_shift.sdc` corrected; everything else byte for byte that of 1.1 |
-| 1.2 | not yet released | development run `sg-a2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
+| 1.2 | not yet released | development run `sg-a2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` (a timing model and an early model a corner) and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
 
 The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`. `make signoff` builds 1.0 and its views, and `make eco1-signoff` builds 1.1.1. The scripts that they share with 1.2 (the constraints, the clock tree setup, the ECO, the views generators and checks) were changed only where their builds take the old path, and the views generators were shown to write the 1.0 and 1.1 views byte for byte. Neither release has been rebuilt from an empty build folder since, so that is still to be shown by the release run of 1.2.
 
@@ -50,7 +50,7 @@ Release 1.2 is the function of release 1.1.1 (interface revision 2) implemented 
 | DRC and LVS | clean | default draw: no marker outside the rules that stock blocks break; LVS clean | sign-off |
 | Bench coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines and branches; 30 of 30 and 20 of 20 | sign-off |
 
-Listed and not met: the own views check fails one comparison of 33 at SS. The SS Liberty view gives `fill_ready` 298.87 ps of output hold margin where flat timing gives 316.21 ps, 17.34 ps apart against the check's 15 ps tolerance. The view is on the safe side of flat timing there, the cause was not found, and the item stands in `signoff/pending`. Every other comparison, both hand-off SDC files port by port in both modes at SS, TT and FF, the limits comparison and the FF hold floor pass. The setup slack at SS is +0.03 ps, so the block has no setup margin beyond the specification's uncertainty and OCV.
+The views check of run sg-a2 first failed one comparison: the single SS timing model gave `fill_ready` 316.21 ps of output hold margin where flat timing gives 298.87 ps, optimistic by 17.34 ps against the check's 15 ps tolerance, because a Liberty clock-to-output table comes from the late analysis. Release 1.2 therefore adds an early model a corner (`views/sg1200/bevp_{ss,tt,ff}_early.lib`) for the top's early analysis, and the check with both models passed on the sg-a2 database, every output's hold within 1.5 to 8.8 ps of flat timing on the safe side (run `sg-a2-views` in `runs/sg1200.rst`). Still listed: the models' output setup reads up to 13.8 ps optimistic at SS, within the tolerance, because they assume an ideal clock edge at the `clk` pin. The setup slack at SS is +0.03 ps, so the block has no setup margin beyond the specification's uncertainty and OCV.
 
 `runs/sg1200.rst` records the stage report, each run that decided something and the ECO passes, with the layout in `runs/sg1200-routed.png`.
 
@@ -140,8 +140,8 @@ Release 1.2:
 | `make sg1200-synth`, `sg1200-floorplan`, `sg1200-place`, `sg1200-cts`, `sg1200-grt`, `sg1200-route`, `sg1200-finish` | Run the 1.2 flow to that stage in `build/sg1200/flow` |
 | `make sg1200-eco` | The closing ECO in three passes of one round each (flow variants `eco_pass1`, `eco_pass2` and `eco`) |
 | `make sg1200-stage-report` | Time every pipeline stage and the issue loop at SS on the 1.0 final database at 833 ps, on the placed 1.2 block and on its final database |
-| `make sg1200-views`, `make sg1200-views-update` | Write the 1.2 views into `build/sg1200/flow/views`, and copy its timing models and hand-off SDC into `views/sg1200/` |
+| `make sg1200-views`, `make sg1200-views-update` | Write the 1.2 views into `build/sg1200/flow/views`, and copy its timing models, early models and hand-off SDC into `views/sg1200/` |
 | `make sg1200-final-checks` | The own checks on the 1.2 final database and RTL: floorplan, cells and scan, hand-off clock figures, scan shift, four-state reset, issue latency, the views against the 1.2 limits |
-| `make sg1200-check-views-bad` and the other `sg1200-*-bad` targets | Show each 1.2 check failing on a bad input, the views check on a func SDC at 938 ps |
+| `make sg1200-check-views-bad` and the other `sg1200-*-bad` targets | Show each 1.2 check failing on a bad input, the views check on a func SDC at 938 ps and (`sg1200-check-views-early-bad`) on an early model 30 ps late |
 | `make sg1200-signoff` | `make sg1200-views`, then `signoff run signoff/bevp_sg1200.toml --record` and `make sg1200-final-checks` |
 | `make sg1200-picture` | Draw the 1.2 layout, its congestion and its overview into `runs/` (needs Xvfb) |
