@@ -319,6 +319,16 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw)
      - 19,336 (58,886 cells)
 
+   * - ``sg-a2-views``
+     - f3e38f8
+     - Views of ``sg-a2``'s final database again, with an early timing model a corner; ``make sg1200-check-views``: PASS (it had failed ``fill_ready`` output hold at SS by 17.34 ps, optimistic, with the single model); the timing models byte for byte those of ``sg-a2``; ``sg1200-check-views-early-bad`` failed as it should (`record <sg1200.rst>`__)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1`` and ``release-1.1.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.

@@ -334,7 +334,7 @@ Early timing models (run sg-a2-views)
 
 *Cause.* ``write_timing_model`` gives each output one clock-to-output table an edge, and it is taken from the late analysis. The extracted nets carry less load in the early analysis, so a top that times hold on that one table reads the output later than flat timing does. Flat timing of ``fill_ready`` at SS without derates, read for this record, shows the size of it: the output falls 525.85 ps after the clock edge at the port in the early analysis and 554.59 ps in the late one, 28.7 ps apart, because the path runs through a hold buffer (``hold19533``, HB4xp67) on the flop's QN net whose delay moves with its load (85 ps early, 124 ps late with derates). The model's fall table gave 526.4 ps at that load, the late figure less the clock driver. With the wrapper's 0.95 early derate the view then stood 17.34 ps after flat timing. Every other output of every corner was optimistic the same way, by 6.3 to 13.0 ps, within the tolerance; the setup comparisons of the outputs are optimistic by 2.2 to 13.8 ps, which comes from the clock pin (the limits' driver on ``clk`` reads 18.6 ps into the model's pin capacitance and 25.1 ps into the extracted net in flat timing at SS, and the model's tables assume an ideal clock edge at the pin); that part is not changed here.
 
-*Fix.* The views generator writes, with ``BEVP_VIEWS_EARLY=1`` (set by ``sg1200/views.mk`` only), an early model ``bevp_<corner>_early.lib`` beside each timing model. Its clock-to-output tables are the late ones moved by the early arrival less the late arrival, measured at each output and edge without derates at the output's own load; everything else equals the late model. A top reads it for the early analysis (``read_liberty -min``) and the timing model for the late one (``read_liberty -max``). The views check with ``--early`` reads both so. The 1.0 and 1.1 views are written as before: the generator's output for them does not change, and their single models keep the optimism of up to 12 ps on output hold that the check's comment states.
+*Fix.* The views generator writes, with ``BEVP_VIEWS_EARLY=1`` (set by ``sg1200/views.mk`` only), an early model ``bevp_<corner>_early.lib`` beside each timing model. Its clock-to-output tables are the late ones moved by the early arrival less the late arrival, measured at each output and edge without derates at the output's own load; everything else equals the late model. A top reads it for the early analysis (``read_liberty -min``) and the timing model for the late one (``read_liberty -max``). The views check with ``--early`` reads both so. The 1.0 and 1.1 views are written as before, and their single models keep the optimism of up to 12 ps on output hold that the check's comment states: the SS timing model of change 1.1, written again by the new generator from the development build's ECO database, equals ``views/eco1/bevp_ss.lib`` byte for byte.
 
 *Run.* ``make sg1200-views`` and ``make sg1200-views-update`` on the final database of run sg-a2 (with the generator of the commit that adds this section), then ``make sg1200-check-views``, ``sg1200-check-views-bad`` and the new ``sg1200-check-views-early-bad``. The timing models came out byte for byte those committed from sg-a2; the early models moved the tables by::
 
