@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements and the plan alone. Each row below is a fault shown by a failing case, with the fix now in the specification and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it. Rows R18 to R22 come from the review of the plan for release 1.2, which builds revision 2 afresh with ``clk`` at 833 ps. Until release 1.2 is run from an empty build folder, each of these rows names the development run that covers it.
+The plan was reviewed before design work against the requirements and the plan alone. Each row below is a fault shown by a failing case, with the fix now in the specification and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it. Rows R18 to R22 come from the review of the plan for release 1.2, which builds revision 2 afresh with ``clk`` at 833 ps. Each of these rows names the run that covers it; the release run ``release-1.2`` rebuilt the final database of development run ``sg-a2`` byte for byte, so its figures are those of both.
 
 .. list-table::
    :header-rows: 1
@@ -120,25 +120,25 @@ The plan was reviewed before design work against the requirements and the plan a
      - High
      - The loop is timed on its own at every placement. The issue stage was closed by synthesis at 833 ps, threshold voltage, sizing and placement, so no RTL change was needed and one issue decision is still made every cycle. An RTL change, had one been needed, would have moved selection work into the prefetch, with the workload rate as its acceptance test.
      - ``make sg1200-stage-report`` at placement and after routing (``runs/sg1200.rst``), and bench run ``workload`` on the 1.2 RTL
-     - Loop from and to its registers +29.7 ps on the 1.0 database at 833 ps, +76.1 ps at placement and +68.7 ps on the final database of run ``sg-a2``; rate 0.932
+     - Loop from and to its registers +29.7 ps on the 1.0 database at 833 ps, +76.1 ps at placement and +68.7 ps on the final database of runs ``sg-a2`` and ``release-1.2``; rate 0.932
    * - R19
      - ``flow/views_sdc.tcl`` stated 938 ps and the 1.0 budgets, and the views check read the 1.0 limits, so a 1.2 hand-off SDC would have stated 938 ps and passed the port-by-port check with more slack than the block has (58 ps more at the fill inputs).
      - High
      - The generators take the period and budgets from the flow's variables, with 1.0's as defaults, and the 1.0 and 1.1 views rebuild byte for byte. The views check fails a hand-off SDC whose periods, uncertainties or budgets differ from the limits of its release.
      - ``make sg1200-check-views`` and its twin ``make sg1200-check-views-bad`` on an SDC written at 938 ps
-     - Passes on run ``sg-a2``: both 1.2 SDC files state the 1.2 limits, and the twin fails as expected (``runs/views.rst``)
+     - Passes on runs ``sg-a2`` and ``release-1.2``: both 1.2 SDC files state the 1.2 limits, and the twin fails as expected (``runs/sg1200.rst``)
    * - R20
      - The AXI4-Lite input hold of 1.1 in the FF Liberty view (14.28 ps) comes from delay cells that only the 1.1 ECO adds. A 1.2 input repaired to the flow's 10 ps aim would read about -5 ps in the view, which carries no common-path credit.
      - Medium
      - The grade's flow repairs hold at the AXI4-Lite inputs 20 ps beyond its margin (``BEVP_AXI_HOLD_AIM``, flow only), and the views check holds the FF view to 10 ps.
      - ``make sg1200-check-views`` at FF with ``--hold-floor FF:axi:10``
-     - Passes on run ``sg-a2``: 22.12 ps in the FF view, 39.49 ps flat
+     - Passes on runs ``sg-a2`` and ``release-1.2``: 22.12 ps in the FF view, 39.49 ps flat
    * - R21
      - The locked design description states ``clk`` at 938 ps, so a 1.2 configuration that used it would run the bench and the power workload at 938 ps, and the power check requires the SDC's period within 1%.
      - Medium
      - ``sg1200/design.py`` derives the 1.2 description from the patched copy's with ``clk`` at 833 ps. The bench runs and time limits are those of 1.1.
      - Sign-off ``bench`` and ``power`` of ``signoff/bevp_sg1200.toml``
-     - Passes on run ``sg-a2``: bench 15 of 15 at 833 ps (rate 0.932), power 44.3 mW at SS with the SDC at 833 ps
+     - Passes on runs ``sg-a2`` and ``release-1.2``: bench 15 of 15 at 833 ps (rate 0.932), power 44.3 mW at SS with the SDC at 833 ps
    * - R22
      - The plan compared stage budgets on two bases and called the bank read and partial-sum stages fit from estimates made before layout. On one basis the worst path must lose about 93 ps of nominal delay, and the partial-sum stage was among the worst built paths.
      - Low

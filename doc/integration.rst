@@ -447,7 +447,7 @@ Release 1.2 is the 1,200 MHz speed grade of interface revision 2. You supply ``c
 
 Read each corner's timing model for the late (setup) analysis and its early model for the early (hold) analysis, in OpenSTA ``read_liberty -max views/sg1200/bevp_ss.lib`` and ``read_liberty -min views/sg1200/bevp_ss_early.lib`` after the cell libraries. A Liberty gives an output one clock-to-output table, from the block's late analysis; the early model moves each table by the early arrival less the late one, measured on the extracted block at the output's own load (8 to 48 ps earlier, the most at SS). Timed with the timing model alone, output hold reads up to 17 ps optimistic at SS (``fill_ready``, whose path has a hold buffer). With both models the views check found every output's hold within 1.5 to 8.8 ps of flat timing, on the safe side; output setup reads up to 13.8 ps optimistic at SS in both, because the models assume an ideal clock edge at the ``clk`` pin, so leave that much margin on the outputs' setup at the top. The input setup and hold arcs are the same in both models.
 
-The figures below come from the development run ``sg-a2`` (commit e9ac9d6), the final database of its third ECO pass with its extracted parasitics, one corner per session. ``make sg1200-clock-handoff`` measures them. Release 1.2 has not yet been run from an empty build folder, so these figures are not yet release figures.
+The figures below come from the final database of release 1.2 with its extracted parasitics, one corner per session: ``make sg1200-clock-handoff`` measured them in the development run ``sg-a2`` (commit e9ac9d6) and again in the release run ``release-1.2`` (commit 969fb81), whose final database is byte for byte the same.
 
 .. list-table::
    :header-rows: 1

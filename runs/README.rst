@@ -329,7 +329,17 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 
      - 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1`` and ``release-1.1.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+   * - ``release-1.2``
+     - 969fb81
+     - Release run of release 1.2 from a fresh clone with an empty build folder (stages at 038bfef, views at 969fb81): final database byte for byte that of ``sg-a2``; ``signoff run signoff/bevp_sg1200.toml --release``: SIGNOFF PASS (30 passed), every own check passed, ``--seed 13`` DRC draw passed; beside it 1.0 (``make signoff``: SIGNOFF PASS, views byte for byte) and 1.1.1 (``--release``: SIGNOFF PASS, 31 passed), both final databases equal to ``release-1.1.1``'s (`record <sg1200.rst>`__)
+     - +0.03
+     - 0
+     - +14.2
+     - 0
+     - 0 (default draw and ``--seed 13``)
+     - 19,336 (58,886 cells)
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1``, ``release-1.1.1`` and ``release-1.2`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 
@@ -342,7 +352,7 @@ The records below give the reasons and the figures behind each decision.
 - `Bench, coverage and mutants <bench-mutants.rst>`_: the function checks, the survivors and what was tried on them.
 - `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
 - `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
-- `Release 1.2, the 1,200 MHz grade <sg1200.rst>`_: the stages of 1.0 at 833 ps, runs ``sg-a1`` and ``sg-a2``, the ECO in passes and the sign-off.
+- `Release 1.2, the 1,200 MHz grade <sg1200.rst>`_: the stages of 1.0 at 833 ps, runs ``sg-a1`` and ``sg-a2``, the ECO in passes, the sign-off, the early timing models and the release run ``release-1.2``.
 - `Faults fixed ahead of release 1.2 <faults-1.2.rst>`_: the ECO's leaf split and hold repair, and the clock report.
 - `Releases 1.0, 1.1 and 1.1.1 <releases.rst>`_: their release runs and targets against measured figures.
 - `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, run ``clean-5``, signed off, why routing did not repeat and how it does now, run ``clean-6``, and the release run ``release-1``.

@@ -261,7 +261,7 @@ Sign-off of run sg-a2 (commit e9ac9d6)
      - 44.3 mW
      - 44.3 mW
 
-Setup is met by 0.03 ps, so the block has no setup margin at SS, and the worst paths are the SRAM reads into the gather weight registers, whose SRAM clock pins arrive after the capturing registers. The hold of 14.2 ps at FF is on ``scan_in[2]`` to the first flop of chain 2. This run is not the release run: it was made in the development build, where the second pass was run by hand from copies, and `--release` and a `--seed` DRC draw were not run. Release 1.2 needs the run from an empty build folder.
+Setup is met by 0.03 ps, so the block has no setup margin at SS, and the worst paths are the SRAM reads into the gather weight registers, whose SRAM clock pins arrive after the capturing registers. The hold of 14.2 ps at FF is on ``scan_in[2]`` to the first flop of chain 2. This run is not the release run: it was made in the development build, where the second pass was run by hand from copies, and `--release` and a `--seed` DRC draw were not run. The release run, from an empty build folder, is the last section (`release-1.2`).
 
 What was not done here: no RTL change was needed, so the second patch of the plan does not exist. The own views check of this database and its record are in the next section.
 
@@ -329,6 +329,8 @@ Own checks of run sg-a2
 
 The columns are flat slack, credit, Liberty slack and their difference: the SS view gives ``fill_ready`` 17.34 ps *more* hold margin than flat timing, against the check's 15 ps tolerance, so the view was optimistic there. (The record of this run first said the view erred on the safe side; that read the columns the wrong way round.) The next section finds the cause and the fix.
 
+In the first run of these checks the scan check failed ``SE from scan_en``, because hold repair had padded the scan enable tree up to 24 buffers deep and the check followed at most 20. The check now follows up to 64, and by its code still rejects a scan enable pin that any cell other than a buffer drives. The views and stage report commands of that first run also started to rebuild the ECO passes, because a sub-make does not inherit ``-o``; that rebuild was stopped before it reached the final database.
+
 Early timing models (run sg-a2-views)
 -------------------------------------
 
@@ -358,4 +360,37 @@ Its ``-bad`` twin for the early model, an SS early model whose ``result_*`` tabl
 
 ``sg1200-check-views-bad`` (a func SDC at 938 ps) failed as expected too. Still listed: the output setup comparisons remain optimistic by up to 13.8 ps at SS, within the tolerance, for the clock pin reason above.
 
-In the first run of these checks the scan check failed ``SE from scan_en``, because hold repair had padded the scan enable tree up to 24 buffers deep and the check followed at most 20. The check now follows up to 64, and by its code still rejects a scan enable pin that any cell other than a buffer drives. The views and stage report commands of that first run also started to rebuild the ECO passes, because a sub-make does not inherit ``-o``; that rebuild was stopped before it reached the final database.
+Release run release-1.2
+-----------------------
+
+A fresh clone beside the lock, with an empty build folder, at 8 threads for the 1.2 chain and 4 threads for the 1.0 chain side by side (``make eco1-views`` at 4, the change 1.1 sign-off at 8 once the 1.2 chain had ended). The run started at commit 038bfef and ran every stage from synthesis. Commit f3e38f8 then added the early timing models; the clone was brought to commit 969fb81 (which changes no flow input: only the views generator, its make rules, the views check and documents), ``make`` rebuilt only the timing models in the same build folder, and the release sign-off of 1.2 ran there. Release 1.2 is that commit.
+
+At commit 038bfef, from the empty folder:
+
+- ``make sg1200-signoff``: the 1.2 block to GDS and its views. The databases of synthesis and floorplan, and from ``3_4_place_resized`` on, have the hashes of the development build's, except the global-route database, whose hash differs while its instances, connections and route guides, dumped in order, are the same; the routed database and the final databases of the second and third ECO passes are byte for byte those of run sg-a2 (the development build kept no first pass to compare). Global placement before the free lists are put in order (``3_3_place_gp``) differs, as it did in every run since release 1.0. Its sign-off gave ``SIGNOFF PASS bevp_sg1200: 29 passed; not applicable: frozen, antenna, levels, faults, record`` with the figures of sg-a2 (setup +0.029 ps at SS, hold +14.18 ps at FF, 58,886 cells), and ``runs/signoff.csv`` came out unchanged. Its own checks failed the views check on the ``fill_ready`` output hold at SS (+17.34 ps, the single model of that commit), as in sg-a2; every other own check passed.
+- ``signoff run signoff/bevp_sg1200.toml --release``: ``SIGNOFF PASS bevp_sg1200: 30 passed; not applicable: frozen, antenna, levels, faults``.
+- ``signoff run signoff/bevp_sg1200.toml --only drc --seed 13`` on the same GDS::
+
+    PASS  drc          3 of 3 items passed, 312 s
+            note: the deck ran on 75 of the die's 374 windows; --seed draws others
+            note: 39358 markers lie in 18 rules that stock blocks break too, and are not judged
+
+- ``make signoff`` (release 1.0, beside the above): ``SIGNOFF PASS bevp: 29 passed``, setup +7.475 ps, hold +12.38 ps, ``rebuilt`` 6 of 6 (the LEF, three timing models and two hand-off SDC files byte for byte), and every own check of ``make final-checks`` passed.
+- ``make eco1-views`` and ``signoff run signoff/bevp_eco1.toml --release`` (release 1.1.1): ``SIGNOFF PASS bevp_eco1: 31 passed; not applicable: antenna, levels, faults``, and ``make eco1-final-checks`` passed. The final databases of 1.0 and of change 1.1 are byte for byte those of the release run of 1.1.1, and the views in ``views/`` and ``views/eco1/`` were rebuilt byte for byte.
+
+At commit 969fb81, in the same build folder:
+
+- ``make sg1200-views``, ``make views`` and ``make eco1-views`` wrote every timing model again with the new generator. The 1.2 timing models, the three new early models and both hand-off SDC files equal ``views/sg1200/`` byte for byte; the 1.0 and 1.1 models equal ``views/`` and ``views/eco1/`` byte for byte.
+- ``signoff run signoff/bevp_sg1200.toml --release``::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=7397.8 wire_length_um=3.8458e+05 power_mw=44.326 period_ns=0.833 setup_slack_ns=2.9e-05 hold_slack_ns=0.014184 ...
+    SIGNOFF PASS bevp_sg1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+- ``make sg1200-final-checks``: every own check passed. The floorplan, cells and scan check (SLVT 5,621 of 58,886 cells, 9.5%; eight chains cover all 4,290 scan flops); the hand-off clock figures at SS, TT and FF (``clk`` 264.5 ps at SS against 350, ``aclk`` 232.6 against 420, ``stall_enable`` setup +318.3 and hold +119.7 ps at SS, +528.2 and +55.6 ps at FF); all eight chains shifted through the final netlist (``scan-shift: PASS every chain``); the four-state reset (``0 unknown control outputs in 17 checked cycles``); issue to accumulator 5 cycles; and the views check with the early models (``check_timing_model: PASS, 0 failures``), the abstract equal to ``views/bevp.lef``.
+- ``make sg1200-check-views-early-bad`` and ``make sg1200-check-views-bad`` failed as expected (``SS result out hold ... +22.17 FAIL``; a func SDC at 938 ps).
+- ``signoff run signoff/bevp.toml --only rebuilt`` and ``signoff run signoff/bevp_eco1.toml --only rebuilt``: 6 of 6 each (``SIGNOFF PARTIAL``, since only that check ran), so the committed 1.0 and 1.1 views stand byte for byte against the views that the generator of commit 969fb81 wrote.
+
+The figures of release 1.2 are therefore those of run sg-a2 in the sections above, now from the release build. The setup margin at SS stays +0.03 ps: the release run repeated the development build exactly, which is the only reason it held.

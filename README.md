@@ -15,19 +15,19 @@ A fresh clone holds no tags. If you tag a release, put its tag on the commit nam
 | 1.0 (`v1.0`) | 1b9191e | `release-1` | 938 ps (1,066 MHz) | `views/bevp.lef`, `views/bevp_{ss,tt,ff}.lib`, `views/bevp_func.sdc`, `views/bevp_shift.sdc`, and the GDS, netlist and SPEF that `make views` writes |
 | 1.1 (`v1.1`) | 6d8c16c | `release-1.1` | 938 ps | interface revision 2 (CONTROL.RELU) as an ECO on 1.0: the 1.0 LEF, `views/eco1/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make eco1-views` writes |
 | 1.1.1 (`v1.1.1`) | b40a813 | `release-1.1.1` | 938 ps | 1.1 with `views/eco1/bevp_shift.sdc` corrected; everything else byte for byte that of 1.1 |
-| 1.2 | not yet released | development run `sg-a2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` (a timing model and an early model a corner) and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
+| 1.2 (`v1.2`) | 969fb81 | `release-1.2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` (a timing model and an early model a corner) and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
 
-The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`. `make signoff` builds 1.0 and its views, and `make eco1-signoff` builds 1.1.1. The scripts that they share with 1.2 (the constraints, the clock tree setup, the ECO, the views generators and checks) were changed only where their builds take the old path, and the views generators were shown to write the 1.0 and 1.1 views byte for byte. Neither release has been rebuilt from an empty build folder since, so that is still to be shown by the release run of 1.2.
+The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`. `make signoff` builds 1.0 and its views, and `make eco1-signoff` builds 1.1.1. The scripts that they share with 1.2 (the constraints, the clock tree setup, the ECO, the views generators and checks) were changed only where their builds take the old path. The release run of 1.2 (`release-1.2`) rebuilt both from an empty build folder in a fresh clone: their final databases equal those of release 1.1.1 byte for byte, `make signoff` gave SIGNOFF PASS with its six views byte for byte, `signoff run signoff/bevp_eco1.toml --release` gave SIGNOFF PASS (31 passed), their own checks passed, and the views generator of commit 969fb81 wrote the 1.0 and 1.1 timing models again byte for byte.
 
 ## Release 1.2 against its targets
 
 Release 1.2 is the function of release 1.1.1 (interface revision 2) implemented afresh from synthesis at `clk` 833 ps (1,200 MHz) and `aclk` 1,666 ps, in the same outline and with the same pins. Its flow is `sg1200/` (`make sg1200-*`, build folder `build/sg1200`), on a copy of the sources with `eco/bevp-1.1.patch` applied, and its sign-off configuration is `signoff/bevp_sg1200.toml` with the locked limits of the grade. No RTL change was needed, so there is no 1.2 RTL patch.
 
-**Not yet released.** The development run `sg-a2` gave SIGNOFF PASS on its final database in the development build (29 checks passed, 5 not applicable: frozen, antenna, levels, faults and record, which that run wrote). That is not the release run: release 1.2 still needs the run from an empty build folder in a fresh clone with `--release` and one `--seed` DRC draw, beside the rebuilds of 1.0 and 1.1.1. Every figure below is from run `sg-a2` at commit e9ac9d6 (ECO pass 3 and its sign-off), at the corners and margins of the specification, and figures through the SRAMs rest on their typical-only views, so they are estimates.
+**Released as 1.2 at commit 969fb81, run `release-1.2`.** In a fresh clone with an empty build folder, at 8 threads, the 1.2 flow ran from synthesis to the final database and views at commit 038bfef, and its final database is byte for byte that of development run `sg-a2`. Commit f3e38f8 then added the early timing models, which changes no flow input; at 969fb81 make rebuilt only the timing models in the same build folder, and there `signoff run signoff/bevp_sg1200.toml --release` gave SIGNOFF PASS with nothing open (30 passed; not applicable: frozen, antenna, levels, faults), with the LEF, the six timing models and both hand-off SDC files rebuilt byte for byte. Every own check of `make sg1200-final-checks` passed, and a `--seed 13` DRC draw on the GDS passed. `runs/sg1200.rst` records the run. Every figure below is from that final database, as measured in run `sg-a2` and again by the release run, at the corners and margins of the specification; figures through the SRAMs rest on their typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS without `--release` (development build); the release run is still to be made | `signoff run signoff/bevp_sg1200.toml` |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, nothing open (run `release-1.2`, commit 969fb81) | `signoff run signoff/bevp_sg1200.toml --release` |
 | Clock | `clk` 833 ps, `aclk` 1,666 ps in `func`, 10 ns in `shift` | timed at those periods | sign-off |
 | Setup slack at SS | >= 0 | +0.03 ps (`u_depth1` read data to the gather weight registers) | sign-off |
 | Hold slack at FF | >= 0, 10 ps aimed | +14.2 ps (+17.2 at SS, +21.1 at TT) | sign-off |
@@ -47,7 +47,7 @@ Release 1.2 is the function of release 1.1.1 (interface revision 2) implemented 
 | AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 22.12 ps (39.49 ps in flat timing) | `make sg1200-check-views` |
 | Scan | eight chains, every chain shifts | eight chains of 536 and 537 flops shift through the final netlist | `make sg1200-scan-shift` |
 | Control outputs after reset | none unknown (four-state) | none unknown, at 833 ps | `make sg1200-reset-x` |
-| DRC and LVS | clean | default draw: no marker outside the rules that stock blocks break; LVS clean | sign-off |
+| DRC and LVS | clean | default draw and `--seed 13`: no marker outside the rules that stock blocks break; LVS clean | sign-off |
 | Bench coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines and branches; 30 of 30 and 20 of 20 | sign-off |
 
 The views check of run sg-a2 first failed one comparison: the single SS timing model gave `fill_ready` 316.21 ps of output hold margin where flat timing gives 298.87 ps, optimistic by 17.34 ps against the check's 15 ps tolerance, because a Liberty clock-to-output table comes from the late analysis. Release 1.2 therefore adds an early model a corner (`views/sg1200/bevp_{ss,tt,ff}_early.lib`) for the top's early analysis, and the check with both models passed on the sg-a2 database, every output's hold within 1.5 to 8.8 ps of flat timing on the safe side (run `sg-a2-views` in `runs/sg1200.rst`). Still listed: the models' output setup reads up to 13.8 ps optimistic at SS, within the tolerance, because they assume an ideal clock edge at the `clk` pin. The setup slack at SS is +0.03 ps, so the block has no setup margin beyond the specification's uncertainty and OCV.
