@@ -88,7 +88,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 on its patched copy and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.2 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME at 4 threads, CI took 12 min 29 s at commit 131548b.
+It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 on its patched copy and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.2 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI took 12 min 29 s at 4 threads at commit 131548b, and 10 min 2 s at the default 8 threads at commit b38a260.
 
 | Command | What it does |
 |---|---|
