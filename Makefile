@@ -9,24 +9,25 @@ include flow/flow.mk
 include flow/views.mk
 
 # Run what CI runs
-ci: test-model eco1-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flows
+ci: test-model eco1-test-model eco2-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flows
 
-# Run the function checks of release 1.0, change 1.1 and release 1.2 side by side
+# Run the function checks of release 1.0, change 1.1, release 1.2 and change 1.3.1 side by side
 functions:
-	$(MAKE) --no-print-directory -j 3 function eco1-function sg1200-ci-function
+	$(MAKE) --no-print-directory -j 4 function eco1-function sg1200-ci-function eco2-function
 
-# Run the flows of release 1.0 and release 1.2 through global placement side by side
+# Run the flows of release 1.0 and release 1.3 through global placement side by side
+# The 1.3 flow is that of 1.2 with the spare clusters, so it stands in for it.
 # Each runs in a make of its own, because ORFS steps fail when a parallel
 # make's job slots reach them. Their logs are kept in build/.
 ci-flows:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory sg1200-ci-flow > build/sg1200-ci-flow.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory r13-ci-flow > build/r13-ci-flow.log 2>&1 & second=$$!; \
 	status=0; \
 	wait $$first || { status=1; echo "ci-flows: the 1.0 flow failed"; }; \
-	wait $$second || { status=1; echo "ci-flows: the 1.2 flow failed"; }; \
+	wait $$second || { status=1; echo "ci-flows: the 1.3 flow failed"; }; \
 	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/ci-flow.log; \
-	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/sg1200-ci-flow.log; \
+	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/r13-ci-flow.log; \
 	exit $$status
 
 # Test the reference model
@@ -60,5 +61,8 @@ signoff: eco
 	exit $$status
 
 include eco/eco1.mk
+include eco/eco2.mk
 include sg1200/sg1200.mk
 include sg1200/views.mk
+include r13/r13.mk
+include scripts/masks.mk

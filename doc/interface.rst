@@ -1,7 +1,7 @@
 Okra-BEVP interface
 ===================
 
-Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers of revision 2, which adds an optional clamp of negative results. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
+Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers of revision 3, which answers an access to an unmapped register address with SLVERR. Release 1.0 implements revision 1, releases 1.1 to 1.3 implement revision 2, and release 1.3.1 implements revision 3. The last sections list what each revision changed. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
 
 Ports
 -----
@@ -91,7 +91,7 @@ Every port except the two reset pins is synchronous. The AXI4-Lite ports are sam
      - out, in, out
      - 1, 1, 2
      - aclk
-     - Write response channel, always OKAY
+     - Write response channel, OKAY or SLVERR (revision 3)
    * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
      - in, out, in
      - 1, 1, 12
@@ -101,7 +101,7 @@ Every port except the two reset pins is synchronous. The AXI4-Lite ports are sam
      - out, in, out, out
      - 1, 1, 32, 2
      - aclk
-     - Read data channel, always OKAY
+     - Read data channel, OKAY or SLVERR (revision 3)
    * - ``scan_mode``
      - in
      - 1
@@ -283,7 +283,7 @@ With RELU set in CONTROL (revision 2), a channel whose y_c is negative is writte
 Registers
 ---------
 
-The registers sit on the AXI4-Lite port at word-aligned byte addresses from 0x000 to 0x018. Address bits [1:0] are ignored. Addresses from 0x01C up are unmapped. Unmapped addresses read as zero, writes to read-only and unmapped addresses are ignored, and every response is OKAY. A write takes effect only in the bytes that ``s_axi_wstrb`` enables.
+The registers sit on the AXI4-Lite port at word-aligned byte addresses from 0x000 to 0x018. Address bits [1:0] are ignored. Addresses from 0x01C up are unmapped. Unmapped addresses read as zero, and writes to read-only and unmapped addresses are ignored. Every access to a mapped address is answered OKAY, and an access to an unmapped address SLVERR (revision 3), as Changes in revision 3 gives in full. A write takes effect only in the bytes that ``s_axi_wstrb`` enables.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +295,10 @@ The registers sit on the AXI4-Lite port at word-aligned byte addresses from 0x00
      - Reset
      - Content
    * - 0x000
-     - ID (revision 2)
+     - ID (revision 3)
      - RO
-     - 0x4256_0n02 (0x4256_0402 at four lanes)
-     - [31:16] 0x4256, [11:8] LANES (n), [7:0] revision (2)
+     - 0x4256_0n03 (0x4256_0403 at four lanes)
+     - [31:16] 0x4256, [11:8] LANES (n), [7:0] revision (3)
    * - 0x004
      - SHIFT
      - RW
@@ -413,3 +413,38 @@ Revision 2 adds a clamp of negative results to the requantizer, switched on by t
 - The register-domain reset clears CONTROL, and a CONTROL write meets results in flight in the same way as a SHIFT write.
 
 Ports, pins and the block's outline are unchanged. With RELU at 0 the block computes exactly as revision 1, so software written for revision 1 runs unchanged once it accepts revision 2 in ID. RELU has a register of its own rather than a spare bit of SHIFT, because software that writes stray bits above SHIFT[4:0] must not turn the clamp on.
+
+Changes in revision 3
+---------------------
+
+Revision 3 answers a read or write of an unmapped address with SLVERR instead of OKAY, so that the bus fabric reports a wrong register address to software instead of returning zero. ID reads revision 3, which is 0x4256_0n03 (0x4256_0403 at four lanes). The places marked (revision 3) above are the ones that differ from revision 2.
+
+The response depends only on the address that the access carries at its handshake, and address bits [1:0] are ignored as in every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Address
+     - Registers
+     - Read
+     - Write
+   * - Mapped, read-write
+     - SHIFT (0x004), STATUS (0x008), CONTROL (0x018)
+     - OKAY, register value
+     - OKAY, written
+   * - Mapped, read-only
+     - ID (0x000), WORDS (0x00C), PAIRS (0x010), CELLS (0x014)
+     - OKAY, register value
+     - OKAY, ignored
+   * - Unmapped, 0x01C to 0xFFC
+     - none
+     - SLVERR, data 0
+     - SLVERR, ignored
+
+OKAY is 2'b00 and SLVERR is 2'b10 on ``s_axi_bresp`` and ``s_axi_rresp``, so bit 0 of both is always 0. A write with no byte strobe set is answered by its address in the same way. The response codes also have a fixed value outside a response:
+
+- ``s_axi_rresp`` is 2'b00 whenever ``s_axi_rvalid`` is low.
+- ``s_axi_bresp`` takes the code of a write on the ``aclk`` edge on which ``s_axi_awready`` and ``s_axi_wready`` rise, one edge before ``s_axi_bvalid`` rises. It keeps that code after the response until the next write is taken. The register-domain reset returns it to 2'b00 on the edge on which that domain's readies and valids fall (Resets), and it stays 2'b00 until the first write after the reset is taken.
+
+Everything else is that of revision 2, the reset of each domain alone and the first access after each reset included. Ports, pins and the block's outline are unchanged. Software written for revision 2 runs unchanged once it accepts revision 3 in ID, as long as it touches only mapped addresses.

@@ -3,7 +3,7 @@ Okra-BEVP specification
 
 Okra-BEVP is the depth-weighted bird's-eye-view pooling engine of the surround-view SoC. It pools the image features of all eight cameras into the BEV grid every frame. A tile of 256 pixels is filled into eight SRAM banks, and a list of (pixel, depth bin) pairs sorted by BEV cell is then streamed through LANES gather lanes (four in this implementation). Each lane reads one feature word of 16 INT8 channels and one 8-bit depth weight. The products of all lanes are summed per channel, and every channel accumulates exactly in 32 bits until the cell closes. The sum is then requantized to INT8 and returned with its cell index and channel group. The DMA sends the list once for each of the four channel groups.
 
-The block is one flat level on ASAP7, clocked by ``clk`` at 1,066 MHz (938 ps). Its ports, registers, data formats and the outcome of every collision are given in the Okra-BEVP interface. This document gives the structure behind them: units, pipeline, flow control, clocking, test, floorplan and the budgets from which its sizes follow. It describes revision 2, which adds an optional clamp of negative results to the requantizer.
+The block is one flat level on ASAP7, clocked by ``clk`` at 1,066 MHz (938 ps). Its ports, registers, data formats and the outcome of every collision are given in the Okra-BEVP interface. This document gives the structure behind them: units, pipeline, flow control, clocking, test, floorplan and the budgets from which its sizes follow. It describes revision 3, which answers an access to an unmapped register address with SLVERR. Revision 2 added an optional clamp of negative results to the requantizer.
 
 Units
 -----
@@ -44,7 +44,7 @@ Units
      - Global stall, registered once into one copy per group of clock gates
    * - Registers
      - ``bevp_regs``
-     - AXI4-Lite slave on ``aclk``, with STATUS and the counters kept on ``clk``
+     - AXI4-Lite slave on ``aclk``, with STATUS and the counters kept on ``clk``, and SLVERR at unmapped addresses (revision 3)
    * - Clocking
      - ``bevp_clocks``, ``bevp_clock_gate``, ``bevp_reset_sync``
      - ``aclk`` gate and divider, ``aclk_phase``, reset synchronizers
@@ -255,6 +255,77 @@ The first synthesis is flat, and its record counts only the whole netlist and th
 
 The multiplier array, the gather crossbar and the accumulator are each 1.5 to 2.2 times their planned size, and the whole netlist at synthesis is already above the placed estimate. The floorplan follows the synthesized area, as the Floorplan section derives. The routed block of run ``full-2-eco`` places 55,207 cells, including the buffers, hold repair and clock tree.
 
+Spare cells
+-----------
+
+Release 1.3 carries spare gates and flops in its base layers, so that a later fix can be made in the metal and via masks alone. They are placed in clusters on a regular grid over the standard-cell area after global placement, before detailed placement, and the placer legalizes the logic around them. Release 1.2 has no spares, and its flow is unchanged.
+
+Each cluster holds the gates that small fixes use, two scan flops and its own tie cell, all in LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2
+     - Inversion, a buffer for a longer wire
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 3
+     - Two-input decode
+   * - ``AO21x1``, ``OA21x2``
+     - 2
+     - AND-OR and OR-AND of three inputs, an enable or a set term
+   * - ``AO22x1``
+     - 1
+     - A two-way multiplexer in AND-OR form (ASAP7 has no MUX2)
+   * - ``XOR2xp5``
+     - 1
+     - Compare, parity, inverting a bit under control
+   * - ``SDFHx1``
+     - 2
+     - A register, including a hold multiplexer through SE and SI
+   * - ``TIELOx1``
+     - 1
+     - Ties every input of the cluster
+
+A cluster therefore holds 12 cells and 1.62 um² and is about 6 um wide on two rows. Every input, the flops' clock, D, SI and SE pins included, is on the cluster's tie, and every output is left open. The gates and the tie are dont_touch, so that timing repair neither sizes nor removes them. The flops stay free, because a dont_touch flop stops the clock tree builder, and they are never a clock sink while their clock pin is tied. Unused spare flops are not stitched into a chain, draw no clock power and are left out of the scan checks. The flow writes every spare, its master and its cluster's grid point to ``spares.tsv`` in the results folder, and the floorplan and scan check, the spare check and the scan shift simulation read that list.
+
+Pitch
+~~~~~
+
+A spare serves a fix only if its delay, with the wire that reaches it, fits the path. At SS a ``NAND2x1`` in LVT takes about 17 ps into its own pin load and about 34 ps into 20 um of wire (0.173 fF/um), and that wire adds about 21 ps to the x1 gate that drives the spare, so a spare 20 um away costs about 55 ps. Within a 20 um grid no register is more than 10 um from a cluster in each direction, so a fix reaches a spare within that cost.
+
+No pitch brings that cost near the datapath stages of the 833 ps clock, which close with 5 to 10 ps to spare (partial sums, requantizer and accumulator). Spares therefore serve the control logic, the ``aclk`` registers and the AXI4-Lite interface, the skid buffer of the result path (+547 ps in release 1.2) and the stall group (+318 ps). A fix inside a datapath stage needs new base layers.
+
+The grid is centred on the core with ten columns and eight rows at 20 um. A grid point takes a cluster when its 20 um square holds at least 100 placed cells and two rows of cells there clear every macro and its halo. A grid point that falls on a bank takes its cluster along the row into the nearest channel, on four or six rows where two do not fit, so that the bank gates and the fill registers in the channels are served too. Most squares between the banks hold only a few channel buffers and get no cluster.
+
+This gives 52 clusters, of which 15 stand off their grid point in a channel or beside the list FIFO. Because the grid is centred, a register at the core's west or east edge can be 15.9 um from the nearest column and 10 um from the nearest row, so the spare check holds every register within 26 um (Manhattan) of a cluster's centre. In the placement of run ``r13-b`` the largest distance is 24.4 um (a result register at the east edge) and the median is 10.1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 52 on a 20 um grid, 15 of them moved along their row off a blocked grid point
+   * - Spare cells
+     - 624 (52 x 12), about 1% of the placed cells
+   * - Spare area
+     - 84.2 um², 0.24% of the 34,481 um² core
+   * - Spare flops
+     - 104
+
+A share of the core (1%, about 2,700 cells) would have been far more than a fix can use and would have cost placement density in a block that closes with little setup margin, so the count follows from the grid instead.
+
+Scan
+~~~~
+
+The stitch of release 1.3 gives the chain that holds the ``aclk`` registers the shorter length. With 4,290 scan flops the first six chains hold 536 and the last two 537, and the ``aclk`` registers lead chain 0, ahead of its lockup latch. A spare flop that a fix puts on ``aclk`` joins that stretch ahead of the latch, which brings chain 0 to 537, and the chains still differ by one flop at most. A spare flop that a fix puts on ``clk`` joins the nearest ``clk`` chain of 536.
+
 Changes in revision 2
 ---------------------
 
@@ -265,3 +336,23 @@ Revision 2 is built as an ECO on the final database of revision 1, so the outlin
 RELU is applied in the saturate stage and not in the round stage. In the round stage it would change all 160 rounded registers, whose cones hold the barrel shifters on the block's tightest requantizer paths from the sampled SHIFT, and those cones would be rebuilt from unrepaired gates. In the saturate stage only the output data cones change, and the result is the same.
 
 The AXI4-Lite inputs of revision 1 meet hold at FF by only 1.0 ps in the Liberty views, because a timing model cannot carry the 15.4 ps of common-path credit that flat timing gives them. Revision 2 adds delay at these inputs until the FF Liberty view shows at least 10 ps of hold. Their setup slack easily allows it.
+
+Changes in revision 3
+---------------------
+
+Revision 3 answers a read or write of an unmapped address (0x01C and up) with SLVERR, and ID reads revision 3 (0x4256_0403 at four lanes), as Changes in revision 3 of the Okra-BEVP interface gives in full. Mapped addresses, read-only ones included, are still answered OKAY, and everything else is that of revision 2. Only ``bevp_regs`` changes, and bit 1 of ``s_axi_bresp`` and ``s_axi_rresp`` is no longer constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Source
+   * - ``s_axi_rresp[1]``
+     - ``s_axi_rvalid`` and no bit of ``read_select_q`` set. The read decode already holds the selected register from the address handshake until the response is taken, so no register is added. The select has no reset, so ``s_axi_rvalid`` keeps the output known after reset.
+   * - ``s_axi_bresp[1]``
+     - ``write_unmapped_q``, a new ``aclk`` register set at ``write_start`` when ``s_axi_awaddr[11:2]`` is above the CONTROL word. The address may change once the readies have been raised, so the flag is held in a register until the next write is decoded. It is reset with the write handshake registers, so ``s_axi_bresp`` is known from reset on.
+
+An address is mapped when the decoders of revision 2 know it, which is word 0 to 6 of ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``. Revision 3 reads no address bit that revision 2 leaves unread.
+
+Revision 3 is built as a metal-only change on the final database of release 1.3, so the change is kept to the one flag register and a few gates that spare cells can supply. The flag is a scan flop on ``aclk`` like the write decode registers beside it.

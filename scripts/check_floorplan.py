@@ -369,10 +369,46 @@ def source_of(net, depth=0):
     return driver
 
 
-def check_scan(block):
+def read_spares(block, path, used_path):
+    print("Spares", flush=True)
+    with open(path) as table:
+        rows = [line.split("\t") for line in table.read().splitlines()]
+    names = [row[1] for row in rows[1:] if len(row) == 5]
+    unread = [" ".join(row) for row in rows[1:] if len(row) != 5]
+    header = bool(rows) and rows[0] == ["cluster", "instance", "master", "x_um", "y_um"]
+    report(header and bool(names) and not unread, "spare list read",
+           f"{len(names)} spares" + (f", lines not read: {' | '.join(unread[:3])}" if unread else ""))
+    missing = [name for name in names if block.findInst(name) is None]
+    report(not missing, "listed spares in the database", " ".join(missing[:5]))
+    used = []
+    if used_path:
+        with open(used_path) as listed:
+            used = [line.split("#")[0].strip() for line in listed if line.split("#")[0].strip()]
+        unknown = [name for name in used if name not in names]
+        report(not unknown, "used spares in the spare list",
+               f"{len(used)} used" + (f", unknown {' '.join(unknown[:5])}" if unknown else ""))
+    return set(names) - set(used), used
+
+
+def check_scan(block, spares=None):
     print("Scan", flush=True)
     sequential = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
                   and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
+
+    # Leave out the unused spare flops, whose SE and SI are tied and which are on no chain
+    if spares is not None:
+        unused, used = spares
+        left_out = [inst for inst in sequential if inst.getName() in unused]
+        sequential = [inst for inst in sequential if inst.getName() not in unused]
+        note("spare flops", f"{len(left_out)} unused left out, {len(used)} used spares counted as functional")
+        stitched = []
+        for inst in left_out:
+            for pin in ("SE", "SI"):
+                net = inst.findITerm(pin).getNet()
+                driver = source_of(net) if net is not None else None
+                if not isinstance(driver, odb.dbITerm) or not driver.getInst().getMaster().getName().startswith("TIELO"):
+                    stitched.append(f"{inst.getName()}/{pin}")
+        report(not stitched, "unused spare flops tied off", " ".join(stitched[:5]))
     lockups = [inst for inst in sequential if LATCHES.match(inst.getMaster().getName())]
     flops = [inst for inst in sequential if not LATCHES.match(inst.getMaster().getName())]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
@@ -417,9 +453,13 @@ def main():
     parser.add_argument("--floorplan-odb", required=True, help="database after the floorplan step")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="SLVT share limit in percent")
+    parser.add_argument("--spares", help="spare list written by the flow")
+    parser.add_argument("--used-spares", help="spares that a fix has put to use, one name a line")
     args = parser.parse_args()
+    if args.used_spares and not args.spares:
+        parser.error("--used-spares needs --spares")
 
-    for path in (args.odb, args.floorplan_odb, args.config):
+    for path in [args.odb, args.floorplan_odb, args.config] + [path for path in (args.spares, args.used_spares) if path]:
         if not os.path.isfile(path):
             report(False, "input", f"{path} is missing")
     if failures:
@@ -433,7 +473,10 @@ def main():
     check_cells(placed, args.slvt_limit)
     check_pins(placed)
     check_power(placed)
-    check_scan(placed)
+    if args.spares:
+        check_scan(placed, read_spares(placed, args.spares, args.used_spares))
+    else:
+        check_scan(placed)
 
     print(f"{'FAIL' if failures else 'PASS'} floorplan check, {failures} failed", flush=True)
     sys.exit(1 if failures else 0)

@@ -466,6 +466,72 @@ def port_rows(text):
     return rows, len(ports) if count is not None else None
 
 
+def compare_outputs(outputs, ports, corners, bar):
+    # Hold every output bit's Liberty slack to flat timing, setup from the
+    # late model and hold from the early one. Optimism is the Liberty slack
+    # less the flat slack; pessimism passes.
+    bits = []
+    for name, direction, bus in ports:
+        if direction != "output":
+            continue
+        if bus:
+            bits += [f"{name}[{index}]" for index in range(min(bus), max(bus) + 1)]
+        else:
+            bits.append(name)
+    misses = 0
+    print(f"{'corner':6} {'check':5} {'outputs':>7} {'untimed':>7} {'most optimistic':>15}  {'port':24} result", flush=True)
+    for corner in corners:
+        texts = [outputs.get((kind, "func", corner), (None, "not run"))[0] for kind in ("flat", "model")]
+        if None in texts:
+            misses += 1
+            print(f"FAIL output bar {corner}: a session did not finish", flush=True)
+            continue
+        flat, _ = port_rows(texts[0])
+        model, count = port_rows(texts[1])
+        if count is None:
+            misses += 1
+            print(f"FAIL output bar {corner}: the Liberty wrapper reported no ports", flush=True)
+            continue
+        for check in ("setup", "hold"):
+            worst = None
+            untimed = 0
+            failed = 0
+            for bit in bits:
+                key = (bit, check)
+                if key not in flat or key not in model:
+                    failed += 1
+                    print(f"FAIL output bar {corner} {check} {bit}: not reported by "
+                          f"{'flat timing' if key not in flat else 'the Liberty wrapper'}", flush=True)
+                    continue
+                reference, given = flat[key], model[key]
+                if reference is None and given is None:
+                    untimed += 1
+                    continue
+                if given is None:
+                    failed += 1
+                    print(f"FAIL output bar {corner} {check} {bit}: no path in the Liberty, flat {reference:.2f} ps",
+                          flush=True)
+                    continue
+                if reference is None:
+                    print(f"NOTE output bar {corner} {check} {bit}: timed only in the Liberty", flush=True)
+                    continue
+                optimism = given - reference
+                if worst is None or optimism > worst[0]:
+                    worst = (optimism, bit)
+                if optimism > bar:
+                    failed += 1
+                    print(f"FAIL output bar {corner} {check} {bit}: Liberty {given:.2f} ps, flat {reference:.2f} ps, "
+                          f"{optimism:+.2f} ps optimistic, bar {bar:g} ps", flush=True)
+            if worst is None:
+                failed += 1
+                print(f"FAIL output bar {corner} {check}: no output timed in both", flush=True)
+            else:
+                print(f"{corner:6} {check:5} {len(bits):7d} {untimed:7d} {worst[0]:+15.2f}  {worst[1]:24} "
+                      f"{'FAIL' if failed else 'PASS'}", flush=True)
+            misses += failed
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the Liberty views and the hand-off SDC with flat timing")
     parser.add_argument("--views", required=True, help="folder of the built views")
@@ -480,6 +546,8 @@ def main():
                         help="least input hold slack, in the Liberty and in flat timing")
     parser.add_argument("--early", action="store_true",
                         help="read bevp_<corner>_early.lib for the early analysis")
+    parser.add_argument("--output-bar", type=float, metavar="PS",
+                        help="most that any output's setup or hold may read optimistic in the Liberty, port by port")
     parser.add_argument("--limits", default="signoff/bevp.limits.toml", help="limits of the release, from the root")
     parser.add_argument("--grade", default=os.environ.get("BEVP_GRADE") or "base",
                         help="speed grade of the project's SDC for flat timing")
@@ -592,7 +660,8 @@ def main():
         script.write_text(WRAPPER_TCL.format(
             vars=vars_file, libraries=libraries[corner], model=model_reads(views, lower, args.early), wrapper=wrapper,
             constraints=wrapper_constraints(periods, uncertainty, limits_budgets, driver, load, interfaces, arrivals),
-            report=REPORT_TCL, interfaces=tcl_interfaces(interfaces)))
+            report=REPORT_TCL, interfaces=tcl_interfaces(interfaces))
+            + (PORT_TCL + "report_ports model\n" if args.output_bar is not None else ""))
         outputs[("model", "func", corner)] = run_session("sta", script, work / f"model_{lower}.log")
         print(f"check_timing_model: model func {corner} "
               f"{'done' if outputs[('model', 'func', corner)][0] else outputs[('model', 'func', corner)][1]}", flush=True)
@@ -656,6 +725,8 @@ def main():
             failures += 1
             print(f"FAIL hold floor {corner} {name} in: no input hold row to judge", flush=True)
     print(f"check_timing_model: hand-off SDC within {sdc_worst:.2f} ps of the project's SDC where it passed", flush=True)
+    if args.output_bar is not None:
+        failures += compare_outputs(outputs, ports, args.corners if "func" in args.modes else [], args.output_bar)
 
     # Hold the hand-off constraints to reading cleanly on their own
     for (kind, mode, corner), (text, error) in sorted(outputs.items()):

@@ -389,7 +389,7 @@ def plural(count, noun, ending):
     return f"{count} {noun}{'' if count == 1 else ending}"
 
 
-def trace_chains(connectivity, flop_names):
+def trace_chains(connectivity, flop_names, left_out=frozenset()):
     lengths = []
     owner = {}
     failures = 0
@@ -421,6 +421,9 @@ def trace_chains(connectivity, flop_names):
     # the flops cut off from every scan_out are listed.
     stranded = sorted(set(flop_names) - set(owner))
     progress(f"{len(owner)} flops traced from scan_out, {len(flop_names)} SDFH flops in the netlist")
+    for name in sorted(left_out & set(owner)):
+        print(f"FAIL flop {name}: unused spare on chain {owner[name]}", flush=True)
+        failures += 1
     for name in stranded[:10]:
         print(f"FAIL flop {name}: on no chain", flush=True)
     if len(stranded) > 10:
@@ -428,6 +431,28 @@ def trace_chains(connectivity, flop_names):
     if failures or stranded:
         fail(f"chain trace, {failures} chain faults and {len(stranded)} flops on no chain")
     return lengths
+
+
+def read_spares(spares, used_spares):
+    for path in (spares, used_spares):
+        if path and not path.is_file():
+            fail(f"{path} is missing")
+    with open(spares) as table:
+        rows = [line.split("\t") for line in table.read().splitlines()]
+    if not rows or rows[0] != ["cluster", "instance", "master", "x_um", "y_um"]:
+        fail(f"{spares} has no spare list header")
+    unread = [line for line in rows[1:] if len(line) != 5]
+    if unread or len(rows) < 2:
+        fail(f"{spares}: {len(unread)} lines not read, {len(rows) - 1} lines")
+    names = {row[1]: row[2] for row in rows[1:]}
+    used = []
+    if used_spares:
+        with open(used_spares) as listed:
+            used = [line.split("#")[0].strip() for line in listed if line.split("#")[0].strip()]
+        unknown = [name for name in used if name not in names]
+        if unknown:
+            fail(f"used spares not in the spare list: {' '.join(unknown[:5])}")
+    return names, used
 
 
 def write_bench(inputs, cycles, path):
@@ -478,7 +503,11 @@ def main():
     source.add_argument("--netlist", type=Path, help="netlist written from a stitched database")
     parser.add_argument("--build", type=Path, required=True, help="scratch folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", type=Path, help="spare list written by the flow")
+    parser.add_argument("--used-spares", type=Path, help="spares that a fix has put to use, one name a line")
     args = parser.parse_args()
+    if args.used_spares and not args.spares:
+        parser.error("--used-spares needs --spares")
     started = time.time()
 
     # Prepare the build folder and the netlist
@@ -501,10 +530,22 @@ def main():
         fail("the netlist has no scan flops")
     progress(f"{len(flop_names)} scan flops, {len(instances)} instances read")
 
+    # Leave out the unused spare flops, whose SE and SI are tied and which are on no chain
+    left_out = set()
+    if args.spares:
+        spares, used = read_spares(args.spares, args.used_spares)
+        missing = [name for name in spares if name not in instances]
+        if missing:
+            fail(f"{len(missing)} listed spares not in the netlist: {' '.join(missing[:5])}")
+        left_out = {name for name in flop_names if name in spares and name not in used}
+        flop_names = [name for name in flop_names if name not in left_out]
+        progress(f"{len(spares)} spares listed, {len(left_out)} unused spare flops left out, "
+                 f"{len(used)} used spares counted, {len(flop_names)} flops to trace")
+
     # Trace the chains from scan_out back to scan_in
     blocks = liberty_cells(cells)
     connectivity = Connectivity(ports, instances, pin_directions(blocks))
-    lengths = trace_chains(connectivity, flop_names)
+    lengths = trace_chains(connectivity, flop_names, left_out)
     progress(f"traced chain lengths {' '.join(map(str, lengths))}")
     balanced = max(lengths) - min(lengths) <= 1
     if not balanced:
