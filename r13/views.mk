@@ -3,7 +3,8 @@
 # Final database and folders
 # The views are written from the final database of the 1.3 ECO stage into
 # build/r13/flow/views, and views/r13 holds the committed ones. Release 1.3.1
-# uses the same rules with its own final database and folders.
+# uses the same rules with BEVP_R13_FINAL_DIR, BEVP_R13_VIEWS and
+# BEVP_R13_VIEWS_COMMIT set to its own final database and folders.
 BEVP_R13_FINAL_DIR ?= $(BEVP_R13_ECO)
 BEVP_R13_VIEWS ?= $(BEVP_R13_WORK)/views
 BEVP_R13_VIEWS_COMMIT ?= views/r13
@@ -148,7 +149,7 @@ bevp_r13_move_tables = perl -pe 'BEGIN { $$move = $(3) } \
 		if $$table && $$type eq "rising_edge"' $(1) > $(2)
 
 # Run the model check at SS alone on a folder of bad views
-# Arguments: folder, target name
+# Argument: folder
 bevp_r13_check_bad = set -o pipefail; $(BEVP_R13_CHECK_MODEL) --views $(1) --work $(1)/check --corners SS --modes func \
 	| tee $(1)/check.log
 

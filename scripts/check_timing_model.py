@@ -478,6 +478,9 @@ def compare_outputs(outputs, ports, corners, bar):
             bits += [f"{name}[{index}]" for index in range(min(bus), max(bus) + 1)]
         else:
             bits.append(name)
+    if not corners:
+        print("FAIL output bar: func mode is not timed", flush=True)
+        return 1
     misses = 0
     print(f"{'corner':6} {'check':5} {'outputs':>7} {'untimed':>7} {'most optimistic':>15}  {'port':24} result", flush=True)
     for corner in corners:
