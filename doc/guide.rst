@@ -161,6 +161,34 @@ The 1.2 flow is in ``sg1200/``. It runs in ``build/sg1200`` on a copy of the sou
    * - ``make sg1200-picture``
      - Draw the 1.2 layout, its congestion and its overview into ``runs/`` (needs Xvfb)
 
+Release 1.3 and change 1.3.1
+----------------------------
+
+The 1.3 flow is ``r13/`` (``make r13-*``, build folder ``build/r13``). It runs the 1.2 flow on the same copy of the sources and adds the spare clusters after global placement, so its stage targets are those of 1.2 with the prefix ``r13-`` (``r13-synth`` to ``r13-finish``, ``r13-eco``, ``r13-stage-report``, ``r13-clock-handoff``, ``r13-scan-shift``, ``r13-final-checks``, ``r13-signoff`` and their ``-bad`` twins). The scripts that it changes are copies in ``r13/``, so the flows of the earlier releases read none of them. Change 1.3.1 (interface revision 3) applies ``eco/bevp-1.3.1.patch`` after the 1.1 patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make r13-ci-flow``
+     - Run the 1.3 flow through global placement with the floorplan, spare and scan checks, their ``-bad`` twins and ``signoff run --early``, as CI does
+   * - ``make r13-check-spares``
+     - Hold the spares to the plan: count, area and share of the core, clusters on the 20 um grid, every input on its cluster's tie and every output open, and every register within 26 um of a cluster. ``BEVP_R13_USED_SPARES`` names the spares that a fix has put to use
+   * - ``make r13-spares-bad``
+     - Show the spare check failing on a missing spare, a wrong pitch, a spare flop clock off its tie and a 5 um distance limit, and the floorplan and scan check and the scan shift failing on a functional flop taken off its chain
+   * - ``make r13-stage-report``
+     - Time every stage at SS after placement, the clock tree and global route, and on the final database
+   * - ``make r13-views``, ``make r13-views-update``
+     - Write the 1.3 views, whose timing models model the ``clk`` pin, into ``build/r13/flow/views``, and copy the timing models, early models and hand-off SDC into ``views/r13/``
+   * - ``make r13-check-views``
+     - The 1.2 views check with every output held within 2 ps of flat timing (``--output-bar``); ``r13-check-views-bad``, ``r13-check-views-early-bad`` and ``r13-check-views-clock-bad`` show it failing
+   * - ``make eco2-copy``, ``make eco2-function``, ``make eco2-test-model``
+     - Apply both patches to a copy in ``build/eco2`` with ``clk`` at 833 ps, and run the function checks (bench, coverage, mutants) and the model's tests on it
+   * - ``make eco2-patch BEVP_ECO2_TREE=...``
+     - Write ``eco/bevp-1.3.1.patch`` from an edited copy of the 1.1-patched sources
+
 Comparing masks
 ---------------
 

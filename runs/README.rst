@@ -339,6 +339,36 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0 (default draw and ``--seed 13``)
      - 19,336 (58,886 cells)
 
+   * - ``sg-a2-rebuild``
+     - caff20f
+     - The 1.2 flow again from synthesis on this machine, as the reference for 1.3; the ECO passes printed the figures of ``sg-a2`` and the 1.2 views came out byte for byte those of ``views/sg1200`` (`record <r13.rst>`__)
+     - 0.0
+     -
+     - +14.8
+     - 0
+     - 0
+     -
+
+   * - ``r13-a``
+     - 47adbeb (first hook)
+     - Release 1.3 with 46 spare clusters, to global route; the spare and floorplan checks found 1,012 open supply pins on the dont_touch spares and a register 65.7 um from a cluster (`record <r13.rst>`__)
+     - +11.9 (global route)
+     -
+     - +15.0
+     - 0
+     -
+     -
+
+   * - ``r13-b``
+     - 47adbeb
+     - Release 1.3 with 52 spare clusters (624 cells), a 12 ps setup margin in every repair, routed and two of three ECO passes; spare, floorplan and scan checks passed on the placed database; not signed off (`record <r13.rst>`__)
+     - +5.9 (after pass 2, extracted)
+     -
+     - +15.0
+     - 0
+     - 0 (router)
+     - 19,010 placed
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1``, ``release-1.1.1`` and ``release-1.2`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
@@ -353,6 +383,7 @@ The records below give the reasons and the figures behind each decision.
 - `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
 - `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
 - `Release 1.2, the 1,200 MHz grade <sg1200.rst>`_: the stages of 1.0 at 833 ps, runs ``sg-a1`` and ``sg-a2``, the ECO in passes, the sign-off, the early timing models and the release run ``release-1.2``.
+- `Release 1.3, spare cells <r13.rst>`_: the 1.2 build again, the spare plan (runs ``r13-a`` and ``r13-b``), the stage report at placement, clock tree and global route, the ECO passes, and the 1.3 views generator on the 1.2 database.
 - `Faults fixed ahead of release 1.2 <faults-1.2.rst>`_: the ECO's leaf split and hold repair, and the clock report.
 - `Releases 1.0, 1.1 and 1.1.1 <releases.rst>`_: their release runs and targets against measured figures.
 - `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, run ``clean-5``, signed off, why routing did not repeat and how it does now, run ``clean-6``, and the release run ``release-1``.

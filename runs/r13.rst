@@ -1,0 +1,232 @@
+Release 1.3 runs: spare cells in the 1,200 MHz part
+===================================================
+
+Release 1.3 is release 1.2 built again with spare clusters. Its flow is ``r13/`` (``make r13-*``, build folder ``build/r13``), which takes the 1.2 settings and changes the post-placement hook (stitch and spares), the clock tree repair (bank clocks) and the ECO (setup margin). The 1.2 flow's inputs are unchanged, so release 1.2 still rebuilds as released.
+
+The 1.2 development build again (run ``sg-a2-rebuild``)
+--------------------------------------------------------
+
+The build folders of earlier sessions were gone, so the 1.2 flow was run again from synthesis at commit caff20f, at 8 threads, as a reference for 1.3 and for the 1.3 views generator. Its three ECO passes printed the figures of run ``sg-a2`` to the tenth of a picosecond (pass 1: -87.1 ps before repair, +5.1 after, -40.9 extracted, 1,298 nets; pass 3: 0.0 ps setup and 14.8 ps hold extracted), and its views written with the 1.2 generator equal ``views/sg1200`` byte for byte.
+
+Spare plan (runs ``r13-a`` and ``r13-b``)
+-----------------------------------------
+
+Run ``r13-a`` (commit 47adbeb's files as first written, 4 threads) first stopped in global placement, because the flow's tie cell variable is not set in that stage::
+
+  Error: global_place.tcl, 78 can't read "::env(TIELO_CELL_AND_PORT)": no such variable
+
+The hook now names its tie cell itself (``BEVP_SPARE_TIE``). The second start placed 46 clusters of 13 cells (598 cells, 76.5 um²) on the grid points that cleared the macros, and ran to global route. Two faults showed in its placed database, both found by the spare and floorplan checks written for it:
+
+- 1,012 supply pins of the 506 dont_touch gates and ties were on no net, because ``global_connect`` skips a dont_touch instance (``[WARNING ODB-0383] spare_39_bufx2 is marked do not touch and will be skipped in global connections``). The hook now connects the supplies before it sets dont_touch.
+- The farthest register was 65.7 um from a cluster (``u_fill.write_data[87]`` in the channel of the west depth pair), and 395 of 4,295 registers were beyond 20 um, about 310 of them in the bank channels, where no two-row cluster fits.
+
+A grid point on a bank now takes its cluster along the row into the nearest channel, on four or six rows, and a square with fewer than 100 placed cells gets none. ``INVx1`` was dropped to keep the count near the plan. Run ``r13-b`` (8 threads) placed::
+
+  Scan: 4290 flops in 8 chains, lengths 536 536 536 536 536 536 537 537
+  Scan: 4298 tie cells removed, 1 lockup latches
+  Spares: 52 clusters on a 20.0 um grid, 624 cells, 84.16 um2 (0.24% of the core)
+
+``make r13-check-spares`` on its placed database::
+
+  PASS clusters on the grid: 52 clusters in 10 columns and 8 rows, smallest step 20.000 um in x and 20.000 um in y (pitch 20 um), 15 moved along their row off a blocked grid point
+  PASS register distance to a cluster: largest 24.39 um (Manhattan, limit 26 um), u_result.head_q\[107\]$_DFF_P_ to cluster 23, 0 of 4295 registers beyond the limit
+  PASS spare check, 0 failed
+
+Every ``-bad`` twin of ``make r13-spares-bad`` failed as expected (a listed spare missing, a 15 um pitch, a spare flop clock moved onto ``clk``, a 5 um distance limit, a functional flop taken off its chain in the floorplan and scan check and in the scan shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r13-a``
+     - ``r13-b``
+   * - Clusters, cells, area
+     - 46, 598, 76.5 um²
+     - 52, 624, 84.2 um² (0.24% of the core)
+   * - Largest register distance
+     - 65.7 um
+     - 24.4 um
+   * - Spare supply pins on no net
+     - 1,012
+     - 0
+   * - Placed design area
+     -
+     - 19,010 um² (1.2 rebuild: 18,926 um²)
+
+Closure toward the 10 ps aim
+----------------------------
+
+Both 1.3 runs carry two changes from 1.2: every repair aims at a 12 ps setup margin (``SETUP_SLACK_MARGIN``, and the same margin in ``r13/eco.tcl``), and the bank gates aim 25 ps before the register target of the clock tree balance (``BEVP_BANK_CLOCK_ADVANCE``). The second changed nothing: the balance adds delay buffers only in front of a gate that is early, and no bank gate was early in either 1.2 or 1.3, so no bank gate had a buffer to lose. Scheduling the bank clocks earlier needs a shorter path to the bank gates than the gate tree gives, which was not tried. The bank read stage (the address, write enable and data into the banks) kept more than 150 ps at the clock tree and global route, so the plan's trade between bank read and gather did not bind in these runs.
+
+``make r13-stage-report`` on run ``r13-b`` (SS, estimated wires; placement with ideal clocks, the tree and global route with propagated clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Placement
+     - Clock tree
+     - Global route
+   * - List prefetch
+     - +70.2
+     - +16.6
+     - +29.9
+   * - Issue
+     - +0.2
+     - +15.5
+     - +31.5
+   * - Issue loop
+     - +72.2
+     - +69.4
+     - +64.1
+   * - Bank read
+     - +209.7
+     - +153.4
+     - +153.4
+   * - Gather
+     - +1.1
+     - +10.8
+     - +10.8
+   * - Partial sums
+     - +2.4
+     - +6.8
+     - +23.5
+   * - Tree
+     - +7.1
+     - +11.8
+     - +27.0
+   * - Accumulator
+     - +31.2
+     - +27.4
+     - +38.2
+   * - Requantizer
+     - +0.0
+     - +17.7
+     - +39.9
+   * - Skid buffer
+     - +586.7
+     - +534.8
+     - +542.0
+   * - Stall to enable
+     - +302.6
+     - +269.0
+     - +291.0
+   * - Ports
+     - +1.2
+     - +18.2
+     - +17.9
+   * - AXI4-Lite
+     - +25.2
+     - +18.7
+     - +31.6
+
+The 1.2 record gives, at global route of run ``sg-a2``, gather -36.9 ps, partial sums +13.1 ps, accumulator +25.7 ps and requantizer +15.4 ps.
+
+Routing and the ECO of run ``r13-b``
+------------------------------------
+
+Global route had no overflow (462 mm), and its repair ended at +12.0 ps of setup and +15.0 ps of hold on estimated wires. Detailed routing ended with no violation and no antenna fault. The ECO ran in the three passes of release 1.2, with the 12 ps margin in its setup repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass (flow variant)
+     - Setup before, after repair, extracted (ps)
+     - Hold before, after repair, extracted (ps)
+     - Nets routed again
+   * - 1 (``eco_pass1``)
+     - -21.8, +3.4, +4.8
+     - -24.3, +15.0, +7.7
+     - 1,216
+   * - 2 (``eco_pass2``)
+     - +4.8, +12.1, +5.9
+     - +5.9, +15.0, +15.0
+     - 132
+
+Against 1.2 (pass 1 from -87.1 ps, pass 2 ending at -2.2 ps), the routed block of 1.3 starts 65 ps better and stands at +5.9 ps after the second pass. The extraction after each pass takes back about 6 ps of the repair, so the 10 ps aim is not met by this run.
+
+What was not done in this session: the third pass was still running when the session's work was committed, and the final database of run ``r13-b`` has not had ``signoff run signoff/bevp_r13.toml``, its views, ``make r13-final-checks`` or a stage report after routing. No ``views/r13`` files are committed yet, so the configuration's ``rebuilt`` items for them cannot pass. The 1.3 views generator was developed and checked on the final database of run ``sg-a2-rebuild`` (below). Change 1.3.1 (the metal-only ECO of revision 3) is not built.
+
+``scripts/stage_report.tcl`` on the database of the second pass with its extracted parasitics (``6_1_fill.odb`` and ``5_9_eco_round1.spef`` of ``eco_pass2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slack (ps)
+     - Worst path
+   * - List prefetch
+     - +38.9
+     - ``u_issue.prefetch_read_pointer[1] -> u_list.prefetch_conflict[1][16]``
+   * - Issue
+     - +20.7
+     - ``u_issue.prefetch_read_pointer[0] -> u_issue.read_q[0]``
+   * - Issue loop
+     - +62.2
+     - ``u_issue.prefetch_read_pointer[0] -> u_issue.open_q``
+   * - Bank read
+     - +81.8
+     - ``u_fill.beat_bank_q[0] -> u_depth2.u_macro/addr_in[7]``
+   * - Gather
+     - +5.9
+     - ``u_depth1.u_macro/clk -> u_gather.gen_lane[2].weight_q[10]``
+   * - Partial sums
+     - +11.2
+     - ``u_gather.gen_lane[2].feature_q[116] -> u_mac.g_channel[14].u_channel.partial_q[8]``
+   * - Tree
+     - +26.1
+     - ``u_mac.g_channel[6].u_channel.partial_q[21] -> u_mac.g_channel[6].u_channel.sum[17]``
+   * - Accumulator
+     - +32.1
+     - ``u_mac.g_channel[4].u_channel.sum[10] -> u_accumulate.closed_sum[157]``
+   * - Requantizer
+     - +21.9
+     - ``u_requant.shift_q[1] -> u_requant.g_saturate[2].value[8]``
+   * - Skid buffer
+     - +544.1
+     - ``u_requant.out_data[3] -> u_result.tail_q[3]``
+   * - Stall to enable
+     - +302.7
+     - ``u_stall.hold_q[0] -> u_depth2.u_gate.u_icg/ENA``
+   * - Ports
+     - +31.1
+     - ``result_ready -> u_result.result_valid``
+   * - AXI4-Lite
+     - +42.0
+     - ``u_regs.pairs_q[0] -> u_regs.pairs_q[31]``
+
+Only the gather stage is under 10 ps, on the read of ``u_depth1``, whose clock pin launches it. The bank read stage, which that clock pin captures, has +81.8 ps, so here a bank clock scheduled earlier would trade well, which the plan's review (R24) did not expect. The next attempt at the aim is a shorter clock path to the bank gates (a branch of their own from the gate root), which the tree balance cannot give by leaving out delay buffers.
+
+Views generator on the 1.2 database
+-----------------------------------
+
+The 1.3 generator (``r13/views_liberty.tcl`` with ``r13/views_flat.tcl`` and ``r13/views_calibrate.tcl``) was run on the final database of run ``sg-a2-rebuild``, since the 1.3 final database did not exist yet. Its first step is the 1.2 generator unchanged, whose models came out byte for byte those of ``views/sg1200``. Optimism below is Liberty slack less flat slack over the 195 timed outputs, positive where the model is optimistic, with the limits' ``BUFx4`` on ``clk`` and their output load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 1.2 model, setup
+     - 1.2 model, hold
+     - Indexed by ``clk`` transition, setup and hold
+     - 1.3 model, setup and hold
+   * - SS
+     - +8.09 to +13.75 (``result_valid``)
+     - -6.07 at most
+     - up to +2.53 and +3.15
+     - -0.10 and -0.10
+   * - TT
+     - +4.07 to +9.03
+     - -2.96 at most
+     - up to +2.72 and +2.35
+     - -0.09 and -0.10
+   * - FF
+     - +2.04 to +7.25
+     - -1.42 at most
+     - up to +3.40 and +2.01
+     - -0.09 and -0.10
+
+The clock pin capacitance was not the cause: ``write_timing_model`` already gives ``clk`` the whole extracted net (11.57 fF at SS, 2.87 fF of it pins). Its clock-to-output tables are computed with a 0 ps transition at ``clk``, while the limits' driver gives 41.5 ps at SS, which adds about 10 ps to every output. The 1.3 generator therefore indexes each table by the ``clk`` transition (a sweep from 5 to 320 ps), and then moves each table by its measured difference from flat timing, divided by the derate, with 0.1 ps toward the safe side (at SS the late tables moved by -1.99 to +2.50 ps and the early ones by -3.44 to +1.03 ps). The residual before that step varies by output and probably comes from the tables' load axis, which does not carry the output's own extracted wire. The match is exact only at the limits' driver and load, and at other drivers and loads the error is that of the two axes, up to about 3.4 ps in this measurement. The input arcs are as in 1.2 (worst +5.62 ps, SS result input hold, within the 15 ps tolerance).
+
+``make r13-check-views`` passed on that database (``check_timing_model: PASS, 0 failures``, the abstract equal to ``views/bevp.lef``, FF AXI4-Lite input hold 22.12 ps in the view). Its twins failed as expected: SS late tables 5 ps early (``FAIL output bar SS setup ... +5.15 ps optimistic``), SS early tables 5 ps late (``+4.65 ps``), and the 1.2 SS models (worst +13.75 ps on ``result_valid``). In a session of OpenROAD 26Q2, a ``set_load`` on the outputs after the first timing update dropped their extracted wire from the delays (``result_valid`` 445.95 ps against 463.11 ps), so flat timing runs in a session of its own with every setting made first.
+

@@ -50,6 +50,10 @@ Release 1.2 is the function of release 1.1.1 (interface revision 2) built afresh
 
 The block has no setup margin beyond the specification's uncertainty and OCV, and its timing models read output setup up to 13.8 ps optimistic at SS. The integration notes (section "Release 1.2 hand-off note") give the margins to leave at the top, and `runs/sg1200.rst` records every run of release 1.2.
 
+## Release 1.3 and change 1.3.1 (in progress)
+
+Release 1.3 is release 1.2 built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) placed after global placement, so that a later fix can be made in the metal and via masks alone. Its flow is `r13/` and its sign-off configuration `signoff/bevp_r13.toml`. Change 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses), to be made as a metal-only ECO on the 1.3 final database, and `eco/bevp-1.3.1.patch` holds its RTL, model and bench. Neither is released or signed off. Development run `r13-b` (commit 47adbeb) passed the spare, floorplan and scan checks on its placed database and reached +5.9 ps of setup after two of its three ECO passes, against the 10 ps aim. The 1.3 timing models, the 1.3.1 ECO and both sign-offs are still to come. `runs/r13.rst` records the runs.
+
 ## Continuous integration
 
 The test command, which CI runs:
@@ -58,7 +62,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 on its patched copy and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the patched model's tests, the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.2 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI took 12 min 29 s at 4 threads at commit 131548b, and 10 min 2 s at the default 8 threads at commit b38a260.
+It runs the model's tests (also on the copies of changes 1.1 and 1.3.1), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of change 1.3.1 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.3 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.3 the spare check with its `-bad` twins. The 1.3 flow is that of 1.2 with the spares, so it stands in for the 1.2 flow, which CI no longer runs. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI took 31 min 43 s at commit 47adbeb with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`), run at low priority beside an 8-thread build, and 10 min 2 s at the default 8 threads on an idle machine at commit b38a260 (before the 1.3 and 1.3.1 checks).
 
 The [command guide](doc/guide.rst) describes the make targets of every flow and the layout of the repository.
 
