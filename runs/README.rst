@@ -361,7 +361,7 @@ Every run that decided something is listed here, failed ones too, with the commi
 
    * - ``r13-b``
      - 47adbeb
-     - Release 1.3 with 52 spare clusters (624 cells), a 12 ps setup margin in every repair, routed and two of three ECO passes; spare, floorplan and scan checks passed on the placed database; not signed off (`record <r13.rst>`__)
+     - Release 1.3 with 52 spare clusters (624 cells), a 12 ps setup margin in every repair, routed; two ECO passes, the third stopped in setup repair (RSZ-0074); spare, floorplan and scan checks passed on the placed database; not signed off (`record <r13.rst>`__)
      - +5.9 (after pass 2, extracted)
      -
      - +15.0

@@ -145,7 +145,24 @@ Global route had no overflow (462 mm), and its repair ended at +12.0 ps of setup
 
 Against 1.2 (pass 1 from -87.1 ps, pass 2 ending at -2.2 ps), the routed block of 1.3 starts 65 ps better and stands at +5.9 ps after the second pass. The extraction after each pass takes back about 6 ps of the repair, so the 10 ps aim is not met by this run.
 
-What was not done in this session: the third pass was still running when the session's work was committed, and the final database of run ``r13-b`` has not had ``signoff run signoff/bevp_r13.toml``, its views, ``make r13-final-checks`` or a stage report after routing. No ``views/r13`` files are committed yet, so the configuration's ``rebuilt`` items for them cannot pass. The 1.3 views generator was developed and checked on the final database of run ``sg-a2-rebuild`` (below). Change 1.3.1 (the metal-only ECO of revision 3) is not built.
+The third pass (flow variant ``eco``) stopped in its setup repair on a net that the second pass had rerouted, the fault that made release 1.2 run each round as a pass of its own::
+
+  [INFO RSZ-0094] Found 3 endpoints with setup violations.
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_gather.gen_lane\[2\].feature_q\[116\]$_DFF_P_/QN' and net '_03469_' at grid (140505, 112575)
+  Error: eco.tcl, 524 RSZ-0074
+
+In release 1.2 the third pass repaired from -2.2 ps and did not meet it. Here all three endpoints are below the 12 ps margin, not below 0, and the repair stopped before its first move, so the best database of run ``r13-b`` is that of the second pass. The third pass needs a fix of its own (for example global routes read again for the nets that the previous pass routed, or no setup repair above a lower margin), which was not made in this session.
+
+The database of the second pass was checked by sign-off alone in part, with a copy of ``signoff/bevp_r13.toml`` pointed at ``eco_pass2`` (``--only slack,clocks,electrical``)::
+
+  PASS  electrical   13 of 13 items passed, 164 s
+  PASS  slack        36 of 36 items passed, 164 s
+  PASS  clocks       16 of 16 items passed, 423 s
+  figures: period_ns=0.833 setup_slack_ns=0.005915 hold_slack_ns=0.014704
+
+So on that database setup at SS is +5.9 ps (1.2: +0.03 ps) and hold at FF +14.7 ps, with clock slew, insertion, port skew and the electrical limits met. Every other item of sign-off was not run on it.
+
+What was not done in this session: the final database of run ``r13-b`` has not had ``signoff run signoff/bevp_r13.toml``, its views, ``make r13-final-checks`` or a stage report after routing. No ``views/r13`` files are committed yet, so the configuration's ``rebuilt`` items for them cannot pass. The 1.3 views generator was developed and checked on the final database of run ``sg-a2-rebuild`` (below). Change 1.3.1 (the metal-only ECO of revision 3) is not built.
 
 ``scripts/stage_report.tcl`` on the database of the second pass with its extracted parasitics (``6_1_fill.odb`` and ``5_9_eco_round1.spef`` of ``eco_pass2``):
 

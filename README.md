@@ -52,7 +52,7 @@ The block has no setup margin beyond the specification's uncertainty and OCV, an
 
 ## Release 1.3 and change 1.3.1 (in progress)
 
-Release 1.3 is release 1.2 built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) placed after global placement, so that a later fix can be made in the metal and via masks alone. Its flow is `r13/` and its sign-off configuration `signoff/bevp_r13.toml`. Change 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses), to be made as a metal-only ECO on the 1.3 final database, and `eco/bevp-1.3.1.patch` holds its RTL, model and bench. Neither is released or signed off. Development run `r13-b` (commit 47adbeb) passed the spare, floorplan and scan checks on its placed database and reached +5.9 ps of setup after two of its three ECO passes, against the 10 ps aim. The 1.3 timing models, the 1.3.1 ECO and both sign-offs are still to come. `runs/r13.rst` records the runs.
+Release 1.3 is release 1.2 built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) placed after global placement, so that a later fix can be made in the metal and via masks alone. Its flow is `r13/` and its sign-off configuration `signoff/bevp_r13.toml`. Change 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses), to be made as a metal-only ECO on the 1.3 final database, and `eco/bevp-1.3.1.patch` holds its RTL, model and bench. Neither is released or signed off. Development run `r13-b` (commit 47adbeb) passed the spare, floorplan and scan checks on its placed database and reached +5.9 ps of setup after the second of its three ECO passes, against the 10 ps aim, and its third pass stopped in setup repair (RSZ-0074). On the second pass's database, sign-off's slack, clocks and electrical checks alone pass with setup +5.9 ps at SS and hold +14.7 ps at FF. The 1.3 timing models, the 1.3.1 ECO and both sign-offs are still to come. `runs/r13.rst` records the runs.
 
 ## Continuous integration
 
