@@ -359,8 +359,15 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     # Aim at the 1.3 setup margin
     set setup_margin $::env(SETUP_SLACK_MARGIN)
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    # A repair in a pass after the first can stop with RSZ-0074 (no tree
+    # from the global routes) on a net that the previous pass rerouted (run
+    # r13-b, third pass, before its first move). The stop is caught and
+    # printed, the round goes on to hold repair with the setup that it has,
+    # and the pass's extracted slack below is what the record takes.
     if {$setup_before < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -verbose
+        if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+            puts "eco: round $round, setup repair stopped: $message"
+        }
     }
     puts [format "eco: round $round, worst setup slack %.1f ps before, %.1f ps after" $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
