@@ -2,6 +2,9 @@
 include = "signoff/bevp_sg1200.limits.toml"
 design = "build/eco2/design.json"
 
+# The reference netlist is revision 3 synthesized with the 1.3 settings
+# (make eco2-synth). The layout is the 1.3 final database with spare gates
+# and one spare flop connected in the metal and via layers (make eco2-metal).
 [files]
 synth = "build/r13/flow/results/asap7/bevp/eco2/1_2_yosys.v"
 odb = "build/r13/flow/results/asap7/bevp/eco2/6_final.odb"
@@ -57,3 +60,48 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
          "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1 and 0 are ignored. The writable fields (SHIFT, CONTROL.RELU and the STATUS flags that a 1 clears) lie in bits 4 to 0, so write data above bit 4 and the strobes of bytes 1 to 3 have nothing to write"
+
+# Metal-only change
+# Every cell of 1.3 stays in its place with its master, fill included.
+[frozen]
+start = "build/r13/flow/results/asap7/bevp/eco/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+reason = "revision 3 is made in the metal and via layers on the spare gates and one spare flop of release 1.3"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The change routes its own nets and no other: the edit changes 49
+# nets (the spare ties, the new nets, the nets that gained or lost a pin, the
+# aclk leaf and scan enable net of the spare flop, and the chain link).
+[[goal]]
+figure = "nets_rerouted"
+max = 49
+
+# Hand-off views
+# The abstract stays that of release 1.0. The timing models and hand-off
+# constraints are written from the 1.3.1 final database.
+[[rebuilt]]
+committed = "views/bevp.lef"
+built = "build/r13/flow/views-eco2/bevp.lef"
+
+[[rebuilt]]
+committed = "views/eco2/bevp_*.lib"
+built = "build/r13/flow/views-eco2/bevp_*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/bevp_*.sdc"
+built = "build/r13/flow/views-eco2/bevp_*.sdc"
