@@ -356,3 +356,25 @@ Revision 3 answers a read or write of an unmapped address (0x01C and up) with SL
 An address is mapped when the decoders of revision 2 know it, which is word 0 to 6 of ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``. Revision 3 reads no address bit that revision 2 leaves unread.
 
 Revision 3 is built as a metal-only change on the final database of release 1.3, so the change is kept to the one flag register and a few gates that spare cells can supply. The flag is a scan flop on ``aclk`` like the write decode registers beside it.
+
+Revision 3 in metal
+~~~~~~~~~~~~~~~~~~~
+
+The change uses 19 spare gates and one spare flop of four clusters at the south edge, next to ``u_regs``, and disconnects them from their ties. No cell is added, removed, moved or resized, fill included. The gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Output
+     - Spare logic
+   * - ID bit 0
+     - The D input of ``s_axi_rdata[0]`` is ORed with ``s_axi_arready`` and ``read_select_q[0]`` (a NOR2 of the two registers' inverted outputs and an AO21 used as OR2). When ``s_axi_arready`` is low the register holds, and the extra term is 0.
+   * - ``s_axi_rresp[1]``
+     - An AND tree of ``s_axi_rvalid`` and the seven inverted select outputs (three AND-type gates, two NAND2, a NOR2 and a final AND2), which drives the port in place of its tie.
+   * - ``s_axi_bresp[1]``
+     - ``write_unmapped_q`` on a spare ``SDFHx1``. Its D input is ``clear_n & (write_start ? unmapped : q)``, where ``unmapped`` is ``s_axi_awaddr[11:5] != 0`` or ``s_axi_awaddr[4:2] == 7`` (the existing OR4 of bits 11, 9, 8 and 6 and four spare gates), and ``clear_n`` repeats the reset term of the write ready register. Its QN output feeds the hold term and, through an inverter, the port.
+
+``write_start``, the OR4 of the high address bits and the reset term are taken from the 1.3 netlist. The edit checks the master and inputs of each such gate before it connects to it. The spare flop takes the ``aclk`` leaf and the scan enable net of the nearest ``aclk`` register, and it joins chain 0 between two ``u_regs`` registers of its ``aclk`` stretch, which makes chain 0 537 flops long.
+
+Only the changed nets are routed. Every other net keeps the wiring of release 1.3 exactly, held as special wiring in a scratch routing session, and the new wiring is copied back into the database.

@@ -52,10 +52,11 @@ NODES = [
 ]
 
 # Spare gates that give each function, in order of preference
-# A pin given as 0 stays on the cluster's tie.
+# Each pin takes an input by its index. No input of a used spare is left on
+# its tie, so an OA21 or AO22 serves as AND2 with its inputs repeated.
 IMPLEMENTATIONS = {
-    "AND2": [("and2x2", {"A": 0, "B": 1}), ("oa21x2", {"A1": 0, "A2": None, "B": 1}),
-             ("ao21x1", {"A1": 0, "A2": 1, "B": None}), ("ao22x1", {"A1": 0, "A2": 1, "B1": None, "B2": None})],
+    "AND2": [("and2x2", {"A": 0, "B": 1}), ("oa21x2", {"A1": 0, "A2": 0, "B": 1}),
+             ("ao22x1", {"A1": 0, "A2": 1, "B1": 0, "B2": 1})],
     "OR2": [("ao21x1", {"A1": 0, "A2": 0, "B": 1}), ("ao22x1", {"A1": 0, "A2": 0, "B1": 1, "B2": 1})],
     "AO21": [("ao21x1", {"A1": 0, "A2": 1, "B": 2}), ("ao22x1", {"A1": 0, "A2": 1, "B1": 2, "B2": 2})],
     "OA21": [("oa21x2", {"A1": 0, "A2": 1, "B": 2})],
@@ -325,8 +326,6 @@ for name, function, inputs, output in NODES:
     out = new_net(output or name) if not (output in sinks and isinstance(sinks[output][0], tuple)) else None
     connections = {}
     for pin, index in pins.items():
-        if index is None:
-            continue
         reconnect(inst.findITerm(pin), signals[inputs[index]])
         connections[pin] = signals[inputs[index]].getName()
     if out is not None:
