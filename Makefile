@@ -66,3 +66,4 @@ include sg1200/sg1200.mk
 include sg1200/views.mk
 include r13/r13.mk
 include scripts/masks.mk
+include tests/formal/formal.mk

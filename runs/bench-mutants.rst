@@ -287,3 +287,131 @@ The runs above did not include ``gatesim``. On the netlists, the new scan-mode r
 The RELU sweep takes the closing edge from the pipeline table's three edges between the accumulator and the result buffer. A stage added there must change ``CLOSE_TO_RESULT_EDGES``, because the check of equal latency across trials would not see a shift that is the same in every trial.
 
 ``scripts/sim_lanes.sh`` at LANES = 2 and 3 passed all 14 of its runs on release 1.0 and, with the script copied into the patched copy, on change 1.1. The first attempt on the patched copy failed its run ``requant`` at both lane counts with ``watchdog: test still running after 150000 cycles``, because the ``relu`` parts take twice as many cycles at two lanes. ``run_parts`` now gives every part the 150,000 cycles of a whole run (``PART_CYCLE_LIMIT``), and the hang watchdog of 6,000 cycles without a transfer is unchanged. The runs of the patched copy after that fix are ``v3-11-fn``, ``v3-11-s2`` and ``v3-11-s3``, with the same options as ``v1-11-fn4`` and the two draws. They left the same survivors (95, 97 and 99 at seed 2, 104 at seed 3) and reached 100% of lines and branches and 30 of 30 and 20 of 20 at the default seed, in 133 s of wall clock.
+
+Proofs of the four survivors
+----------------------------
+
+Mutants 95, 97 and 99 of ``--seed 2`` and 104 of ``--seed 3`` are now proved equivalent to the original RTL, each within a scope of the modules around it. ``tests/formal/mutants.txt`` writes each mutant as a one-line edit of a copy of ``rtl/``, taken from the change that ``mutants/mutants.csv`` of the draw gives. ``tests/formal/prove_mutant.py`` reads the original scope and the mutated copy into one miter with Yosys (``read_slang``), turns the clock gates into enables, and starts both copies from one arbitrary state through a reset edge. From the next cycle on, every output of the scope must be equal, and a set of helper invariants must hold as well. A proof is a bounded check of 5 cycles from that start (SymbiYosys, ``abc bmc3``) followed by ABC's k-induction step (``ind``, up to 3 frames) over every assertion. A time-out, an undecided step or a tool error is a failure, and a mutant has 900 s for all of it, lemmas included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mutant
+     - Scope
+     - Free inputs and shared parts
+   * - 95
+     - fill unit, issue, the eight bank macros, gather
+     - Each macro holds one tracked word, the same in every bank and copy and free in address. Every other word reads as a shared free value. The reset synchronizer, stall and list reader are shared.
+   * - 97
+     - accumulator and requantizer
+     - The products are one shared free input. Issue, gather, multiplier tokens and stall are shared.
+   * - 99
+     - stall, issue, gather, multiplier control, accumulator, requantizer, result buffer
+     - The bank data and products are free. The list reader is shared. A datapath lemma, proved on the original RTL, gives a zero sum behind every empty multiplier slot once a reset has settled.
+   * - 104
+     - list reader
+     - The list macro's read data is free. One issue stage is shared, and an issue lemma, proved on the original RTL, shows that it reads no prefetch entry that it does not hold.
+
+The scopes assume only the following:
+
+- ``scan_en`` is low, because shift strings the flops into chains that only the netlist has (integration notes, Scan).
+- The first cycle is a reset, as at power-up (integration notes, Resets).
+- For 99, each compute reset lasts three edges at least, because ``rst_n`` stays low for four ``clk`` cycles (interface, Resets). Clear and reset are otherwise free in the scopes of 97, 99 and 104.
+- For 95, ``scan_mode`` is low in the first proof and static at either level in the second (interface, Ports). A list reads only words that a fill wrote (integration notes, DMA ordering). In the second proof a word whose beat a reset edge drops is not read again until it is written, because a fill cut by a reset is sent again (interface, Resets).
+
+Run ``make -f tests/formal/formal.mk mutant-proofs`` and ``make -f tests/formal/formal.mk mutant-proofs-bad`` from the top of the tree. As ``build`` is a link on this machine, the proofs wrote to ``/var/cache/formal-build``. The first target also proves 97 and 99 on a copy with ``eco/bevp-1.1.patch`` applied, and checks that the patch leaves the RTL of the other two scopes unchanged. It printed ``mutant-proofs: PASS, all four proved in release 1.0 and change 1.1, and 95 in test mode`` after 19 min 13 s, in two lanes of one proof each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Mutant
+     - Release
+     - Bounded, 5 cycles (s)
+     - Inductive step (s)
+     - Lemma, bounded and step (s)
+     - Whole proof (s)
+   * - 95, ``scan_mode`` low
+     - 1.0
+     - 67.4
+     - 556.6
+     -
+     - 626
+   * - 95, ``scan_mode`` static
+     - 1.0
+     - 69.7
+     - 513.5
+     -
+     - 585
+   * - 97
+     - 1.0
+     - 12.6
+     - 20.2
+     -
+     - 35
+   * - 97
+     - 1.1
+     - 17.5
+     - 24.2
+     -
+     - 44
+   * - 99
+     - 1.0
+     - 86.7
+     - 113.5
+     - 23.1 and 1.2
+     - 233
+   * - 99
+     - 1.1
+     - 90.9
+     - 126.7
+     - 25.2 and 1.1
+     - 254
+   * - 104
+     - 1.0 and 1.1
+     - 6.0
+     - 10.0
+     - 80.2 and 28.1
+     - 126
+
+Every step closed at two frames, one assumed and one checked, so each property set is inductive in one step. The proofs of 95 are the long ones, with about 5 minutes to spare within the 900 s while other jobs shared the machine.
+
+The bad twin takes mutants of the same draws that the bench catches, one in each scope, as listed in ``mutants/mutants.csv`` of ``signoff run signoff/bevp.toml --only mutants --seed 2 -j 1`` (and ``--seed 3``). It took 6 min 39 s and every mutant failed on an output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 20 32
+
+   * - Mutant
+     - Change
+     - Caught by
+     - Proof
+   * - 102, seed 2
+     - ``requant_busy`` stuck at 1 in ``pipeline_empty``
+     - ``samepixel``
+     - Bounded check fails, outputs differ in cycle 4
+   * - 103, seed 2
+     - ``in_token[18]`` stuck at 1 in ``close``
+     - ``samepixel``
+     - Bounded check passes, step undecided, outputs differ in cycle 7
+   * - 107, seed 2
+     - ``ram_count_q != 0`` stuck at 0 in ``do_read``
+     - ``reset_register``
+     - Bounded check passes, step undecided, outputs differ in cycle 10
+   * - 100, seed 3
+     - ``~release_banks`` inverted in ``owned_d``
+     - ``workload``
+     - Bounded check fails, outputs differ in cycle 3
+
+Mutant 97 of ``--seed 3`` (``write_bank`` without the bank compare) was tried first for the fill scope. A wrong bank word reaches an output only once a list reads it, and the search of 18 cycles used up its 900 s before it got there, so mutant 100 took its place.
+
+Mutant 95 in test mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` high a pin reset reaches the fill unit on the same edge as the clear, so a beat can be taken on a reset edge. The original drops that beat, and the mutant writes it during the reset. Without the rule on dropped beats, the test-mode proof of 95 passed its bounded check, left the step undecided after 283.6 s, and a search found the tracked word different in cycle 6. A port shows that word only if a list reads it before the tile is sent again, which the interface does not allow. A tile is 2,048 beats that write every word of the eight banks, so the word is written again before any list reads it. For that reason no bench test was added: a run that caught 95 would have to read a tile whose fill a reset cut.
+
+Limits of the proofs
+~~~~~~~~~~~~~~~~~~~~
+
+Each proof covers its scope, not the whole block. The parts outside a scope are free inputs, or shared copies fed by the original, whose inputs from the scope are among the outputs compared. The lemmas of 99 and 104 carry the two abstractions that are not free inputs, and each is proved on its own. The edits in ``mutants.txt`` restate the change that ``mutants.csv`` gives, because the sign-off tool does not hand out its mutated RTL, so an edit that differed from the tool's mutant would prove another mutant. No proof covers scan shift.
