@@ -142,7 +142,7 @@ eco2-signoff: eco2-synth eco2-views
 # Time the changed paths before and after the change
 # The same points are read on the 1.3 final database, where the spare gates
 # are still tied.
-bevp_eco2_paths = $(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_PATHS_ODB=$(1)/6_final.odb BEVP_PATHS_SDC=$(1)/6_final.sdc \
+bevp_eco2_paths = $(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_PATHS_ODB=$(1)/6_final.odb BEVP_PATHS_SDC=$(1)/6_1_fill.sdc \
 	BEVP_PATHS_SPEF=$(1)/6_final.spef BEVP_PATHS_OUT=$(BEVP_ECO2_DIR)/$(2) $(3) \
 	run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_paths.tcl RUN_LOG_NAME_STEM=eco2_paths_$(basename $(2))
 

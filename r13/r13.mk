@@ -88,14 +88,16 @@ r13-finish: r13-route
 r13-orfs-%:
 	$(BEVP_R13_ORFS) $*
 
-# Run the electrical ECO on the routed block in three passes
+# Run the electrical ECO on the routed block in two passes
 # Each pass is one round of r13/eco.tcl in a session of its own: repair on
 # the extracted wires, incremental routing and extraction, then the final
 # report. The first pass (flow variant eco_pass1) starts from the routed
-# database, and each later pass from the previous pass's final database and
-# parasitics. A second round within one session stopped with RSZ-0074. The
-# third pass also moves a slow clock leaf's driver that stands far from its
-# sinks, where a split of the second pass left two flops 55 um away.
+# database, and the second from the first pass's final database and
+# parasitics. A second round within one session stopped with RSZ-0074.
+# The final database (flow variant eco) is that of the second pass. A third
+# pass, as release 1.2 runs, stopped in its setup repair with RSZ-0074 in
+# run r13-b and in detailed routing with DRT-1231 in run r13-c, on nets that
+# the pass had not touched, and it is left out.
 BEVP_R13_ECO = $(BEVP_R13_WORK)/results/asap7/bevp/eco
 BEVP_R13_ECO1 = $(BEVP_R13_WORK)/results/asap7/bevp/eco_pass1
 BEVP_R13_ECO2 = $(BEVP_R13_WORK)/results/asap7/bevp/eco_pass2
@@ -129,9 +131,10 @@ r13-eco-pass2: r13-eco-pass1
 	fi
 
 r13-eco: r13-eco-pass2
-	$(call bevp_stale,$(BEVP_R13_ECO)/6_final.gds,$(BEVP_R13_ECO_SCRIPTS) $(BEVP_R13_ECO2)/6_final.odb $(BEVP_R13_ECO2)/6_final.spef)
+	$(call bevp_stale,$(BEVP_R13_ECO)/6_final.gds,$(BEVP_R13_ECO2)/6_final.gds)
 	if [ ! -e $(BEVP_R13_ECO)/6_final.gds ]; then \
-		$(call bevp_r13_eco_pass,$(BEVP_R13_ECO2),$(BEVP_R13_ECO2)/6_1_fill.sdc,eco,BEVP_ECO_LEAF_MOVE=1); \
+		rm -rf $(BEVP_R13_ECO) && mkdir -p $(BEVP_R13_ECO) && \
+		cp -p $(BEVP_R13_ECO2)/6_* $(BEVP_R13_ECO)/; \
 	fi
 
 # Own checks of the speed grade
