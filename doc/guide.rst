@@ -192,7 +192,7 @@ The 1.3 flow is ``r13/`` (``make r13-*``, build folder ``build/r13``). It runs t
 Comparing masks
 ---------------
 
-``scripts/compare_masks.py`` compares two GDS files layer by layer, after flattening the top cell ``bevp`` (or the only top cell of a file without one), and lists the masks that changed. It names each layer from the KLayout layer map of the ASAP7 platform. Its option ``--expect-unchanged`` takes the masks that must hold, and the word ``base`` there stands for every layer but M2 to M9 and V1 to V9, which are the only masks that a metal-only change may cut again. The targets run it with ``$PYTHON_EXE`` when that is set and with ``python3`` otherwise, and that Python must have the ``klayout`` module.
+``scripts/compare_masks.py`` compares two GDS files layer by layer, after flattening the top cell ``bevp`` (or the only top cell of a file without one), and lists the masks that changed. It names each layer from the KLayout layer map of the ASAP7 platform. Its option ``--expect-unchanged`` takes the masks that must hold, and the word ``base`` there stands for every layer but M1 to M9 and V1 to V9, which are the only masks that a metal-only change may cut again. M1 is among them because the cell pins are on M1, so a via that lands on a pin changes M1 with its enclosure. The targets run it with ``$PYTHON_EXE`` when that is set and with ``python3`` otherwise, and that Python must have the ``klayout`` module.
 
 .. list-table::
    :header-rows: 1

@@ -142,13 +142,15 @@ eco2-signoff: eco2-synth eco2-views
 # Time the changed paths before and after the change
 # The same points are read on the 1.3 final database, where the spare gates
 # are still tied.
-bevp_eco2_paths = $(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_PATHS_ODB=$(1)/6_final.odb BEVP_PATHS_SDC=$(1)/6_1_fill.sdc \
-	BEVP_PATHS_SPEF=$(1)/6_final.spef BEVP_PATHS_OUT=$(BEVP_ECO2_DIR)/$(2) $(3) \
-	run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_paths.tcl RUN_LOG_NAME_STEM=eco2_paths_$(basename $(2))
+# Arguments: flow variant of the database, output, more settings
+# load_design reads its files below the eco2 results folder.
+bevp_eco2_paths = $(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_PATHS_ODB=../$(1)/6_final.odb BEVP_PATHS_SDC=../$(1)/6_1_fill.sdc \
+	BEVP_PATHS_SPEF=$(BEVP_R13_WORK)/results/asap7/bevp/$(1)/6_final.spef BEVP_PATHS_OUT=$(BEVP_ECO2_DIR)/$(2) $(3) \
+	run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_paths.tcl RUN_LOG_NAME_STEM=$(basename $(2))
 
 eco2-paths: eco2-metal
-	$(call bevp_eco2_paths,$(BEVP_R13_ECO),eco2_paths_before.tsv,)
-	$(call bevp_eco2_paths,$(BEVP_ECO2_DIR),eco2_paths_after.tsv,BEVP_PATHS_SPARES=$(BEVP_ECO2_DIR)/eco2_spares.tsv)
+	$(call bevp_eco2_paths,eco,eco2_paths_before.tsv,)
+	$(call bevp_eco2_paths,eco2,eco2_paths_after.tsv,BEVP_PATHS_SPARES=$(BEVP_ECO2_DIR)/eco2_spares.tsv)
 
 # Show the edit refusing a database whose spares are already in use
 # The edited database of the change is given as the base, so its spares are

@@ -247,3 +247,152 @@ The clock pin capacitance was not the cause: ``write_timing_model`` already give
 
 ``make r13-check-views`` passed on that database (``check_timing_model: PASS, 0 failures``, the abstract equal to ``views/bevp.lef``, FF AXI4-Lite input hold 22.12 ps in the view). Its twins failed as expected: SS late tables 5 ps early (``FAIL output bar SS setup ... +5.15 ps optimistic``), SS early tables 5 ps late (``+4.65 ps``), and the 1.2 SS models (worst +13.75 ps on ``result_valid``). In a session of OpenROAD 26Q2, a ``set_load`` on the outputs after the first timing update dropped their extracted wire from the delays (``result_valid`` 445.95 ps against 463.11 ps), so flat timing runs in a session of its own with every setting made first.
 
+
+Repeated bank trunk (runs ``r13-c-trunk50`` and ``r13-c-trunk15``)
+-------------------------------------------------------------------
+
+This is the third attempt at the 10 ps aim, after the 12 ps repair margin and the bank advance of run ``r13-b``. Timed from the placed database of run ``r13-c`` (below), the bank gates were not merely late but far from their branch. In the tree the gate root at the ``clk`` port drives the three north branch buffers beside the SRAMs over 160 to 250 um of unbuffered wire, which took about 200 ps at SS::
+
+  bevp_clk_gates A 20.3 Y 51.3
+  bevp_clk_gates_1_0 A 280.2 Y 308.7
+  bevp_clk_gates_1_1 A 251.4 Y 273.5
+  u_depth0 icg CLK 309.2 GCLK 351.3 macro 354.8
+  u_depth2 icg CLK 283.7 GCLK 326.8 macro 330.3
+
+The register target of the tree balance was 247.1 ps, so the SRAM clock pins arrived 83 to 108 ps after it, and ``u_depth0`` and ``u_depth1`` on the west branch 25 ps after the other banks. ``r13/attempts/cts_bank_trunk.tcl`` puts a ``BUFx16f`` repeater every 60 um along that wire (10 in all) ahead of ``r13/cts_repair.tcl``, so that the banks come early and the balance delays them to an aim of its own (``BEVP_BANK_CLOCK_ADVANCE``, negative for an aim after the target). Both runs started from the placed database of run ``r13-c`` and went through the tree and global route at 4 threads (flow variants ``bank`` and ``bank2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank aim
+     - ``u_depth0`` clock pin (ps)
+     - Gather weight register clock pin (ps)
+     - Gather at global route (ps)
+     - Bank read at global route (ps)
+     - Worst setup after global route repair (ps)
+   * - ``r13-c``
+     - none (no bank gate early)
+     - 354.8
+     - 265.1
+     - +10.8
+     - +153.4
+     - +12.0
+   * - ``r13-c-trunk50``
+     - 50 ps after the target
+     - 355.8
+     - 284.6
+     - +10.3
+     - +179.1
+     - +11.5
+   * - ``r13-c-trunk15``
+     - 15 ps after the target
+     - 328.4
+     - 285.1
+     - +2.7
+     - +164.6
+     - +5.9
+
+The repeaters did make every bank early, and the balance placed them where it was told (``cts_repair: round 0, u_feature0.u_gate.u_icg 35.7 ps early, 1 buffers of 30.0 ps``). The gain did not reach the gather stage. The registers that capture it sit behind the gather weight gates, whose aim follows the same target, and the target rose with the new tree (251.7 ps against 247.1 ps, the latest group at 277.0 ps against 267.8 ps), so the weight registers' clock pins moved 20 ps later while ``u_depth0`` moved 26 ps earlier at best. Global route repair then left gather at +2.7 ps in the second run, worse than without the repeaters. Neither run was routed.
+
+So three well-founded attempts have missed the 10 ps aim at SS: the 12 ps margin on every repair (``r13-b``, +5.9 ps after two ECO passes, and ``r13-c``, +6.5 ps), the bank advance in the balance (no effect, because no bank gate was early) and the repeated bank trunk (no gain at global route). The best figure is that of run ``r13-c`` below, +6.5 ps. There the gather stage ended at +12.3 ps, and what limits the block is the partial sums stage (+6.5 ps, ``u_gather.gen_lane[2].feature_q[125]`` to ``u_mac.g_channel[15].u_channel.partial_q[10]``), which sees no SRAM clock pin, so no bank schedule reaches it. The gather stage's launch and capture clocks are both set by the balance target of the gated tree, so moving the SRAM clock alone moves the target with it. Both stages need a new placement (the weight registers' gates scheduled apart from the target, and the multiplier inputs nearer the gather registers), which this release does not take.
+
+Run ``r13-c``: the 1.3 build
+----------------------------
+
+Run ``r13-c`` is the 1.3 flow in a fresh clone with an empty build folder at 8 threads, from commit 2f45248 (synthesis to the ECO) and dcdd12d (the final stage, which takes the second ECO pass). It repeated run ``r13-b`` to the tenth of a picosecond up to global route (+12.0 ps after its repair, ``u_gather.gen_lane[2].weight_q[9]``), and stage timings of about 25 minutes from synthesis to global route and 25 minutes of detailed routing (0 violations). The ECO passes differed from ``r13-b`` from the first repair on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Setup before, after repair, extracted (ps)
+     - Hold before, after repair, extracted (ps)
+     - Nets routed again
+   * - 1 (``eco_pass1``)
+     - -24.4, +3.4, +2.2
+     - -25.0, +15.0, +5.4
+     - 1,195
+   * - 2 (``eco_pass2``)
+     - +2.2, +12.4, +6.5
+     - +4.2, +15.0, +14.6
+     - 184
+   * - 3 (``eco``)
+     - +6.5, +12.3, not reached
+     - +12.8, +12.8, not reached
+     - 7
+
+The fix of the third pass's setup repair (``r13/eco.tcl`` now catches a stop and goes on) was not needed, because the repair ran. The pass then stopped in detailed routing on a net that it had not touched::
+
+  [ERROR DRT-1231] Pin u_issue.lane_valid\[3\]$_SDFF_PP0_/SI does not have access point
+  Error: eco.tcl, 531 DRT-1231
+
+The final database of release 1.3 is therefore that of the second pass (``make r13-eco`` copies it into flow variant ``eco``), as in run ``r13-b``. A third pass needs the routing fault handled first (the wires of the nets on such a pin destroyed and the routing run again), which was not done.
+
+``scripts/stage_report.tcl`` on the final database with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Placement (ps)
+     - Tree (ps)
+     - Global route (ps)
+     - Final (ps)
+   * - List prefetch
+     - +70.2
+     - +16.6
+     - +29.9
+     - +37.5
+   * - Issue
+     - +0.2
+     - +15.5
+     - +31.5
+     - +25.4
+   * - Bank read
+     - +209.7
+     - +153.4
+     - +153.4
+     - +80.1
+   * - Gather
+     - +1.1
+     - +10.8
+     - +10.8
+     - +12.3
+   * - Partial sums
+     - +2.4
+     - +6.8
+     - +23.5
+     - +6.5
+   * - Tree
+     - +7.1
+     - +11.8
+     - +27.0
+     - +27.5
+   * - Accumulator
+     - +31.2
+     - +27.4
+     - +38.2
+     - +32.9
+   * - Requantizer
+     - +0.0
+     - +17.7
+     - +39.9
+     - +15.2
+   * - Ports
+     - +1.2
+     - +18.2
+     - +17.9
+     - +31.7
+   * - AXI4-Lite
+     - +25.2
+     - +18.7
+     - +31.6
+     - +42.9
+   * - Issue loop
+     - +72.2
+     - +69.4
+     - +64.1
+     - +62.0
+
+At placement the figures are before the repair after the tree, and from the tree on they are after it. Setup at SS is +6.5 ps on the final database, and the partial sums stage is the one under the 10 ps aim.

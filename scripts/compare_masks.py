@@ -16,7 +16,9 @@ TECHNOLOGY = FLOW_HOME / "platforms/asap7/KLayout/asap7.lyt"
 PURPOSES = ("drawing", "pin", "label", "net", "blockage")
 
 # Masks that a metal-only change may cut again
-METAL_STACK = re.compile(r"^(M[2-9]|V[1-9])$")
+# The cell pins are on M1, so every via that lands on a pin brings its M1
+# enclosure, and M1 changes with the vias even where no M1 wire is drawn.
+METAL_STACK = re.compile(r"^(M[1-9]|V[1-9])$")
 
 
 class CheckError(Exception):
@@ -132,7 +134,7 @@ def main():
     parser.add_argument("--technology", default=str(TECHNOLOGY), help="KLayout technology file of the GDS stream")
     parser.add_argument("--expect-unchanged", metavar="LAYERS", default="",
                         help="masks that must not change: names (M1), layer/datatype pairs (19/0) "
-                             "or base (every layer but M2 to M9 and V1 to V9)")
+                             "or base (every layer but M1 to M9 and V1 to V9)")
     arguments = parser.parse_args()
     started = time.monotonic()
 
