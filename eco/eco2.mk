@@ -122,7 +122,7 @@ eco2-masks:
 
 # Views of 1.3.1 with the 1.3 generator
 BEVP_ECO2_VIEW_SETTINGS = BEVP_R13_FINAL_DIR=$(BEVP_ECO2_DIR) BEVP_R13_VIEWS=$(BEVP_R13_WORK)/views-eco2 \
-	BEVP_R13_VIEWS_COMMIT=views/eco2
+	BEVP_R13_VIEWS_COMMIT=views/eco2 BEVP_R13_USED_FLOPS="$$(grep -h sdfh $(BEVP_ECO2_USED) | tr '\n' ' ')"
 
 .PHONY: eco2-views eco2-views-update eco2-check-views eco2-signoff
 

@@ -109,13 +109,17 @@ $(BEVP_R13_VIEWS)/arrival_%.tcl: $(BEVP_R13_VIEWS)/bevp_%.spef flow/views_arriva
 	$(call bevp_r13_views_session,arrival_$*,flow/views_arrival.tcl,BEVP_VIEWS_CORNER=$*)
 
 # Write the hand-off constraints of both modes, scan_en held at the scan flops in shift
-BEVP_R13_SDC_SETTINGS = scan_en flops, period $(BEVP_SG_PERIOD), budgets $(BEVP_SG_BUDGETS)
+# A fix names the spare flops that it uses in BEVP_R13_USED_FLOPS.
+BEVP_R13_USED_FLOPS ?=
+BEVP_R13_SDC_SETTINGS = scan_en flops without unused spares, used spare flops $(or $(strip $(BEVP_R13_USED_FLOPS)),none), \
+	period $(BEVP_SG_PERIOD), budgets $(BEVP_SG_BUDGETS)
 
 $(BEVP_R13_VIEWS)/bevp_func.sdc $(BEVP_R13_VIEWS)/bevp_shift.sdc &: \
 		$(foreach corner,$(BEVP_R13_CORNERS),$(BEVP_R13_VIEWS)/arrival_$(corner).tcl) flow/views_sdc.tcl \
-		$(BEVP_R13_VIEWS)/sdc-settings.txt
+		r13/views_spares.tcl $(BEVP_R13_VIEWS)/sdc-settings.txt
 	BEVP_VIEWS_OUT=$(BEVP_R13_VIEWS) BEVP_VIEWS_SCAN_ENABLE=flops \
 		BEVP_VIEWS_PERIOD=$(BEVP_SG_PERIOD) BEVP_VIEWS_BUDGETS="$(BEVP_SG_BUDGETS)" tclsh flow/views_sdc.tcl
+	BEVP_VIEWS_OUT=$(BEVP_R13_VIEWS) BEVP_VIEWS_USED_FLOPS="$(BEVP_R13_USED_FLOPS)" tclsh r13/views_spares.tcl
 
 # Record the settings of the constraints, touched only when they change
 $(BEVP_R13_VIEWS)/sdc-settings.txt: FORCE
