@@ -33,6 +33,23 @@ bevp_eco1,setup_slack_ns,0.007461
 bevp_eco1,synth_cells,53268
 bevp_eco1,timed_endpoints,20013
 bevp_eco1,wire_length_um,371329
+bevp_r13,bench_latency_cycles,10
+bevp_r13,bench_nearfield_pairs_per_lane,0.478
+bevp_r13,bench_pairs_per_lane,0.932
+bevp_r13,bench_random_pairs_per_lane,0.745
+bevp_r13,cell_area_um2,7445.93
+bevp_r13,core_area_um2,34481.2
+bevp_r13,die_area_um2,36118.1
+bevp_r13,excepted_endpoints,572
+bevp_r13,exceptions,4
+bevp_r13,hold_slack_ns,0.014274
+bevp_r13,max_delays_ns,10.833
+bevp_r13,period_ns,0.833
+bevp_r13,power_mw,44.187
+bevp_r13,setup_slack_ns,0.006487
+bevp_r13,synth_cells,53268
+bevp_r13,timed_endpoints,20006
+bevp_r13,wire_length_um,378188
 bevp_sg1200,bench_latency_cycles,10
 bevp_sg1200,bench_nearfield_pairs_per_lane,0.478
 bevp_sg1200,bench_pairs_per_lane,0.932

@@ -71,7 +71,8 @@ set_load 10 [all_outputs]
 # no latency. Left free, every gate passes clk with its clock arc, as it
 # does in shift, and the arrivals above hold in this mode too.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "name == SE"]
+# Unused spare flops have SE on their tie and are left out.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF* && full_name !~ spare_*"] -filter "name == SE"]
 
 # Fill port
 set_input_delay -clock clk -max [expr {4000 + $clk_late}] [get_ports {fill_valid fill_bank[*] fill_addr[*] fill_data[*]}]
