@@ -166,3 +166,9 @@ eco2-edit-bad: eco2-metal
 	else \
 		echo "eco2-edit-bad: failed before the spare check"; exit 1; \
 	fi
+
+# Draw the spare clusters of 1.3 with the ones that 1.3.1 uses
+.PHONY: eco2-picture
+eco2-picture:
+	openroad -python -no_splash -exit r13/spares_picture.py $(BEVP_ECO2_FINAL) $(BEVP_R13_SPARES) runs/eco2-spares.png \
+		--used $(BEVP_ECO2_USED) --title "1.3.1: spare clusters of release 1.3, the ones revision 3 uses in red"
