@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements and the plan alone. Each row below is a fault shown by a failing case, with the fix now in the specification and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it. Rows R18 to R22 come from the review of the plan for release 1.2, which builds revision 2 afresh with ``clk`` at 833 ps. Each of these rows names the run that covers it; the release run ``release-1.2`` rebuilt the final database of development run ``sg-a2`` byte for byte, so its figures are those of both. Rows R23 to R29 come from the review of the plan for releases 1.3 and 1.3.1, which add spare cells to the 1,200 MHz part and then make interface revision 3 as a metal-only change. Releases 1.3 and 1.3.1 are not built to sign-off yet, so each row says which part is covered and which is open.
+The plan was reviewed before design work against the requirements and the plan alone. Each row below is a fault shown by a failing case, with the fix now in the specification and the test or run that covers it. Rows R10 to R14 come from a second review of the plan. Rows R15 to R17 come from the review of the plan for change 1.1, which adds the RELU clamp of revision 2 as an ECO on the signed-off database of release 1.0. Revision 2 is signed off in run ``release-1.1``, and each of these rows names the test of that run that covers it. Rows R18 to R22 come from the review of the plan for release 1.2, which builds revision 2 afresh with ``clk`` at 833 ps. Each of these rows names the run that covers it; the release run ``release-1.2`` rebuilt the final database of development run ``sg-a2`` byte for byte, so its figures are those of both. Rows R23 to R29 come from the review of the plan for releases 1.3 and 1.3.1, which add spare cells to the 1,200 MHz part and then make interface revision 3 as a metal-only change. Each of these rows names the run of releases 1.3 and 1.3.1 that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -150,41 +150,41 @@ The plan was reviewed before design work against the requirements and the plan a
      - High
      - The 1.3 stitch (``r13/scan_stitch.tcl``) gives the extra flops to the last two chains and stops the flow if a chain that holds ``aclk`` flops is not of the shorter length. The used spare flop then brings chain 0 to 537.
      - Scan shift of the 1.3.1 final netlist through every chain, with its balance check
-     - 1.3 part done: run ``r13-b`` stitched 536 x 6 and 537 x 2 with the ``aclk`` flops on chain 0, and the scan shift passed with the spare list on the placed database. 1.3.1 open: its ECO is not built yet
+     - Done: runs ``r13-b`` and ``r13-c`` stitched 536 x 6 and 537 x 2 with the ``aclk`` flops on chain 0. On the 1.3.1 final database of run ``r13-c``, ``make eco2-scan-shift`` passed every chain, chain 0 with 537 flops and the used spare flop (``runs/eco2.rst``)
    * - R24
      - The ``u_depth1`` clock pin launches the gather path and captures the bank address path, so moving it earlier gains on one and loses on the other, and scheduling alone reaches about 9.9 ps on both at best.
      - Medium
      - Every repair of 1.3 aims at 12 ps. The bank gates were given a 25 ps earlier aim in the tree balance, which changed nothing, because no bank gate receives a delay buffer in 1.2 or 1.3. The bank read stage kept more than 150 ps at the tree and at global route, so it did not bind.
      - Stage report of 1.3 at placement, clock tree and global route, gather and bank read side by side (``runs/r13.rst``)
-     - Done for run ``r13-b``: gather +10.8 ps and bank read +153.4 ps at the tree and at global route. The final figure is in ``runs/r13.rst``
+     - Done for runs ``r13-b`` and ``r13-c``: gather +10.8 ps and bank read +153.4 ps at the tree and at global route, +12.3 ps and +80.1 ps on the final database of ``r13-c``, where the partial sums (+6.5 ps) limit the block. The repeated bank trunk (runs ``r13-c-trunk50`` and ``r13-c-trunk15``) did not gain, and the 10 ps aim is missed after three attempts (``runs/r13.rst``)
    * - R25
      - Incremental detailed routing moves neighbouring wires and clock trunks, and revision 3 lands beside the clock root on the south edge, where a moved trunk shifts every arrival on that clock, and 1.3.1 may not resize or add a cell to win it back.
      - Medium
      - Route only the changed nets, with every other net held as special wiring in a scratch session from the DEF and the new wiring spliced back. The configuration bounds the nets rerouted by the changed nets.
      - ECO sign-off of 1.3.1: the ``[frozen]`` goal on nets rerouted, and setup and hold against 1.3
-     - Open: the 1.3.1 ECO is not built yet
+     - Done in run ``r13-c``: the scratch session held 59,609 nets as special wiring and routed the 49 changed nets, and on a trial of the same edit every other net's wiring came back identical. Sign-off's ``goals`` bound nets rerouted at 49 (``runs/eco2.rst``)
    * - R26
      - The plan's 20 ps wire budget for a spare 20 um away: a ``NAND2x1`` in LVT at SS takes about 17 ps at its own pin load and about 34 ps into 20 um of wire, and the wire adds about 21 ps to its x1 driver, about 55 ps in all, against datapath stages at +5 to +9 ps.
      - Medium
      - The specification (section "Spare cells", Pitch) states the budget as gate plus wire, about 55 ps at 20 um. Spares serve the control logic, ``aclk``, the skid buffer and the stall group, and a datapath fix needs new base layers. Clusters hold x1 and x2 strengths.
      - The specification's derivation, and the timing of the changed paths in the ECO record
-     - Derivation done. The ECO record is open with 1.3.1
+     - Done: the ID term costs the ``s_axi_rdata[0]`` register 45.8 ps through a spare about 20 um away, and every changed path keeps more than 290 ps of setup (``runs/eco2.rst``)
    * - R27
      - Sized by 1% of the core, the spares would have been about 2,700 cells in a block that closed at +0.03 ps. 1% of the cells is about 75 um², 0.2% of the core.
      - Low
      - One figure: about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core. The grid gives 52 clusters of 12 cells.
      - ``make r13-check-spares`` (count, area and share, the grid, ties, open outputs and register distance), with a ``-bad`` twin for each
-     - Done for run ``r13-b``: 624 cells, 84.2 um², 0.24% of the core, largest register distance 24.4 um against 26 um
+     - Done for runs ``r13-b`` and ``r13-c``: 624 cells, 84.2 um², 0.24% of the core, largest register distance 24.4 um against 26 um
    * - R28
      - ``scripts/scan_shift.py`` takes every SDFH in the netlist and fails each one on no chain, and the floorplan and scan check fails a scan flop whose SE is not driven from ``scan_en`` or that no chain covers, so the unstitched spare flops would fail both checks in 1.3, and every unused one again in 1.3.1.
      - Medium
      - The flow writes the spare list (``spares.tsv``). Both checks take it (``--spares``, and ``--used-spares`` for a fix), leave unused spare flops out and still count every functional flop and every used spare.
      - Floorplan and scan check and scan shift of 1.3 and 1.3.1, each with a failing case on a functional flop left off its chain
-     - 1.3 done: both pass on run ``r13-b`` with 104 unused spare flops left out, and ``r13-check-floorplan-spares-bad`` and ``r13-scan-shift-spares-bad`` fail as expected. A trial edit that puts one spare flop on chain 0 passed both with ``--used-spares``. 1.3.1 open
+     - Done: both pass on runs ``r13-b`` and ``r13-c`` with 104 unused spare flops left out, and ``r13-check-floorplan-spares-bad`` and ``r13-scan-shift-spares-bad`` fail as expected. On 1.3.1, the spare check and the scan shift pass with the used spares named (``make eco2-check-spares``, ``make eco2-scan-shift``)
    * - R29
      - The plan had the models describe ``clk`` and ``aclk`` pins, but the block has one clock pin, ``clk``. ``aclk`` is divided inside and every AXI4-Lite arc is related to ``clk``, so an ``aclk`` pin would not match the unchanged abstract.
      - Low
      - The 1.3 generator (``r13/views_liberty.tcl``) models the ``clk`` pin only: its capacitance from the extracted net, clock-to-output tables indexed by the ``clk`` transition, and each table moved by its measured difference from flat timing to the safe side. The views check holds every output within 2 ps (``--output-bar``).
      - ``make r13-check-views`` and its three ``-bad`` twins, and ``rebuilt`` of ``views/bevp.lef``
-     - Generator and check done on the 1.2 database of run ``sg-a2-rebuild``: every output within -0.10 ps (safe side) at SS, TT and FF, and each twin failing. Open on the 1.3 and 1.3.1 final databases
+     - Done on the 1.2 database of run ``sg-a2-rebuild`` and the 1.3 and 1.3.1 final databases of run ``r13-c`` (``make r13-check-views``, ``make eco2-check-views``), each twin failing
 

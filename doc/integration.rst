@@ -491,3 +491,64 @@ The figures below come from the final database of release 1.2 with its extracted
      - 139.7
 
 The setup slack of the block at SS is +0.03 ps, so the block leaves no margin beyond the specification's 28 ps of uncertainty and 5% OCV. The worst paths are the SRAM reads into the gather weight registers. Hold at FF is +14.2 ps.
+
+Release 1.3 hand-off note
+-------------------------
+
+Release 1.3 is release 1.2 built again with spare cells, the same function (interface revision 2) at the same clocks, in the same outline and with the same pins. ``views/bevp.lef`` stays unchanged in your floorplan, and the 1.3 build rebuilds it byte for byte. Take ``views/r13/bevp_{ss,tt,ff}.lib`` with their early models ``views/r13/bevp_{ss,tt,ff}_early.lib``, the hand-off constraints ``views/r13/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make r13-views`` writes into ``build/r13/flow/views``. The port budgets are those of release 1.2.
+
+The 1.3 models model the ``clk`` pin. Its capacitance is that of the extracted clock net, and each clock-to-output table is indexed by the transition at ``clk``, so you no longer leave the 13.8 ps of output setup margin that release 1.2 asked for. Against flat timing with the limits' ``clk`` driver and output load, every output's setup and hold reads at most 2 ps optimistic at SS, TT and FF in the views check (``make r13-check-views``). Read each corner's timing model for the late analysis and its early model for the early analysis, as for release 1.2.
+
+Each of the 52 spare clusters holds 12 cells (``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2xp5``, two ``SDFHx1`` and a ``TIELOx1``). Every input is on the cluster's tie, every output is open, and the spare flops are not on a chain and draw no clock power. ``spares.tsv`` in the 1.3 results folder lists them. A fix in the metal can use them for the control logic, the ``aclk`` registers, the AXI4-Lite port, the skid buffer and the stall group, and a spare 20 um away costs about 55 ps at SS, as the specification derives.
+
+The figures below are those of run ``r13-c`` (``make r13-clock-handoff``, one corner per session, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``stall_enable`` setup slack
+     - +303.1
+     - +444.1
+     - +524.3
+   * - ``stall_enable`` hold slack
+     - +138.0
+     - +98.9
+     - +75.6
+   * - ``clk`` insertion to flops, max (limit 350)
+     - 256.8
+     - 205.9
+     - 180.8
+   * - ``clk`` insertion to SRAM clock pins, max (estimate)
+     - 249.2
+     - 198.7
+     - 172.2
+   * - ``aclk`` insertion to flops, max (limit 420)
+     - 231.7
+     - 178.5
+     - 150.2
+   * - ``clk`` mean over 4,246 sinks (give this to your clock tree tool as the pin's insertion delay)
+     - 223.2
+     - 174.2
+     - 148.8
+   * - ``aclk`` mean over 57 flops
+     - 230.8
+     - 177.4
+     - 149.0
+
+The setup slack of the block at SS is +6.5 ps and hold at FF is +14.3 ps in sign-off. The worst setup paths are the partial sums, from the gather feature registers into the channel multipliers.
+
+Release 1.3.1 hand-off note
+---------------------------
+
+Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made in the metal and via masks of release 1.3. Every cell, the fill included, is that of 1.3 in its place, and the outline, pins and ``views/bevp.lef`` are unchanged. Take ``views/eco2/bevp_{ss,tt,ff}.lib`` with their early models, ``views/eco2/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make eco2-views`` writes into ``build/r13/flow/views-eco2``.
+
+If you already hold the 1.3 masks, 1.3.1 needs 11 new ones: M1 to M6 and V1 to V5. M1 changes only by the enclosures of the new vias on cell pins (283 shapes), and every layer below M1, V0 included, is unchanged, as are V6 to V8 and M7 to M9. ``make eco2-masks`` gives the count of changed shapes on each mask.
+
+Only ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and the ID read change at the ports. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay tied low. In scan, chain 0 now holds 537 flops with the new ``write_unmapped_q`` flop (``spare_1_sdfhx1``) in its ``aclk`` stretch, and the chains still differ by one flop at most, so your pattern set needs the new chain length.
+
+Revision 3 used 19 spare gates and one spare flop of clusters 0, 1, 2, 9 and 10 at the south edge (``runs/eco2-spares.png``). 604 spares are left for the next fix: 501 gates and 103 flops in 52 clusters, of which clusters 3 to 8 and 11 to 51 are untouched and clusters 0, 1 and 2 keep their buffer and XOR2 at least.

@@ -368,6 +368,42 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (router)
      - 19,010 placed
+   * - ``r13-c``
+     - 2f45248, dcdd12d
+     - Release 1.3 in a fresh clone with an empty build folder at 8 threads: the ``r13-b`` flow, which it repeated to global route; two ECO passes (the third stopped in detailed routing with DRT-1231 and is left out); ``signoff run signoff/bevp_r13.toml --record``: SIGNOFF PASS, 28 passed, in its build, then the release run ``release-1.3`` on the same build (`record <r13.rst>`__)
+     - +6.5
+     - 0
+     - +14.3
+     - 0
+     - 0 (router)
+     - 59,124 cells
+   * - ``r13-c-trunk50``
+     - 956f62e
+     - The placed database of ``r13-c`` with repeaters on the bank trunk and the bank aim 50 ps after the target, to global route at 4 threads: no gain on gather (`record <r13.rst>`__)
+     - +11.5 (flow)
+     -
+     -
+     - 0
+     -
+     -
+   * - ``r13-c-trunk15``
+     - 956f62e
+     - As ``r13-c-trunk50`` with the bank aim 15 ps after the target: gather +2.7 ps at global route, worse than without the repeaters (`record <r13.rst>`__)
+     - +5.9 (flow)
+     -
+     -
+     - 0
+     -
+     -
+   * - ``r13-c`` 1.3.1
+     - 956f62e, a8529af
+     - Revision 3 in metal on the 1.3 final database of ``r13-c``: 19 spare gates and one spare flop, 49 nets routed in a scratch session with every other net held, 0 DRC; spare check and scan shift pass; 11 masks changed (M1 to M6, V1 to V5) (`record <eco2.rst>`__)
+     - +6.5
+     - 0
+     - +14.3
+     - 0
+     - 0 (router)
+     - 59,124 cells, none added
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1``, ``release-1.1.1`` and ``release-1.2`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
@@ -383,7 +419,8 @@ The records below give the reasons and the figures behind each decision.
 - `Cells per unit <synth-units.rst>`_: a synthesis that keeps every module, for the specification's budgets.
 - `Hand-off views <views.rst>`_: the abstract, timing models and hand-off constraints of ``full-2-eco``, and how they compare with flat timing.
 - `Release 1.2, the 1,200 MHz grade <sg1200.rst>`_: the stages of 1.0 at 833 ps, runs ``sg-a1`` and ``sg-a2``, the ECO in passes, the sign-off, the early timing models and the release run ``release-1.2``.
-- `Release 1.3, spare cells <r13.rst>`_: the 1.2 build again, the spare plan (runs ``r13-a`` and ``r13-b``), the stage report at placement, clock tree and global route, the ECO passes, and the 1.3 views generator on the 1.2 database.
+- `Release 1.3, spare cells <r13.rst>`_: the 1.2 build again, the spare plan (runs ``r13-a`` and ``r13-b``), the stage report at placement, clock tree and global route, the ECO passes, the 1.3 views generator on the 1.2 database, the repeated bank trunk (the third attempt at the 10 ps aim) and the 1.3 build ``r13-c``.
+- `Release 1.3.1, revision 3 in metal <eco2.rst>`_: the spares used, the scratch routing and splice, the changed paths before and after, the masks changed and the checks.
 - `Faults fixed ahead of release 1.2 <faults-1.2.rst>`_: the ECO's leaf split and hold repair, and the clock report.
-- `Releases 1.0, 1.1 and 1.1.1 <releases.rst>`_: their release runs and targets against measured figures.
+- `Releases 1.0, 1.1, 1.1.1 and 1.2 <releases.rst>`_: their release runs and targets against measured figures.
 - `Closure from a clean build <closure.rst>`_: the fixes at their stages, the balanced clock tree, run ``clean-1`` with its setup miss and the M6 width rule under another draw of windows, the ECO in rounds, and run ``clean-3`` with its closed timing and the layout that the ECO's extraction broke, run ``clean-4`` with one slow net, run ``clean-5``, signed off, why routing did not repeat and how it does now, run ``clean-6``, and the release run ``release-1``.

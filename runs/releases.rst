@@ -1,5 +1,5 @@
-Releases 1.0, 1.1 and 1.1.1
-===========================
+Releases 1.0, 1.1, 1.1.1 and 1.2
+================================
 
 **Released as 1.0 at commit 1b9191e, run ``release-1``.** A fresh clone holds no tags, so if you tag this release, put ``v1.0`` on that commit. In a fresh clone with an empty build folder at that commit, ``make signoff`` built the block to GDS and the views in one run without a stop (2 hours 12 minutes at 8 threads) and its sign-off gave SIGNOFF PASS with the outline goal; every own check of ``make final-checks`` passed; ``make views`` found the views up to date; and ``signoff run signoff/bevp.toml --release`` gave SIGNOFF PASS with nothing open. The sign-off check ``rebuilt`` found the LEF, the three Liberty files and the two hand-off SDC files equal to those committed in ``views/``, which run ``clean-6`` had built from the same files. ``runs/closure.rst`` records the run, with the tool's own lines.
 
@@ -283,3 +283,106 @@ Release 1.1.1
 
 
 Listed and not fixed: the shift SDC of release 1.0 is frozen and still holds ``scan_en`` at the port, so OpenSTA alone leaves 315 of its port checks without a path at each corner (no negative slack), and ``make check-views`` compares only its ``func`` file port by port. The four mutants left at ``--seed 2`` and ``--seed 3`` are argued equivalent from the RTL and from identical logs of all twelve runs, without a proof. A chip-level shift analysis that holds the SoC's scan enable at 1 on the net into ``scan_en`` stops the clock at the block's gates again, as the integration notes explain.
+
+Release 1.2: targets and measured results
+-----------------------------------------
+
+Release 1.2 is the function of release 1.1.1 (interface revision 2) built afresh from synthesis at ``clk`` 833 ps (1,200 MHz) and ``aclk`` 1,666 ps. It was released at commit 969fb81 from run ``release-1.2``, in a fresh clone with an empty build folder, where every own check passed, and its final database is byte for byte that of development run ``sg-a2``. The figures are at the specification's corners and margins, and those through the SRAMs rest on their typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Sign-off
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS with ``--release``, 30 passed, nothing open (run ``release-1.2``, commit 969fb81)
+     - ``signoff run signoff/bevp_sg1200.toml --release``
+   * - Clock
+     - ``clk`` 833 ps, ``aclk`` 1,666 ps in ``func``, 10 ns in ``shift``
+     - timed at those periods
+     - sign-off
+   * - Setup slack at SS
+     - >= 0
+     - +0.03 ps (``u_depth1`` read data to the gather weight registers)
+     - sign-off
+   * - Hold slack at FF
+     - >= 0, 10 ps aimed
+     - +14.2 ps (+17.2 at SS, +21.1 at TT)
+     - sign-off
+   * - ``stall_enable`` group slack
+     - reported at SS and FF
+     - setup +318.3 ps (SS), +528.2 ps (FF); hold +119.7 ps (SS), +55.6 ps (FF)
+     - ``make sg1200-clock-handoff``
+   * - Insertion delay at SS
+     - ``clk`` <= 350 ps, ``aclk`` <= 420 ps
+     - ``clk`` 264.5 ps to flops, 243.8 ps to SRAM clock pins (estimate); ``aclk`` 232.6 ps
+     - ``make sg1200-clock-handoff``
+   * - Skew at port registers
+     - within 5% of the period (41.7 ps)
+     - 36.9 ps at SS
+     - sign-off ``port_skew_ns``
+   * - Clock pin slew
+     - <= 60 ps at TT
+     - 53.7 ps
+     - sign-off
+   * - Issue loop
+     - one decision every cycle, slack reported on its own
+     - +29.7 ps on the 1.0 database at 833 ps, +76.1 ps placed, +68.3 ps routed before the ECO
+     - ``make sg1200-stage-report``
+   * - Sustained rate on 64-pair far-field cells
+     - >= 0.8 pairs per lane per cycle
+     - 0.932 on the RTL; the bench also passes on the synthesized and routed netlists
+     - bench ``workload``, sign-off ``gatesim``
+   * - Issue to accumulator
+     - <= 9 cycles
+     - 5 cycles
+     - ``make sg1200-issue-latency``
+   * - SLVT share
+     - <= 35%
+     - 9.5% (5,621 of 58,886)
+     - own cells check
+   * - Placed cells
+     - at most 100,000
+     - 58,886 (53,268 after synthesis)
+     - sign-off
+   * - Outline and pins
+     - die 36,115 to 36,121 um², ``views/bevp.lef`` unchanged
+     - 36,118 um²; the 1.2 LEF equals ``views/bevp.lef`` byte for byte
+     - sign-off goal and ``rebuilt``
+   * - Signal layers
+     - M1 to M7
+     - M2 to M7 (385 mm)
+     - sign-off
+   * - Static IR drop
+     - <= 3%, SRAMs at 2.25 mW
+     - 0.91% (estimate)
+     - sign-off
+   * - Power on the workload at SS
+     - reported
+     - 44.3 mW, 29.0 mW of it the SRAMs (estimate)
+     - sign-off
+   * - AXI4-Lite input hold in the FF Liberty view
+     - >= 10 ps
+     - 22.12 ps (39.49 ps in flat timing)
+     - ``make sg1200-check-views``
+   * - Scan
+     - eight chains, every chain shifts
+     - eight chains of 536 and 537 flops shift through the final netlist
+     - ``make sg1200-scan-shift``
+   * - Control outputs after reset
+     - none unknown (four-state)
+     - none unknown, at 833 ps
+     - ``make sg1200-reset-x``
+   * - DRC and LVS
+     - clean
+     - default draw and ``--seed 13``: no marker outside the rules that stock blocks break; LVS clean
+     - sign-off
+   * - Bench coverage and mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20 mutants
+     - 100% of lines and branches; 30 of 30 and 20 of 20
+     - sign-off
+
+The block has no setup margin beyond the specification's uncertainty and OCV, and its timing models read output setup up to 13.8 ps optimistic at SS. The integration notes (section "Release 1.2 hand-off note") give the margins to leave at the top, and ``runs/sg1200.rst`` records every run of release 1.2.

@@ -1,0 +1,170 @@
+Release 1.3.1 runs: interface revision 3 in metal
+=================================================
+
+Release 1.3.1 is revision 3 of the interface (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made on the final database of release 1.3 by connecting spare cells in the metal and via layers. The stages are ``make eco2-synth`` (the revision 3 copy synthesized with the 1.3 settings, the reference of the equivalence check) and ``make eco2-metal``, which runs three scripts and then the flow's final report and GDS in flow variant ``eco2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - Step
+   * - ``eco/eco2_edit.py``
+     - Checks the 1.3 gates that revision 3 taps (``write_start``, the OR4 of address bits 11, 9, 8 and 6, the reset term of the write ready register), maps each gate of the change onto the nearest free spare that can give its function, connects the spare flop to the ``aclk`` leaf, scan enable and chain 0, and drops the wires of every net whose pins changed. It writes the database, its DEF, the changed nets (``eco2_nets.txt``), the used spares (``eco2_used.txt``) and the connection table (``eco2_spares.tsv``).
+   * - ``eco/eco2_route.tcl``
+     - A scratch session from that DEF. Every other routed net is made special and its wires are copied shape by shape into special wiring, so the router cannot move them. The changed nets are then routed globally and in detail with the flow's layers.
+   * - ``eco/eco2_splice.py``
+     - Copies the routing of the changed nets from the scratch DEF into the edited database, which the flow's final report and GDS step then take as ``6_1_fill.odb``.
+
+Run ``r13-c``
+-------------
+
+The change was built on the final database of run ``r13-c`` (commit dcdd12d onward) in its build folder at 4 threads. ``runs/eco2/`` holds the files that ``make eco2-metal`` and ``make eco2-paths`` wrote there (``eco2_spares.tsv``, ``eco2_nets.txt``, ``eco2_paths_before.tsv`` and ``eco2_paths_after.tsv``).
+
+The edit used 19 spare gates and one spare flop in five clusters along the south edge, next to ``u_regs`` (``runs/eco2-spares.png``, ``make eco2-picture``). No input of a used spare was left on its tie: an AO22 or OA21 that serves as an AND2 or OR2 takes its inputs twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Logic
+   * - 0
+     - AND2x2, AO21x1, AO22x1, NOR2x1
+     - unmapped address decode, hold term of ``write_unmapped_q``
+   * - 1
+     - SDFHx1, NAND2x1, NOR2x1, AO21x1, AO22x1, OA21x2, AND2x2, INVx2
+     - ``write_unmapped_q``, its reset term and next state, ``s_axi_bresp[1]``, part of the select tree
+   * - 2
+     - NOR2x1, AO21x1, AND2x2, OA21x2, NAND2x1, AO22x1
+     - ID bit 0 into ``s_axi_rdata[0]``, the select tree of ``s_axi_rresp[1]``
+   * - 9, 10
+     - AO21x1, AND2x2
+     - hold multiplexer of ``write_unmapped_q``, last AND of ``s_axi_rresp[1]``
+
+The edit printed::
+
+  eco2_edit: s_axi_rresp[1] taken from _99673__16
+  eco2_edit: s_axi_bresp[1] taken from _99671__14
+  eco2_edit: spare_1_sdfhx1 clocked beside u_regs.write_data_q\[3\]$_DFFE_PP_
+  eco2_edit: chain u_regs.write_data_q\[3\]$_DFFE_PP_ -> spare_1_sdfhx1 -> u_regs.write_shift_q$_DFFE_PP_ (link load u_regs.write_shift_q$_DFFE_PP_/SI)
+  eco2_edit: 20 spares used, 49 nets to route
+
+The two response bits had a tie cell each, which now drives nothing. The 49 changed nets are the 18 new nets, the five clusters' ties, the register and input nets that gained a load, the ``aclk`` leaf and scan enable net of the spare flop, the chain link, and the two response ports. The scratch session held 59,609 nets (996,728 shapes) and routed the 49 in about six minutes at 4 threads::
+
+  eco2_route: 59609 nets held as special wiring (996728 shapes), 49 nets to route
+  [INFO DRT-0199]   Number of violations = 52.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco2_splice: 49 nets spliced
+
+On the routed database before the ECO passes of the same run, where the edit made the same choices, the DEF of the spliced database was compared net by net with that of the 1.3 database: of 59,057 nets, 31 differ and all of them are changed nets, and the other 18 changed nets are new. Every other net's wiring is the same.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-paths`` times the changed points on the 1.3 and 1.3.1 final databases with their extracted parasitics, setup at SS and hold at FF. The response bits were ties in 1.3 and are untimed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - 1.3 setup / hold (ps)
+     - 1.3.1 setup / hold (ps)
+   * - ``s_axi_rresp[1]`` (port)
+     - untimed
+     - +645.3 / +106.0
+   * - ``s_axi_bresp[1]`` (port)
+     - untimed
+     - +801.0 / +64.7
+   * - ``s_axi_rdata[0]`` register, from the ``clk`` counters
+     - +340.1 / +17.4
+     - +294.3 / +34.8
+   * - ``write_unmapped_q`` (``spare_1_sdfhx1/D``)
+     - (spare)
+     - +611.6 / +16.8
+   * - Worst through any used spare gate
+     - (spares)
+     - +294.3 / +16.8
+
+The ID term costs the ``s_axi_rdata[0]`` register 45.8 ps of its 340 ps, which is about the 55 ps of a spare 20 um away that the specification's pitch derivation gives. Every path of the change keeps more than 290 ps of setup and 16 ps of hold, because revision 3 lands on the ``aclk`` registers and the AXI4-Lite ports, whose budgets are those of a 1,666 ps clock.
+
+Masks
+~~~~~
+
+``make eco2-masks`` compares the 1.3 and 1.3.1 GDS layer by layer after flattening. The first comparison, with ``base`` standing for every layer but M2 to M9 and V1 to V9, failed on M1::
+
+  compare_masks: 11 of 33 masks changed, 5,823 shapes changed, 234.6 s
+  FAIL M1 changed, expected unchanged
+
+The 283 changed M1 shapes equal the 283 changed V1 shapes: each is the M1 enclosure of a via that lands on a cell pin, and every ASAP7 cell pin is on M1, so no connection to a spare can leave M1 as it was. ``base`` now stands for every layer below M1 (the front end, the local interconnect and V0), and M1 counts among the metal masks that the change cuts again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - Shapes in 1.3
+     - Shapes in 1.3.1
+     - Changed
+   * - M1
+     - 971,525
+     - 971,542
+     - 283
+   * - V1
+     - 2,279,220
+     - 2,279,237
+     - 283
+   * - M2
+     - 818,060
+     - 818,449
+     - 1,885
+   * - V2
+     - 354,937
+     - 355,188
+     - 885
+   * - M3
+     - 616,642
+     - 617,216
+     - 1,814
+   * - V3
+     - 79,088
+     - 79,215
+     - 217
+   * - M4
+     - 134,619
+     - 134,840
+     - 373
+   * - V4
+     - 58,072
+     - 58,086
+     - 20
+   * - M5
+     - 50,644
+     - 50,677
+     - 45
+   * - V5
+     - 11,835
+     - 11,842
+     - 7
+   * - M6
+     - 13,746
+     - 13,757
+     - 11
+
+The other 22 layers are unchanged, the front end, V0, V6 to V8 and M7 to M9 among them. The fix therefore needs 11 new masks, M1 to M6 and V1 to V5.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco2-check-spares`` (spare list with the used spares)
+     - PASS, 0 failed: 604 unused spares on their ties with open outputs, 20 used spares with every input on a functional net and every output loaded, 103 unused and 1 used spare flops
+   * - ``make eco2-scan-shift``
+     - PASS every chain: chain 0 537 flops with the used spare flop, the others 536 and 537, so the chains still differ by one flop at most
+   * - Sign-off equivalence against the revision 3 synthesis (``signoff run --only equiv`` on the spliced database before the ECO passes, a trial)
+     - PASS, 6 of 6 items, in 62 s
