@@ -79,11 +79,14 @@ eco2-patch:
 # scratch session from its DEF routes the changed nets with every other net
 # held as special wiring, and the splice copies that routing back. The flow
 # then writes the final report, the extracted database and the GDS in its
-# variant eco2.
+# variant eco2. eco/eco2_reroute.txt lists the held nets that are routed
+# again with the change: sign-off found them at corner spacing to the first
+# routing of the change in run r13-c, which the scratch router does not keep
+# to special wiring.
 BEVP_ECO2_DIR = $(BEVP_R13_WORK)/results/asap7/bevp/eco2
 BEVP_ECO2_LOGS = $(BEVP_R13_WORK)/logs/asap7/bevp/eco2
 BEVP_ECO2_FINAL = $(BEVP_ECO2_DIR)/6_final.odb
-BEVP_ECO2_SCRIPTS = eco/eco2_edit.py eco/eco2_route.tcl eco/eco2_splice.py
+BEVP_ECO2_SCRIPTS = eco/eco2_edit.py eco/eco2_route.tcl eco/eco2_splice.py eco/eco2_reroute.txt
 BEVP_ECO2_USED = $(BEVP_ECO2_DIR)/eco2_used.txt
 
 .PHONY: eco2-metal eco2-scan-shift eco2-check-spares eco2-paths eco2-masks eco2-edit-bad
@@ -94,6 +97,7 @@ eco2-metal: r13-eco
 		mkdir -p $(BEVP_ECO2_DIR) $(BEVP_ECO2_LOGS); \
 		rm -f $(BEVP_ECO2_DIR)/eco2_* $(BEVP_ECO2_DIR)/6_*; \
 		env BEVP_ECO2_BASE_ODB=$(BEVP_R13_FINAL) BEVP_ECO2_SPARES=$(BEVP_R13_SPARES) BEVP_ECO2_OUT=$(BEVP_ECO2_DIR) \
+			BEVP_ECO2_REROUTE=eco/eco2_reroute.txt \
 			openroad -python -no_splash -exit eco/eco2_edit.py 2>&1 | tee $(BEVP_ECO2_LOGS)/eco2_edit.log && \
 		$(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) \
 			run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route && \

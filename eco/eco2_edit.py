@@ -37,7 +37,8 @@ NODES = [
     ("select6_valid_n", "NAND2", ["select6_n", "rvalid"], None),
     ("select47", "NOR2", ["select45_n", "select6_valid_n"], None),
     ("select03", "AND2", ["select01", "select23"], None),
-    ("read_unmapped", "AND2", ["select03", "select47"], "rresp1"),
+    ("read_unmapped", "AND2", ["select03", "select47"], None),
+    ("rresp1", "BUF", ["read_unmapped"], "rresp1"),
     # write_unmapped_q: a write above CONTROL (word 6)
     ("address43", "AND2", ["awaddr4", "awaddr3"], None),
     ("address_high4", "AO21", ["address43", "awaddr2", "awaddr_11_8_9_6"], None),
@@ -63,6 +64,7 @@ IMPLEMENTATIONS = {
     "NOR2": [("nor2x1", {"A": 0, "B": 1})],
     "NAND2": [("nand2x1", {"A": 0, "B": 1})],
     "INV": [("invx2", {"A": 0})],
+    "BUF": [("bufx2", {"A": 0})],
 }
 
 db = odb.dbDatabase.create()
@@ -136,7 +138,7 @@ def input_net(name):
     # Take the input buffer's output where the port has one
     net = port_net(name)
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
         return pin_net(loads[0].getInst(), "Y")
     return net
 
@@ -338,6 +340,8 @@ for name, function, inputs, output in NODES:
         tie.disconnect()
         for obj, keep in keeps:
             obj.setDoNotTouch(keep)
+        # Keep the tie cell on a net of its own, so that it stays in the netlist
+        tie.connect(new_net(f"{name}_tie"))
         reconnect(inst.findITerm("Y"), out)
         print(f"eco2_edit: {out.getName()} taken from {tie.getInst().getName()}")
     connections["Y"] = out.getName()
@@ -419,6 +423,18 @@ print(f"eco2_edit: chain {launch.getName()} -> {flop.getName()} -> {capture.getI
 record.append(("scan", "chain", flop.getName(), flop.getMaster().getName(),
                {"SI": pin_net(launch, "QN").getName(), "CLK": pin_net(nearest, "CLK").getName(),
                 "SE": pin_net(nearest, "SE").getName(), "next": capture.getInst().getName()}))
+
+# Route again the held nets that the first routing of run r13-c left too close
+# The scratch router keeps corner spacing to regular wires only, and sign-off
+# found these held nets at corner spacing to changed wires (M2 and M3).
+reroute = os.environ.get("BEVP_ECO2_REROUTE")
+if reroute:
+    for name in open(reroute).read().split():
+        net = block.findNet(name)
+        if net is None:
+            fail(f"no net {name} to route again")
+        mark(net)
+        print(f"eco2_edit: {name} routed again beside the change")
 
 # Drop the wires of every changed net
 for net in changed.values():
