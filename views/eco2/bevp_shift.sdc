@@ -17,18 +17,18 @@ if {![info exists bevp_corner]} {
 # adds a generated clock's latency up to its own pin to every delay on it.
 # The flops are:
 # SS: u_list.prefetch_word[0][14]$_DFFE_PP_/CLK and u_regs.s_axi_rdata[26]$_DFFE_PP_/CLK
-# TT: u_accumulate.closed_sum[294]$_DFF_P_/CLK and u_regs.s_axi_rdata[25]$_DFFE_PP_/CLK
+# TT: u_accumulate.closed_sum[86]$_DFF_P_/CLK and u_regs.s_axi_rdata[25]$_DFFE_PP_/CLK
 # FF: u_accumulate.closed_sum[252]$_DFF_P_/CLK and u_regs.shift[2]$_SDFFE_PP0P_/CLK
 #        mean    late   early
 set clk_arrivals {
-    SS { 207.10  221.43  192.74}
-    TT { 161.85  174.21  149.49}
-    FF { 138.29  148.72  127.87}
+    SS { 207.09  221.43  192.74}
+    TT { 161.85  174.17  149.53}
+    FF { 138.29  148.71  127.87}
 }
 set aclk_arrivals {
-    SS { 213.95   55.05   47.32}
-    TT { 164.70   43.25   37.30}
-    FF { 138.43   36.90   31.95}
+    SS { 213.93   55.05   47.32}
+    TT { 164.69   43.24   37.30}
+    FF { 138.42   36.90   31.94}
 }
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early
