@@ -162,13 +162,13 @@ The plan was reviewed before design work against the requirements and the plan a
      - Medium
      - Route only the changed nets, with every other net held as special wiring in a scratch session from the DEF and the new wiring spliced back. The configuration bounds the nets rerouted by the changed nets.
      - ECO sign-off of 1.3.1: the ``[frozen]`` goal on nets rerouted, and setup and hold against 1.3
-     - Done in run ``r13-c``: the scratch session held 59,609 nets as special wiring and routed the 49 changed nets, and on a trial of the same edit every other net's wiring came back identical. Sign-off's ``goals`` bound nets rerouted at 49 (``runs/eco2.rst``)
+     - Done in run ``r13-c``: the scratch session held 59,609 nets as special wiring and routed the changed nets, and on a trial of the same edit every other net's wiring came back identical. Sign-off's ``goals`` bound nets rerouted at 56, five held nets that the first routing left at corner spacing included (``runs/eco2.rst``)
    * - R26
      - The plan's 20 ps wire budget for a spare 20 um away: a ``NAND2x1`` in LVT at SS takes about 17 ps at its own pin load and about 34 ps into 20 um of wire, and the wire adds about 21 ps to its x1 driver, about 55 ps in all, against datapath stages at +5 to +9 ps.
      - Medium
      - The specification (section "Spare cells", Pitch) states the budget as gate plus wire, about 55 ps at 20 um. Spares serve the control logic, ``aclk``, the skid buffer and the stall group, and a datapath fix needs new base layers. Clusters hold x1 and x2 strengths.
      - The specification's derivation, and the timing of the changed paths in the ECO record
-     - Done: the ID term costs the ``s_axi_rdata[0]`` register 45.8 ps through a spare about 20 um away, and every changed path keeps more than 290 ps of setup (``runs/eco2.rst``)
+     - Done: the ID term costs the ``s_axi_rdata[0]`` register 41.8 ps through a spare about 20 um away, and every changed path keeps more than 290 ps of setup (``runs/eco2.rst``)
    * - R27
      - Sized by 1% of the core, the spares would have been about 2,700 cells in a block that closed at +0.03 ps. 1% of the cells is about 75 um², 0.2% of the core.
      - Low

@@ -549,6 +549,6 @@ Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-L
 
 If you already hold the 1.3 masks, 1.3.1 needs 11 new ones: M1 to M6 and V1 to V5. M1 changes only by the enclosures of the new vias on cell pins (283 shapes), and every layer below M1, V0 included, is unchanged, as are V6 to V8 and M7 to M9. ``make eco2-masks`` gives the count of changed shapes on each mask.
 
-Only ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and the ID read change at the ports. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay tied low. In scan, chain 0 now holds 537 flops with the new ``write_unmapped_q`` flop (``spare_1_sdfhx1``) in its ``aclk`` stretch, and the chains still differ by one flop at most, so your pattern set needs the new chain length.
+Only ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and the ID read change at the ports. ``s_axi_rresp[1]`` is driven by a spare ``BUFx2`` and ``s_axi_bresp[1]`` by a spare ``INVx2``, where 1.3 had a tie cell. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay tied low. In scan, chain 0 now holds 537 flops with the new ``write_unmapped_q`` flop (``spare_1_sdfhx1``) in its ``aclk`` stretch, and the chains still differ by one flop at most, so your pattern set needs the new chain length.
 
-Revision 3 used 19 spare gates and one spare flop of clusters 0, 1, 2, 9 and 10 at the south edge (``runs/eco2-spares.png``). 604 spares are left for the next fix: 501 gates and 103 flops in 52 clusters, of which clusters 3 to 8 and 11 to 51 are untouched and clusters 0, 1 and 2 keep their buffer and XOR2 at least.
+Revision 3 used 20 spare gates and one spare flop of clusters 0, 1, 2 and 9 at the south edge (``runs/eco2-spares.png``). 603 spares are left for the next fix: 500 gates and 103 flops in 52 clusters, of which clusters 3 to 8 and 10 to 51 are untouched and clusters 0, 1, 2 and 9 keep their XOR2 at least.

@@ -360,7 +360,7 @@ Revision 3 is built as a metal-only change on the final database of release 1.3,
 Revision 3 in metal
 ~~~~~~~~~~~~~~~~~~~
 
-The change uses 19 spare gates and one spare flop of five clusters at the south edge, next to ``u_regs``, and disconnects them from their ties. No input of a used spare stays on its tie, so an AO22 or OA21 that serves as a two-input gate takes its inputs twice. No cell is added, removed, moved or resized, fill included. The gates are:
+The change uses 20 spare gates and one spare flop of four clusters at the south edge, next to ``u_regs``, and disconnects them from their ties. No input of a used spare stays on its tie, so an AO22 or OA21 that serves as a two-input gate takes its inputs twice. No cell is added, removed, moved or resized, fill included. The gates are:
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ The change uses 19 spare gates and one spare flop of five clusters at the south 
    * - ID bit 0
      - The D input of ``s_axi_rdata[0]`` is ORed with ``s_axi_arready`` and ``read_select_q[0]`` (a NOR2 of the two registers' inverted outputs and an AO21 used as OR2). When ``s_axi_arready`` is low the register holds, and the extra term is 0.
    * - ``s_axi_rresp[1]``
-     - An AND tree of ``s_axi_rvalid`` and the seven inverted select outputs (AND2, OA21 and AO22 used as AND2, two NAND2, a NOR2 and a final AND2), which drives the port in place of its tie cell.
+     - An AND tree of ``s_axi_rvalid`` and the seven inverted select outputs (AND2, OA21 and AO22 used as AND2, two NAND2, a NOR2 and a final AND2) and a spare ``BUFx2``, which drives the port in place of its tie cell. The freed tie cell keeps a net of its own, so that it stays in the netlist.
    * - ``s_axi_bresp[1]``
      - ``write_unmapped_q`` on a spare ``SDFHx1``. Its D input is ``clear_n & (write_start ? unmapped : q)``, where ``unmapped`` is ``s_axi_awaddr[11:5] != 0`` or ``s_axi_awaddr[4:2] == 7`` (the existing OR4 of bits 11, 9, 8 and 6 and five spare gates), and ``clear_n`` repeats the reset term of the write ready register. Its QN output feeds the hold term and, through an inverter, the port. The masks that the change cuts again are M1 to M6 and V1 to V5, where M1 changes only by the enclosures of the new vias on cell pins.
 

@@ -19,7 +19,7 @@ Release 1.3.1 is revision 3 of the interface (ID 0x4256_0n03, SLVERR on unmapped
 Run ``r13-c``
 -------------
 
-The change was built on the final database of run ``r13-c`` (commit dcdd12d onward) in its build folder at 4 threads. ``runs/eco2/`` holds the files that ``make eco2-metal`` and ``make eco2-paths`` wrote there (``eco2_spares.tsv``, ``eco2_nets.txt``, ``eco2_paths_before.tsv`` and ``eco2_paths_after.tsv``).
+The change was built on the final database of run ``r13-c`` in its build folder at 4 threads, first at commit 87fa9ab and then, after its first sign-off run, at commit 1eb0c9c (below). The figures of this section are those of the first build unless they say otherwise. ``runs/eco2/`` holds the files that ``make eco2-metal`` and ``make eco2-paths`` wrote there (``eco2_spares.tsv``, ``eco2_nets.txt``, ``eco2_paths_before.tsv`` and ``eco2_paths_after.tsv``).
 
 The edit used 19 spare gates and one spare flop in five clusters along the south edge, next to ``u_regs`` (``runs/eco2-spares.png``, ``make eco2-picture``). No input of a used spare was left on its tie: an AO22 or OA21 that serves as an AND2 or OR2 takes its inputs twice.
 
@@ -64,7 +64,7 @@ On the routed database before the ECO passes of the same run, where the edit mad
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco2-paths`` times the changed points on the 1.3 and 1.3.1 final databases with their extracted parasitics, setup at SS and hold at FF. The response bits were ties in 1.3 and are untimed there.
+``make eco2-paths`` times the changed points on the 1.3 and 1.3.1 final databases with their extracted parasitics, setup at SS and hold at FF. The response bits were ties in 1.3 and are untimed there. The 1.3.1 figures are those of the second build (``runs/eco2/eco2_paths_after.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -74,21 +74,21 @@ Timing of the changed paths
      - 1.3.1 setup / hold (ps)
    * - ``s_axi_rresp[1]`` (port)
      - untimed
-     - +645.3 / +106.0
+     - +622.3 / +95.2
    * - ``s_axi_bresp[1]`` (port)
      - untimed
-     - +801.0 / +64.7
+     - +802.3 / +64.1
    * - ``s_axi_rdata[0]`` register, from the ``clk`` counters
      - +340.1 / +17.4
-     - +294.3 / +34.8
+     - +298.3 / +33.3
    * - ``write_unmapped_q`` (``spare_1_sdfhx1/D``)
      - (spare)
-     - +611.6 / +16.8
+     - +589.0 / +26.8
    * - Worst through any used spare gate
      - (spares)
-     - +294.3 / +16.8
+     - +298.3 / +26.8
 
-The ID term costs the ``s_axi_rdata[0]`` register 45.8 ps of its 340 ps, which is about the 55 ps of a spare 20 um away that the specification's pitch derivation gives. Every path of the change keeps more than 290 ps of setup and 16 ps of hold, because revision 3 lands on the ``aclk`` registers and the AXI4-Lite ports, whose budgets are those of a 1,666 ps clock.
+The ID term costs the ``s_axi_rdata[0]`` register 41.8 ps of its 340 ps, which is about the 55 ps of a spare 20 um away that the specification's pitch derivation gives. Every path of the change keeps more than 290 ps of setup and 26 ps of hold, because revision 3 lands on the ``aclk`` registers and the AXI4-Lite ports, whose budgets are those of a 1,666 ps clock.
 
 Masks
 ~~~~~
@@ -168,3 +168,39 @@ Checks
      - PASS every chain: chain 0 537 flops with the used spare flop, the others 536 and 537, so the chains still differ by one flop at most
    * - Sign-off equivalence against the revision 3 synthesis (``signoff run --only equiv`` on the spliced database before the ECO passes, a trial)
      - PASS, 6 of 6 items, in 62 s
+
+First sign-off run and the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bevp_eco2.toml --record -j 4`` on the first build ended::
+
+  PASS  frozen       5 of 5 items passed, 460 s
+  FAIL  electrical   12 of 13 items passed, 588 s
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: s_axi_awaddr[3], s_axi_rresp[1]
+  PASS  slack        36 of 36 items passed, 590 s
+  PASS  equiv        6 of 6 items passed, 766 s
+  FAIL  routing      4 of 6 items passed, 1685 s
+          fail rules/Corner_Spacing/M2: 1 in build/signoff/bevp_eco2/routing/violations.txt: _05794_ and _29146_ at 103.242 3.069 um
+          fail rules/Corner_Spacing/M3: 4 in build/signoff/bevp_eco2/routing/violations.txt: _01321_ and _01502_ at 126.423 6.383 um, _01503_ and net18088 at 115.731 5.232 um, _04102_ and eco2_select47 at 100.287 33.343 um and 1 more
+  PASS  drc          3 of 3 items passed, 3440 s
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail cells_removed: 2 (at most 0)
+  SIGNOFF FAIL bevp_eco2 (not signed off): 27 passed; failed: routing, electrical, goals
+
+Setup was +6.481 ps at SS and hold +14.274 ps at FF, and the base layers, pins and outline held. The three failures had three causes, each fixed in commit 1eb0c9c:
+
+- ``s_axi_awaddr[3]`` reaches the logic through a hold buffer (``HB4xp67``), not a ``BUF``, so the edit took the port's own net. It now takes the net behind a hold buffer too. ``s_axi_rresp[1]`` was driven by a spare AND2 in place of its tie. A spare ``BUFx2`` of cluster 2 now drives the port.
+- The two response tie cells were left with no connection, and a cell with no connection leaves the netlist, so sign-off counted them as removed. Each now drives a net of its own (``eco2_rresp1_tie``, ``eco2_bresp1_tie``), and both cells stay in place.
+- The scratch router keeps corner spacing to regular wires but not to the special wiring that holds the other nets, so five corners came closer than the M2 and M3 rules allow, while the router reported 0 violations. The five held nets of those corners (``eco/eco2_reroute.txt``) are now routed again with the change, as regular nets.
+
+The second build used 20 spare gates and the spare flop (21 spares) in clusters 0, 1, 2 and 9 (4, 8, 7 and 2 spares), and changed 56 nets: the 49 of the first build, the new net of the buffer's input and the two tie nets, and the five nets routed again. The scratch session routed 54 of them (the tie nets have one pin each)::
+
+  eco2_route: 59605 nets held as special wiring (996586 shapes), 56 nets to route
+  [INFO DRT-0199]   Number of violations = 33.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco2_splice: 54 nets spliced
+
+Its views were written again and committed (commit 6bb7766).
+
+What was not done: the second build's sign-off ran without ``--release`` (``signoff run signoff/bevp_eco2.toml --record`` writes the figures that a release run compares, and a release run must follow in a run of its own), and the ``--seed`` DRC draw on the 1.3.1 GDS was not run.

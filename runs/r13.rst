@@ -396,3 +396,21 @@ The final database of release 1.3 is therefore that of the second pass (``make r
      - +62.0
 
 At placement the figures are before the repair after the tree, and from the tree on they are after it. Setup at SS is +6.5 ps on the final database, and the partial sums stage is the one under the 10 ps aim.
+
+Release run ``release-1.3``
+---------------------------
+
+Release 1.3 is the final database of run ``r13-c``. In that fresh clone, with its build folder that started empty, ``signoff run signoff/bevp_r13.toml --record`` (commit 0c131e3) ended ``SIGNOFF PASS bevp_r13: 28 passed`` and wrote ``runs/signoff.csv``. ``make r13-final-checks`` then failed only the views check, because the shift constraints held SE at 1 on the unused spare flops, whose SE is on their tie::
+
+  FAIL hand-off SDC shift at SS: Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin spare_0_sdfhx1/SE.
+
+Commit 700b002 leaves the unused spares out of that case (``r13/views_spares.tcl``). With the views written again and committed, at commit 87fa9ab, ``signoff run signoff/bevp_r13.toml --release`` ended::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      9 of 9 items passed, 4 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS bevp_r13: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``make r13-final-checks`` passed every check: the floorplan and scan check, the spare check, the clock hand-off at SS, TT and FF, the scan shift through all eight chains, the four-state reset, the issue latency and the views check, where every output's model is within -0.10 ps of flat timing (the safe side) at SS, TT and FF and AXI4-Lite input hold reads 22.95 ps in the FF Liberty view. Sign-off's figures: setup +6.487 ps at SS, hold +14.274 ps at FF (+21.7 at SS), port skew 26.8 ps, clock slew 55.0 ps, IR drop 1.30%, power 44.2 mW on the workload (29.0 mW of it the SRAMs), 0 DRC markers outside the stock rules, 59,124 placed cells.
+
+The inputs of releases 1.0, 1.1.1 and 1.2 are unchanged since their release: ``git diff 969fb81 -- flow sg1200 constraints rtl tests/bench tests/models tests/cases model design.json eco/bevp-1.1.patch`` is empty at commit 87fa9ab, so those releases were not rebuilt in this run.

@@ -16,43 +16,41 @@ A fresh clone holds no tags. If you tag a release, put its tag on the commit nam
 | 1.1 (`v1.1`) | 6d8c16c | `release-1.1` | 938 ps | interface revision 2 (CONTROL.RELU) as an ECO on 1.0: the 1.0 LEF, `views/eco1/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make eco1-views` writes |
 | 1.1.1 (`v1.1.1`) | b40a813 | `release-1.1.1` | 938 ps | 1.1 with `views/eco1/bevp_shift.sdc` corrected; everything else byte for byte that of 1.1 |
 | 1.2 (`v1.2`) | 969fb81 | `release-1.2` | 833 ps (1,200 MHz) | interface revision 2 built afresh at the faster clock: the 1.0 LEF unchanged, `views/sg1200/*.lib` (a timing model and an early model a corner) and `*.sdc`, and the GDS, netlist and SPEF that `make sg1200-views` writes |
+| 1.3 (`v1.3`) | 87fa9ab | `release-1.3` | 833 ps | 1.2 with 52 spare clusters: the 1.0 LEF, `views/r13/*.lib` (models of the `clk` pin) and `*.sdc`, and the GDS, netlist and SPEF that `make r13-views` writes |
+| 1.3.1 (`v1.3.1`) | ECO2_COMMIT | `release-1.3.1` | 833 ps | interface revision 3 in 11 metal and via masks of 1.3: the 1.0 LEF, `views/eco2/*.lib` and `*.sdc`, and the GDS, netlist and SPEF that `make eco2-views` writes |
 
-The records of releases 1.0, 1.1 and 1.1.1, with their targets against measured figures, are in `runs/releases.rst`.
+The records of releases 1.0 to 1.2, with their targets against measured figures, are in `runs/releases.rst`.
 
-## Release 1.2 against its targets
+## Release 1.3 and change 1.3.1 against their targets
 
-Release 1.2 is the function of release 1.1.1 (interface revision 2) built afresh from synthesis at `clk` 833 ps (1,200 MHz) and `aclk` 1,666 ps. It was released at commit 969fb81 from run `release-1.2`, in a fresh clone with an empty build folder, where every own check passed, and its final database is byte for byte that of development run `sg-a2`. The figures are at the specification's corners and margins, and those through the SRAMs rest on their typical-only views, so they are estimates.
+Release 1.3 is release 1.2 (interface revision 2, `clk` 833 ps, `aclk` 1,666 ps) built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) designed into its placement. Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made on the 1.3 final database with 19 spare gates and one spare flop, in the metal and via masks alone. Both were built in run `r13-c`, a fresh clone with an empty build folder at 8 threads. The figures are at the specification's corners and margins, and those through the SRAMs rest on their typical-only views, so they are estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, nothing open (run `release-1.2`, commit 969fb81) | `signoff run signoff/bevp_sg1200.toml --release` |
-| Clock | `clk` 833 ps, `aclk` 1,666 ps in `func`, 10 ns in `shift` | timed at those periods | sign-off |
-| Setup slack at SS | >= 0 | +0.03 ps (`u_depth1` read data to the gather weight registers) | sign-off |
-| Hold slack at FF | >= 0, 10 ps aimed | +14.2 ps (+17.2 at SS, +21.1 at TT) | sign-off |
-| `stall_enable` group slack | reported at SS and FF | setup +318.3 ps (SS), +528.2 ps (FF); hold +119.7 ps (SS), +55.6 ps (FF) | `make sg1200-clock-handoff` |
-| Insertion delay at SS | `clk` <= 350 ps, `aclk` <= 420 ps | `clk` 264.5 ps to flops, 243.8 ps to SRAM clock pins (estimate); `aclk` 232.6 ps | `make sg1200-clock-handoff` |
-| Skew at port registers | within 5% of the period (41.7 ps) | 36.9 ps at SS | sign-off `port_skew_ns` |
-| Clock pin slew | <= 60 ps at TT | 53.7 ps | sign-off |
-| Issue loop | one decision every cycle, slack reported on its own | +29.7 ps on the 1.0 database at 833 ps, +76.1 ps placed, +68.3 ps routed before the ECO | `make sg1200-stage-report` |
-| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 on the RTL; the bench also passes on the synthesized and routed netlists | bench `workload`, sign-off `gatesim` |
-| Issue to accumulator | <= 9 cycles | 5 cycles | `make sg1200-issue-latency` |
-| SLVT share | <= 35% | 9.5% (5,621 of 58,886) | own cells check |
-| Placed cells | at most 100,000 | 58,886 (53,268 after synthesis) | sign-off |
-| Outline and pins | die 36,115 to 36,121 um², `views/bevp.lef` unchanged | 36,118 um²; the 1.2 LEF equals `views/bevp.lef` byte for byte | sign-off goal and `rebuilt` |
-| Signal layers | M1 to M7 | M2 to M7 (385 mm) | sign-off |
-| Static IR drop | <= 3%, SRAMs at 2.25 mW | 0.91% (estimate) | sign-off |
-| Power on the workload at SS | reported | 44.3 mW, 29.0 mW of it the SRAMs (estimate) | sign-off |
-| AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 22.12 ps (39.49 ps in flat timing) | `make sg1200-check-views` |
-| Scan | eight chains, every chain shifts | eight chains of 536 and 537 flops shift through the final netlist | `make sg1200-scan-shift` |
-| Control outputs after reset | none unknown (four-state) | none unknown, at 833 ps | `make sg1200-reset-x` |
-| DRC and LVS | clean | default draw and `--seed 13`: no marker outside the rules that stock blocks break; LVS clean | sign-off |
-| Bench coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines and branches; 30 of 30 and 20 of 20 | sign-off |
+| Target | Specification | 1.3 (run `release-1.3`) | 1.3.1 (run `release-1.3.1`) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, nothing open (commit 87fa9ab) | ECO2_VERDICT | `signoff run signoff/bevp_r13.toml` or `bevp_eco2.toml --release` |
+| Setup slack at SS | >= 0, 10 ps aimed | +6.5 ps (partial sums); the aim is missed after three attempts | ECO2_SETUP | sign-off |
+| Hold slack at FF | >= 0, 10 ps aimed | +14.3 ps | ECO2_HOLD | sign-off |
+| Metal-only change | no cell added, removed, moved or resized; base layers kept | | ECO2_FROZEN | sign-off `frozen`, `goals` |
+| Nets rerouted | only the changed nets | | ECO2_NETS | sign-off goal |
+| Masks changed | metal and via only | | M1 to M6 and V1 to V5 (11 masks, 5,823 shapes); every layer below M1 unchanged | `make eco2-masks` |
+| Insertion delay at SS | `clk` <= 350 ps, `aclk` <= 420 ps | `clk` 256.8 ps, `aclk` 231.7 ps | as 1.3 | `make r13-clock-handoff` |
+| Skew at port registers | within 5% of the period (41.7 ps) | 26.8 ps | ECO2_SKEW | sign-off `port_skew_ns` |
+| Clock pin slew | <= 60 ps at TT | 55.0 ps | ECO2_SLEW | sign-off |
+| Timing model optimism on outputs | <= 2 ps against flat timing | at most -0.09 ps (safe side) at SS, TT and FF | at most -0.10 ps (safe side) at SS, TT and FF; `s_axi_bresp[1]` and `s_axi_rresp[1]` now timed | `make r13-check-views`, `make eco2-check-views` |
+| AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 22.95 ps (39.96 ps flat) | 22.75 ps (39.77 ps flat) | the views checks |
+| Changed paths of revision 3 | closed by spare choice and routing | | >= +298 ps setup, >= +26.8 ps hold | `make eco2-paths` |
+| Scan | chains within one flop, every chain shifts | 536 x 6 and 537 x 2 | chain 0 537 with the used spare flop, 536 x 5, 537 x 2 | `make r13-scan-shift`, `make eco2-scan-shift` |
+| Spares | about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core; registers within 26 um | 624 cells, 84.2 um², 0.24%; 24.4 um | 20 used, 604 left | `make r13-check-spares`, `make eco2-check-spares` |
+| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | ECO2_RATE | bench `workload` |
+| Issue to accumulator | <= 9 cycles | 5 cycles | as 1.3 | `make r13-issue-latency` |
+| SLVT share | <= 35% | 10.0% (5,929 of 59,124) | as 1.3 | own cells check |
+| Outline and pins | die 36,115 to 36,121 um², `views/bevp.lef` unchanged | 36,118 um², LEF byte for byte | LEF byte for byte | sign-off goal and `rebuilt` |
+| Static IR drop | <= 3% | 1.30% (estimate) | ECO2_IR | sign-off |
+| Power on the workload at SS | reported | 44.2 mW, 29.0 mW of it the SRAMs (estimate) | ECO2_POWER | sign-off |
+| DRC and LVS | clean | default draw clean, LVS clean | ECO2_DRC | sign-off |
+| Bench coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%; 30 of 30 and 20 of 20 | ECO2_COVER | sign-off |
 
-The block has no setup margin beyond the specification's uncertainty and OCV, and its timing models read output setup up to 13.8 ps optimistic at SS. The integration notes (section "Release 1.2 hand-off note") give the margins to leave at the top, and `runs/sg1200.rst` records every run of release 1.2.
-
-## Release 1.3 and change 1.3.1 (in progress)
-
-Release 1.3 is release 1.2 built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) placed after global placement, so that a later fix can be made in the metal and via masks alone. Its flow is `r13/` and its sign-off configuration `signoff/bevp_r13.toml`. Change 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses), to be made as a metal-only ECO on the 1.3 final database, and `eco/bevp-1.3.1.patch` holds its RTL, model and bench. Neither is released or signed off. Development run `r13-b` (commit 47adbeb) passed the spare, floorplan and scan checks on its placed database and reached +5.9 ps of setup after the second of its three ECO passes, against the 10 ps aim, and its third pass stopped in setup repair (RSZ-0074). On the second pass's database, sign-off's slack, clocks and electrical checks alone pass with setup +5.9 ps at SS and hold +14.7 ps at FF. The 1.3 timing models, the 1.3.1 ECO and both sign-offs are still to come. `runs/r13.rst` records the runs.
+The 10 ps setup aim at SS is missed: three attempts (a 12 ps margin on every repair, an earlier bank clock aim, a repeated bank clock trunk) left +6.5 ps, limited by the partial sums stage, which sees no SRAM clock pin (`runs/r13.rst`). `runs/eco2.rst` records the metal change, and the integration notes (sections "Release 1.3 hand-off note" and "Release 1.3.1 hand-off note") say what a chip team takes. The targets of releases 1.0 to 1.2 are in `runs/releases.rst`.
 
 ## Continuous integration
 
