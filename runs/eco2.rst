@@ -98,7 +98,9 @@ Masks
   compare_masks: 11 of 33 masks changed, 5,823 shapes changed, 234.6 s
   FAIL M1 changed, expected unchanged
 
-The 283 changed M1 shapes equal the 283 changed V1 shapes: each is the M1 enclosure of a via that lands on a cell pin, and every ASAP7 cell pin is on M1, so no connection to a spare can leave M1 as it was. ``base`` now stands for every layer below M1 (the front end, the local interconnect and V0), and M1 counts among the metal masks that the change cuts again.
+In that first build the 283 changed M1 shapes equal the 283 changed V1 shapes: each is the M1 enclosure of a via that lands on a cell pin, and every ASAP7 cell pin is on M1, so no connection to a spare can leave M1 as it was. ``base`` now stands for every layer below M1 (the front end, the local interconnect and V0), and M1 counts among the metal masks that the change cuts again.
+
+The second build, compared with ``base`` so defined, passed (``compare_masks: 11 of 33 masks changed, 5,902 shapes changed``, ``PASS unchanged as expected``):
 
 .. list-table::
    :header-rows: 1
@@ -109,48 +111,48 @@ The 283 changed M1 shapes equal the 283 changed V1 shapes: each is the M1 enclos
      - Changed
    * - M1
      - 971,525
-     - 971,542
-     - 283
+     - 971,543
+     - 272
    * - V1
      - 2,279,220
-     - 2,279,237
-     - 283
+     - 2,279,238
+     - 272
    * - M2
      - 818,060
-     - 818,449
-     - 1,885
+     - 818,370
+     - 1,848
    * - V2
      - 354,937
-     - 355,188
-     - 885
+     - 355,137
+     - 884
    * - M3
      - 616,642
-     - 617,216
-     - 1,814
+     - 617,131
+     - 1,877
    * - V3
      - 79,088
-     - 79,215
-     - 217
+     - 79,212
+     - 244
    * - M4
      - 134,619
      - 134,840
-     - 373
+     - 415
    * - V4
      - 58,072
-     - 58,086
+     - 58,088
      - 20
    * - M5
      - 50,644
-     - 50,677
-     - 45
+     - 50,683
+     - 47
    * - V5
      - 11,835
-     - 11,842
-     - 7
+     - 11,844
+     - 9
    * - M6
      - 13,746
-     - 13,757
-     - 11
+     - 13,760
+     - 14
 
 The other 22 layers are unchanged, the front end, V0, V6 to V8 and M7 to M9 among them. The fix therefore needs 11 new masks, M1 to M6 and V1 to V5.
 
@@ -163,9 +165,9 @@ Checks
    * - Check
      - Result
    * - ``make eco2-check-spares`` (spare list with the used spares)
-     - PASS, 0 failed: 604 unused spares on their ties with open outputs, 20 used spares with every input on a functional net and every output loaded, 103 unused and 1 used spare flops
+     - PASS, 0 failed on the second build: 603 unused spares on their ties with open outputs, 21 used spares with every input on a functional net and every output loaded, 103 unused and 1 used spare flops
    * - ``make eco2-scan-shift``
-     - PASS every chain: chain 0 537 flops with the used spare flop, the others 536 and 537, so the chains still differ by one flop at most
+     - PASS every chain on the second build: chain 0 537 flops with the used spare flop, 536 x 5 and 537 x 2 for the others, so the chains still differ by one flop at most
    * - Sign-off equivalence against the revision 3 synthesis (``signoff run --only equiv`` on the spliced database before the ECO passes, a trial)
      - PASS, 6 of 6 items, in 62 s
 

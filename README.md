@@ -32,7 +32,7 @@ Release 1.3 is release 1.2 (interface revision 2, `clk` 833 ps, `aclk` 1,666 ps)
 | Hold slack at FF | >= 0, 10 ps aimed | +14.3 ps | ECO2_HOLD | sign-off |
 | Metal-only change | no cell added, removed, moved or resized; base layers kept | | ECO2_FROZEN | sign-off `frozen`, `goals` |
 | Nets rerouted | only the changed nets | | ECO2_NETS | sign-off goal |
-| Masks changed | metal and via only | | M1 to M6 and V1 to V5 (11 masks, 5,823 shapes); every layer below M1 unchanged | `make eco2-masks` |
+| Masks changed | metal and via only | | M1 to M6 and V1 to V5 (11 masks, 5,902 shapes); every layer below M1 unchanged | `make eco2-masks` |
 | Insertion delay at SS | `clk` <= 350 ps, `aclk` <= 420 ps | `clk` 256.8 ps, `aclk` 231.7 ps | as 1.3 | `make r13-clock-handoff` |
 | Skew at port registers | within 5% of the period (41.7 ps) | 26.8 ps | ECO2_SKEW | sign-off `port_skew_ns` |
 | Clock pin slew | <= 60 ps at TT | 55.0 ps | ECO2_SLEW | sign-off |
@@ -40,7 +40,7 @@ Release 1.3 is release 1.2 (interface revision 2, `clk` 833 ps, `aclk` 1,666 ps)
 | AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 22.95 ps (39.96 ps flat) | 22.75 ps (39.77 ps flat) | the views checks |
 | Changed paths of revision 3 | closed by spare choice and routing | | >= +298 ps setup, >= +26.8 ps hold | `make eco2-paths` |
 | Scan | chains within one flop, every chain shifts | 536 x 6 and 537 x 2 | chain 0 537 with the used spare flop, 536 x 5, 537 x 2 | `make r13-scan-shift`, `make eco2-scan-shift` |
-| Spares | about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core; registers within 26 um | 624 cells, 84.2 um², 0.24%; 24.4 um | 20 used, 604 left | `make r13-check-spares`, `make eco2-check-spares` |
+| Spares | about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core; registers within 26 um | 624 cells, 84.2 um², 0.24%; 24.4 um | 21 used, 603 left | `make r13-check-spares`, `make eco2-check-spares` |
 | Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | ECO2_RATE | bench `workload` |
 | Issue to accumulator | <= 9 cycles | 5 cycles | as 1.3 | `make r13-issue-latency` |
 | SLVT share | <= 35% | 10.0% (5,929 of 59,124) | as 1.3 | own cells check |
@@ -60,7 +60,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests (also on the copies of changes 1.1 and 1.3.1), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of change 1.3.1 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.3 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.3 the spare check with its `-bad` twins. The 1.3 flow is that of 1.2 with the spares, so it stands in for the 1.2 flow, which CI no longer runs. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI took 31 min 43 s at commit 47adbeb with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`), run at low priority beside an 8-thread build, and 10 min 2 s at the default 8 threads on an idle machine at commit b38a260 (before the 1.3 and 1.3.1 checks).
+It runs the model's tests (also on the copies of changes 1.1 and 1.3.1), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of change 1.3.1 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.3 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.3 the spare check with its `-bad` twins. The 1.3 flow is that of 1.2 with the spares, so it stands in for the 1.2 flow, which CI no longer runs. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI passed in 31 min 47 s at commit bde2086 at the default 8 threads, run at low priority beside two sign-off runs, and in 31 min 43 s at commit 47adbeb with 4 threads. The mutant proofs (`make mutant-proofs`, about 19 minutes, and `make mutant-proofs-bad`, about 7) are not part of CI.
 
 The [command guide](doc/guide.rst) describes the make targets of every flow and the layout of the repository.
 
