@@ -205,4 +205,21 @@ The second build used 20 spare gates and the spare flop (21 spares) in clusters 
 
 Its views were written again and committed (commit 6bb7766).
 
-What was not done: the second build's sign-off ran without ``--release`` (``signoff run signoff/bevp_eco2.toml --record`` writes the figures that a release run compares, and a release run must follow in a run of its own), and the ``--seed`` DRC draw on the 1.3.1 GDS was not run.
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bevp_eco2.toml --record -j 8`` on the second build ended::
+
+  PASS  electrical   13 of 13 items passed, 195 s
+  PASS  slack        36 of 36 items passed, 197 s
+  PASS  frozen       5 of 5 items passed, 284 s
+  FAIL  routing      4 of 5 items passed, 1174 s
+          fail rules/Corner_Spacing/M3: 4 in build/signoff/bevp_eco2/routing/violations.txt: _01277_ and _01502_ at 116.631 4.939 um, _01504_ and net16546 at 113.823 6.271 um, net13108 and net13743 at 89.307 38.239 um and 1 more
+  FAIL  drc          3 of 4 items passed, 1534 s
+          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (89.95, 39.62) in bevp; stock blocks have none
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF FAIL bevp_eco2 (not signed off): 28 passed; failed: routing, drc
+
+The port buffers and the removed cells are fixed: 0 cells added, removed, moved or resized, 53 nets rerouted against the bound of 56, setup +6.481 ps at SS and hold +14.274 ps at FF. The corner spacings are not. Routing the five held nets again cleared their five corners, but the new routes made four other corners on M3 with held nets (two of them, ``net13743`` against ``net13108`` and ``net13859``, on a net of the list), and one of them is also a marker of the DRC deck. So listing neighbours does not converge, and release 1.3.1 is not signed off.
+
+The cause is in the scratch session: the router keeps corner spacing to regular wires but not to special wiring, and reports 0 violations. The next attempt must make the router see the held wires' corners, for example by checking the routed change against the held wiring before the splice (the router's own check in a normal session of the spliced database) and adding an obstruction at each corner it finds, or by holding the neighbours of the changed nets as regular wires in a second scratch pass. This is the second of the three attempts that the issue allows before revision 3 goes to the pending list. The runs' ``runs/signoff.csv`` figures of 1.3.1 were not committed, because no run of 1.3.1 has passed, and no release run or ``--seed`` DRC draw of 1.3.1 was made.
