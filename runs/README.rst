@@ -397,7 +397,7 @@ Every run that decided something is listed here, failed ones too, with the commi
      -
    * - ``r13-c`` 1.3.1
      - 956f62e, a8529af
-     - Revision 3 in metal on the 1.3 final database of ``r13-c``: 19 spare gates and one spare flop, 49 nets routed in a scratch session with every other net held; spare check and scan shift pass; 11 masks changed (M1 to M6, V1 to V5); ``signoff run signoff/bevp_eco2.toml --record``: SIGNOFF FAIL on five corner spacings to held nets, two ports without a buffer and two freed ties counted as removed; the second build (commit 1eb0c9c) uses 20 gates and routes 56 nets (`record <eco2.rst>`__)
+     - Revision 3 in metal on the 1.3 final database of ``r13-c``: 19 spare gates and one spare flop, 49 nets routed in a scratch session with every other net held; spare check and scan shift pass; 11 masks changed (M1 to M6, V1 to V5); ``signoff run signoff/bevp_eco2.toml --record``: SIGNOFF FAIL on five corner spacings to held nets, two ports without a buffer and two freed ties counted as removed; the second build (commit 1eb0c9c) uses 20 gates and routes 56 nets, and its sign-off still fails four M3 corner spacings to held wires (`record <eco2.rst>`__)
      - +6.5
      - 0
      - +14.3
