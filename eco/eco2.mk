@@ -77,17 +77,23 @@ eco2-patch:
 # Metal-only change on the 1.3 final database
 # The edit connects spare gates and one spare flop in the database, a
 # scratch session from its DEF routes the changed nets with every other net
-# held as special wiring, and the splice copies that routing back. The flow
-# then writes the final report, the extracted database and the GDS in its
-# variant eco2. eco/eco2_reroute.txt lists the held nets that are routed
-# again with the change: sign-off found them at corner spacing to the first
-# routing of the change in run r13-c, which the scratch router does not keep
-# to special wiring.
+# held as special wiring, and the splice copies that routing back. The
+# scratch router does not keep corner spacing to special wiring, so the
+# router's rule check then runs on the spliced database around the changed
+# nets (eco/eco2_corners.tcl). A held net at a fault of the change is kept
+# as regular wiring without a route guide in the next round's scratch
+# session, so that the router keeps corner spacing to it without routing it
+# again; a fault beside no held net becomes an obstruction of the next
+# round. The rounds end when one finds no fault; the stage fails after
+# BEVP_ECO2_ROUNDS rounds. The flow then writes the final report, the
+# extracted database and the GDS in its variant eco2.
 BEVP_ECO2_DIR = $(BEVP_R13_WORK)/results/asap7/bevp/eco2
 BEVP_ECO2_LOGS = $(BEVP_R13_WORK)/logs/asap7/bevp/eco2
 BEVP_ECO2_FINAL = $(BEVP_ECO2_DIR)/6_final.odb
-BEVP_ECO2_SCRIPTS = eco/eco2_edit.py eco/eco2_route.tcl eco/eco2_splice.py eco/eco2_reroute.txt
+BEVP_ECO2_SCRIPTS = eco/eco2_edit.py eco/eco2_route.tcl eco/eco2_splice.py eco/eco2_corners.tcl
 BEVP_ECO2_USED = $(BEVP_ECO2_DIR)/eco2_used.txt
+BEVP_ECO2_ROUNDS = 6
+BEVP_ECO2_BLOCK_GROW = 10
 
 .PHONY: eco2-metal eco2-scan-shift eco2-check-spares eco2-paths eco2-masks eco2-edit-bad
 
@@ -95,16 +101,29 @@ eco2-metal: r13-eco
 	$(call bevp_stale,$(BEVP_ECO2_DIR)/6_final.gds,$(BEVP_ECO2_SCRIPTS) $(BEVP_R13_FINAL))
 	set -o pipefail; if [ ! -e $(BEVP_ECO2_DIR)/6_final.gds ]; then \
 		mkdir -p $(BEVP_ECO2_DIR) $(BEVP_ECO2_LOGS); \
-		rm -f $(BEVP_ECO2_DIR)/eco2_* $(BEVP_ECO2_DIR)/6_*; \
+		rm -f $(BEVP_ECO2_DIR)/eco2_* $(BEVP_ECO2_DIR)/6_* $(BEVP_ECO2_LOGS)/eco2_edit.log $(BEVP_ECO2_LOGS)/eco2_route*.log \
+			$(BEVP_ECO2_LOGS)/eco2_splice*.log $(BEVP_ECO2_LOGS)/eco2_corners*.log; \
 		env BEVP_ECO2_BASE_ODB=$(BEVP_R13_FINAL) BEVP_ECO2_SPARES=$(BEVP_R13_SPARES) BEVP_ECO2_OUT=$(BEVP_ECO2_DIR) \
-			BEVP_ECO2_REROUTE=eco/eco2_reroute.txt \
-			openroad -python -no_splash -exit eco/eco2_edit.py 2>&1 | tee $(BEVP_ECO2_LOGS)/eco2_edit.log && \
-		$(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) \
-			run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route && \
-		grep "DRT-0199" $(BEVP_ECO2_LOGS)/eco2_route.log | tail -n 1 | grep -q "Number of violations = 0\.$$" && \
-		test -e $(BEVP_ECO2_DIR)/eco2_scratch.def && \
-		env BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) BEVP_ECO2_SPLICED=$(BEVP_ECO2_DIR)/6_1_fill.odb \
-			openroad -python -no_splash -exit eco/eco2_splice.py 2>&1 | tee $(BEVP_ECO2_LOGS)/eco2_splice.log && \
+			openroad -python -no_splash -exit eco/eco2_edit.py 2>&1 | tee $(BEVP_ECO2_LOGS)/eco2_edit.log || exit 1; \
+		touch $(BEVP_ECO2_DIR)/eco2_blocks.txt $(BEVP_ECO2_DIR)/eco2_regular.txt; \
+		round=1; while true; do \
+			echo "eco2-metal: round $$round"; \
+			$(BEVP_R13_ORFS) FLOW_VARIANT=eco2 BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) \
+				run RUN_SCRIPT=$(BEVP_ROOT)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route_$$round || exit 1; \
+			grep -q "^eco2_route: 0 router markers on the change" $(BEVP_ECO2_LOGS)/eco2_route_$$round.log || exit 1; \
+			test -e $(BEVP_ECO2_DIR)/eco2_scratch.def || exit 1; \
+			env BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) BEVP_ECO2_SPLICED=$(BEVP_ECO2_DIR)/6_1_fill.odb \
+				openroad -python -no_splash -exit eco/eco2_splice.py 2>&1 | tee $(BEVP_ECO2_LOGS)/eco2_splice_$$round.log || exit 1; \
+			env BEVP_ECO2_DIR=$(BEVP_ECO2_DIR) BEVP_ECO2_SPLICED=$(BEVP_ECO2_DIR)/6_1_fill.odb BEVP_ECO2_ROUND=$$round \
+				BEVP_ECO2_BLOCK_GROW=$(BEVP_ECO2_BLOCK_GROW) \
+				openroad -no_splash -threads $(BEVP_CORES) -exit eco/eco2_corners.tcl > $(BEVP_ECO2_LOGS)/eco2_corners_$$round.log 2>&1; \
+			status=$$?; grep "^eco2_corners:" $(BEVP_ECO2_LOGS)/eco2_corners_$$round.log; \
+			if [ $$status -eq 0 ]; then break; fi; \
+			if [ $$status -ne 3 ]; then echo "eco2-metal: the rule check of round $$round failed"; exit 1; fi; \
+			if [ $$round -ge $(BEVP_ECO2_ROUNDS) ]; then echo "eco2-metal: faults left after $$round rounds"; exit 1; fi; \
+			round=$$((round + 1)); \
+		done; \
+		echo "eco2-metal: the change is clean of rule markers after round $$round"; \
 		cp $(BEVP_R13_ECO)/6_1_fill.sdc $(BEVP_ECO2_DIR)/6_1_fill.sdc && \
 		$(BEVP_R13_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds; \
 	fi
@@ -138,6 +157,18 @@ eco2-views-update: eco2-metal
 
 eco2-check-views: eco2-metal
 	$(MAKE) --no-print-directory r13-check-views $(BEVP_ECO2_VIEW_SETTINGS)
+
+# Run the own checks of the 1.3.1 final database, as a release does
+.PHONY: eco2-final-checks
+eco2-final-checks: eco2-metal
+	status=0; \
+	$(MAKE) --no-print-directory eco2-check-views || status=1; \
+	$(MAKE) --no-print-directory eco2-check-spares || status=1; \
+	$(MAKE) --no-print-directory eco2-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco2-paths || status=1; \
+	$(MAKE) --no-print-directory eco2-masks || status=1; \
+	$(MAKE) --no-print-directory eco2-edit-bad || status=1; \
+	exit $$status
 
 # Run every sign-off check of 1.3.1
 eco2-signoff: eco2-synth eco2-views

@@ -424,18 +424,6 @@ record.append(("scan", "chain", flop.getName(), flop.getMaster().getName(),
                {"SI": pin_net(launch, "QN").getName(), "CLK": pin_net(nearest, "CLK").getName(),
                 "SE": pin_net(nearest, "SE").getName(), "next": capture.getInst().getName()}))
 
-# Route again the held nets that the first routing of run r13-c left too close
-# The scratch router keeps corner spacing to regular wires only, and sign-off
-# found these held nets at corner spacing to changed wires (M2 and M3).
-reroute = os.environ.get("BEVP_ECO2_REROUTE")
-if reroute:
-    for name in open(reroute).read().split():
-        net = block.findNet(name)
-        if net is None:
-            fail(f"no net {name} to route again")
-        mark(net)
-        print(f"eco2_edit: {name} routed again beside the change")
-
 # Drop the wires of every changed net
 for net in changed.values():
     if net.getSigType() in ("POWER", "GROUND"):

@@ -14,6 +14,9 @@ odb.read_db(db, f"{DIR}/eco2_edit.odb")
 block = db.getChip().getBlock()
 tech = db.getTech()
 names = open(f"{DIR}/eco2_nets.txt").read().split()
+# Held nets that the scratch router changed (eco/eco2_route.tcl): their
+# wiring in the patched database is replaced by the scratch routing
+patched = open(f"{DIR}/eco2_patched.txt").read().split()
 
 
 def fail(message):
@@ -37,10 +40,16 @@ for entry in re.split(r"\n\s*- ", text[start:end])[1:]:
 # does. A point may carry an extension, and a RECT is a patch relative to
 # the point before it.
 total = 0
-for name in names:
+for name in names + patched:
     net = block.findNet(name)
     if net is None:
         fail(f"no net {name} in the patched database")
+    if name in patched:
+        if name in names:
+            fail(f"{name} is both changed and held")
+        if net.getWire() is None:
+            fail(f"the held net {name} has no wire in the patched database")
+        odb.dbWire_destroy(net.getWire())
     if net.getWire() is not None:
         fail(f"{name} still has a wire in the patched database")
     body = entries.get(name)
@@ -102,5 +111,5 @@ for name in names:
     total += 1
     print(f"eco2_splice: {name} {shapes} shapes, {wire.getLength() / block.getDbUnitsPerMicron():.2f} um")
 
-print(f"eco2_splice: {total} nets spliced")
+print(f"eco2_splice: {total} nets spliced, {len(patched)} of them held nets that the router changed")
 odb.write_db(db, OUT)

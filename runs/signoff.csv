@@ -33,6 +33,23 @@ bevp_eco1,setup_slack_ns,0.007461
 bevp_eco1,synth_cells,53268
 bevp_eco1,timed_endpoints,20013
 bevp_eco1,wire_length_um,371329
+bevp_eco2,bench_latency_cycles,10
+bevp_eco2,bench_nearfield_pairs_per_lane,0.478
+bevp_eco2,bench_pairs_per_lane,0.932
+bevp_eco2,bench_random_pairs_per_lane,0.745
+bevp_eco2,cell_area_um2,7445.93
+bevp_eco2,core_area_um2,34481.2
+bevp_eco2,die_area_um2,36118.1
+bevp_eco2,excepted_endpoints,574
+bevp_eco2,exceptions,4
+bevp_eco2,hold_slack_ns,0.014274
+bevp_eco2,max_delays_ns,10.833
+bevp_eco2,period_ns,0.833
+bevp_eco2,power_mw,44.1881
+bevp_eco2,setup_slack_ns,0.006487
+bevp_eco2,synth_cells,53130
+bevp_eco2,timed_endpoints,20014
+bevp_eco2,wire_length_um,378870
 bevp_r13,bench_latency_cycles,10
 bevp_r13,bench_nearfield_pairs_per_lane,0.478
 bevp_r13,bench_pairs_per_lane,0.932

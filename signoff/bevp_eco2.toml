@@ -84,13 +84,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change routes its own nets and no other: the edit changes 56 nets (the
+# The change routes its own nets and no other: the edit changes 51 nets (the
 # spare ties, the new nets, the nets that gained or lost a pin, the aclk leaf
-# and scan enable net of the spare flop, the chain link, and the five held
-# nets of eco/eco2_reroute.txt that are routed again beside the change).
+# and scan enable net of the spare flop, and the chain link). The held nets
+# that the scratch session keeps as regular wiring are not routed again; one
+# that the router patched would be spliced too and counted here.
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 51
 
 # Hand-off views
 # The abstract stays that of release 1.0. The timing models and hand-off

@@ -22,13 +22,13 @@ if {![info exists bevp_corner]} {
 #        mean    late   early
 set clk_arrivals {
     SS { 207.09  221.43  192.74}
-    TT { 161.85  174.17  149.53}
-    FF { 138.29  148.71  127.87}
+    TT { 161.85  174.17  149.52}
+    FF { 138.28  148.72  127.87}
 }
 set aclk_arrivals {
-    SS { 213.93   55.05   47.32}
-    TT { 164.69   43.24   37.30}
-    FF { 138.42   36.90   31.94}
+    SS { 213.91   55.05   47.33}
+    TT { 164.67   43.24   37.30}
+    FF { 138.40   36.91   31.95}
 }
 lassign [dict get $clk_arrivals $bevp_corner] clk_mean clk_late clk_early
 lassign [dict get $aclk_arrivals $bevp_corner] aclk_mean aclk_late aclk_early
