@@ -162,7 +162,7 @@ The plan was reviewed before design work against the requirements and the plan a
      - Medium
      - Route only the changed nets, with every other net held as special wiring in a scratch session from the DEF and the new wiring spliced back. The configuration bounds the nets rerouted by the changed nets.
      - ECO sign-off of 1.3.1: the ``[frozen]`` goal on nets rerouted, and setup and hold against 1.3
-     - Open. In run ``r13-c`` the scratch session held 59,609 nets as special wiring and routed only the changed nets, and every other net's wiring came back identical, so no clock trunk moved. But the router does not keep corner spacing to special wiring, and sign-off fails four M3 corner spacings between rerouted and held wires (``runs/eco2.rst``)
+     - Done. In run ``r13-c`` the scratch session held every other net as special wiring and routed only the changed nets, and every other net's wiring came back identical, so no clock trunk moved. The router does not keep corner spacing to special wiring, which failed the first two builds' sign-off on M2 and M3 corners; the third build runs the router's rule check on the spliced change and holds each held net at a fault as regular wiring without a route guide in the next round (5, 3 and 0 faults in three rounds, eight nets so held, none changed). Its sign-off passed with 49 nets rerouted against the bound of 51, and the release run ``release-1.3.1`` repeated it with ``--release`` (``runs/eco2.rst``)
    * - R26
      - The plan's 20 ps wire budget for a spare 20 um away: a ``NAND2x1`` in LVT at SS takes about 17 ps at its own pin load and about 34 ps into 20 um of wire, and the wire adds about 21 ps to its x1 driver, about 55 ps in all, against datapath stages at +5 to +9 ps.
      - Medium

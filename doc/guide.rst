@@ -188,6 +188,16 @@ The 1.3 flow is ``r13/`` (``make r13-*``, build folder ``build/r13``). It runs t
      - Apply both patches to a copy in ``build/eco2`` with ``clk`` at 833 ps, and run the function checks (bench, coverage, mutants) and the model's tests on it
    * - ``make eco2-patch BEVP_ECO2_TREE=...``
      - Write ``eco/bevp-1.3.1.patch`` from an edited copy of the 1.1-patched sources
+   * - ``make eco2-synth``
+     - Synthesize the revision 3 copy with the 1.3 settings (flow variant ``eco2`` of ``build/r13``), the reference netlist of the change's equivalence check
+   * - ``make eco2-metal``
+     - The metal-only change on the 1.3 final database: the edit (``eco/eco2_edit.py``), then rounds of scratch routing with every other net held (``eco/eco2_route.tcl``), splice (``eco/eco2_splice.py``) and the router's rule check of the spliced change (``eco/eco2_corners.tcl``) until a round finds no fault, then the final report and GDS
+   * - ``make eco2-views``, ``make eco2-views-update``, ``make eco2-check-views``
+     - Write the 1.3.1 views with the 1.3 generator, copy them into ``views/eco2``, and run the views check on them
+   * - ``make eco2-final-checks``
+     - The own checks of the 1.3.1 final database in turn: views, spares (``eco2-check-spares``), scan shift (``eco2-scan-shift``), the changed paths (``eco2-paths``), the masks against 1.3 (``eco2-masks``) and the edit refusing used spares (``eco2-edit-bad``)
+   * - ``signoff run signoff/bevp_eco2.toml``
+     - Sign-off of 1.3.1 with the ``[frozen]`` base layers, pins and outline of 1.3 and no cell added, removed, moved or resized
 
 Comparing masks
 ---------------

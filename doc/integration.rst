@@ -545,9 +545,9 @@ The setup slack of the block at SS is +6.5 ps and hold at FF is +14.3 ps in sign
 Release 1.3.1 hand-off note
 ---------------------------
 
-Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made in the metal and via masks of release 1.3. It is not signed off yet: its sign-off fails four M3 corner spacings of the new wiring (``runs/eco2.rst``), so do not tape it out from this build. Every cell, the fill included, is that of 1.3 in its place, and the outline, pins and ``views/bevp.lef`` are unchanged. Take ``views/eco2/bevp_{ss,tt,ff}.lib`` with their early models, ``views/eco2/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make eco2-views`` writes into ``build/r13/flow/views-eco2``.
+Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made in the metal and via masks of release 1.3. It is signed off: ``signoff run signoff/bevp_eco2.toml --release`` gave SIGNOFF PASS at commit 3356d5c in the release run ``release-1.3.1`` (``runs/eco2.rst``), with the base layers, pins and outline of 1.3 frozen and no cell added, removed, moved or resized. Every cell, the fill included, is that of 1.3 in its place, and the outline, pins and ``views/bevp.lef`` are unchanged. Take ``views/eco2/bevp_{ss,tt,ff}.lib`` with their early models, ``views/eco2/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make eco2-views`` writes into ``build/r13/flow/views-eco2``.
 
-If you already hold the 1.3 masks, 1.3.1 needs 11 new ones: M1 to M6 and V1 to V5. M1 changes only by the enclosures of the new vias on cell pins (272 shapes), and every layer below M1, V0 included, is unchanged, as are V6 to V8 and M7 to M9. ``make eco2-masks`` gives the count of changed shapes on each mask.
+If you already hold the 1.3 masks, 1.3.1 needs 11 new ones: M1 to M6 and V1 to V5. M1 changes only by the enclosures of the new vias on cell pins (243 shapes), and every layer below M1, V0 included, is unchanged, as are V6 to V8 and M7 to M9. ``make eco2-masks`` gives the count of changed shapes on each mask.
 
 Only ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and the ID read change at the ports. ``s_axi_rresp[1]`` is driven by a spare ``BUFx2`` and ``s_axi_bresp[1]`` by a spare ``INVx2``, where 1.3 had a tie cell. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay tied low. In scan, chain 0 now holds 537 flops with the new ``write_unmapped_q`` flop (``spare_1_sdfhx1``) in its ``aclk`` stretch, and the chains still differ by one flop at most, so your pattern set needs the new chain length.
 

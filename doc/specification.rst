@@ -377,4 +377,4 @@ The change uses 20 spare gates and one spare flop of four clusters at the south 
 
 ``write_start``, the OR4 of the high address bits and the reset term are taken from the 1.3 netlist. The edit checks the master and inputs of each such gate before it connects to it. The spare flop takes the ``aclk`` leaf and the scan enable net of the nearest ``aclk`` register, and it joins chain 0 between two ``u_regs`` registers of its ``aclk`` stretch, which makes chain 0 537 flops long.
 
-Only the changed nets are routed. Every other net keeps the wiring of release 1.3 exactly, held as special wiring in a scratch routing session, and the new wiring is copied back into the database.
+Only the changed nets are routed. Every other net keeps the wiring of release 1.3 exactly, held as special wiring in a scratch routing session, and the new wiring is copied back into the database. Since the router keeps corner spacing to regular wiring only, the router's rule check is run on the copied-back change, and a held net found too close to it is held as regular wiring without a route guide when the change is routed again, until the check finds nothing.

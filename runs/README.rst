@@ -404,8 +404,26 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (router)
      - 59,124 cells, none added
+   * - ``r13-c`` 1.3.1, third build
+     - 3356d5c
+     - Revision 3 in metal routed in rounds: the router's rule check on the spliced change (``eco/eco2_corners.tcl``) found 5, 3 and 0 faults, and the held nets at them were kept as regular wiring without a route guide; three other ways of acting on a fault (obstructions, routing the held nets again, holding every nearby net as regular wiring) were tried and stopped first; ``signoff run signoff/bevp_eco2.toml --record``: SIGNOFF PASS, 30 passed, 49 nets rerouted (`record <eco2.rst>`__)
+     - +6.5
+     - 0
+     - +14.3
+     - 0
+     - 0 (router and deck)
+     - 59,124 cells, none added
+   * - ``release-1.3.1``
+     - 3356d5c
+     - Release run of 1.3.1 in the clone of ``r13-c`` with the 1.3.1 results removed: ``signoff run signoff/bevp_r13.toml --release`` passed again (30 passed); the ECO repeated the third build byte for byte, ``make eco2-final-checks`` passed, ``signoff run signoff/bevp_eco2.toml --release``: SIGNOFF PASS (31 passed), ``--seed 17`` DRC draw passed (`record <eco2.rst>`__)
+     - +6.5
+     - 0
+     - +14.3
+     - 0
+     - 0 (default draw and ``--seed 17``)
+     - 59,124 cells, none added
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1`` and ``sg-a2`` for ``bevp_sg1200``, which the release runs ``release-1.1``, ``release-1.1.1`` and ``release-1.2`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1``, ``sg-a2`` for ``bevp_sg1200``, ``r13-c`` for ``bevp_r13`` and the third 1.3.1 build of ``r13-c`` for ``bevp_eco2``, which the release runs ``release-1.1``, ``release-1.1.1``, ``release-1.2``, ``release-1.3`` and ``release-1.3.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

@@ -414,3 +414,5 @@ Commit 700b002 leaves the unused spares out of that case (``r13/views_spares.tcl
 and ``make r13-final-checks`` passed every check: the floorplan and scan check, the spare check, the clock hand-off at SS, TT and FF, the scan shift through all eight chains, the four-state reset, the issue latency and the views check, where every output's model is within -0.10 ps of flat timing (the safe side) at SS, TT and FF and AXI4-Lite input hold reads 22.95 ps in the FF Liberty view. Sign-off's figures: setup +6.487 ps at SS, hold +14.274 ps at FF (+21.7 at SS), port skew 26.8 ps, clock slew 55.0 ps, IR drop 1.30%, power 44.2 mW on the workload (29.0 mW of it the SRAMs), 0 DRC markers outside the stock rules, 59,124 placed cells.
 
 The inputs of releases 1.0, 1.1.1 and 1.2 are unchanged since their release: ``git diff 969fb81 -- flow sg1200 constraints rtl tests/bench tests/models tests/cases model design.json eco/bevp-1.1.patch`` is empty at commit 87fa9ab, so those releases were not rebuilt in this run.
+
+At commit 3356d5c, in the same clone and build folder and before the 1.3.1 release run (``runs/eco2.rst``), ``signoff run signoff/bevp_r13.toml --release -j 4`` passed again with the same figures (``PASS  record  19 of 19 items passed``, ``SIGNOFF PASS bevp_r13: 30 passed; not applicable: frozen, antenna, levels, faults``). Between 87fa9ab and 3356d5c the only change to the 1.3 flow's files is the picture script ``r13/spares_picture.py``, and ``git diff 969fb81 3356d5c`` of the inputs of releases 1.0, 1.1.1 and 1.2 (the list above) is empty.
