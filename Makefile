@@ -9,7 +9,20 @@ include flow/flow.mk
 include flow/views.mk
 
 # Run what CI runs
-ci: test-model eco1-test-model eco2-test-model functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad ci-flows
+# The flows run beside the function checks, each group in a make of its own
+# (see ci-flows), and both are waited for, so that one failure does not hide
+# the other.
+.PHONY: ci-checks
+ci: test-model eco1-test-model eco2-test-model
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-flows & flows=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-checks || { status=1; echo "ci: the function checks failed"; }; \
+	wait $$flows || { status=1; echo "ci: the flows failed"; }; \
+	exit $$status
+
+# The function checks of CI
+ci-checks: functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad
 
 # Run the function checks of release 1.0, change 1.1, release 1.2 and change 1.3.1 side by side
 functions:
