@@ -60,7 +60,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests (also on the copies of changes 1.1 and 1.3.1), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of change 1.3.1 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and the flows of release 1.0 and release 1.3 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.3 the spare check with its `-bad` twins. The 1.3 flow is that of 1.2 with the spares, so it stands in for the 1.2 flow, which CI no longer runs. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI passed in 31 min 47 s at commit bde2086 at the default 8 threads, run at low priority beside two sign-off runs, and in 30 min 16 s at commit 3356d5c with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`), at low priority beside the 1.3.1 release run. That is above the 20 minutes aimed at. The mutant proofs (`make mutant-proofs`, about 19 minutes, and `make mutant-proofs-bad`, about 7) are not part of CI.
+It runs the model's tests (also on the copies of changes 1.1 and 1.3.1), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of change 1.3.1 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, and, beside all of those, the flows of release 1.0 and release 1.3 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.3 the spare check with its `-bad` twins. The 1.3 flow is that of 1.2 with the spares, so it stands in for the 1.2 flow, which CI no longer runs. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. In a fresh clone with an empty HOME, CI passed in 19 min 58 s at commit ca4ba5d at the default 8 threads on an otherwise idle machine, with the flows beside the function checks. Run one after the other, they took 30 min 16 s at commit 3356d5c with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`), at low priority beside the 1.3.1 release run. The mutant proofs (`make mutant-proofs`, about 19 minutes, and `make mutant-proofs-bad`, about 7) are not part of CI.
 
 The [command guide](doc/guide.rst) describes the make targets of every flow and the layout of the repository.
 
