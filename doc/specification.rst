@@ -96,7 +96,7 @@ Stages are numbered by the clock edge after the issue register loads (edge 0).
 
 Issue to accumulator takes 5 cycles, against the limit of 9. A stage added for timing is entered in this table.
 
-Each cycle the issue stage takes up to LANES pairs of the open cell, in slot order, from the word at the head of the prefetch and the next word. It skips a pair whose feature bank or depth bank is already taken in that cycle at another address, and the k-th pair taken uses lane k. Pairs of one pixel share the feature read, because the feature address depends only on pixel and group, and share the depth read when their bins fall in one bank. A header takes an issue cycle of its own and travels down the pipeline as a token that starts the cell at the accumulator. The cycle that issues the last pair of the cell carries the close flag.
+Each cycle the issue stage takes up to LANES pairs of the open cell, in slot order, from the word at the head of the prefetch and the next word. It skips a pair whose feature bank or depth bank is already taken in that cycle at another address, and the k-th pair taken uses lane k. Pairs of one pixel share the feature read, because the feature address depends only on pixel and group, and share the depth read when their bins fall in one bank. A header takes an issue cycle of its own and travels down the pipeline as a token that starts the cell at the accumulator. The cycle in which the cell's last word leaves the head carries the close flag.
 
 The requantizer samples SHIFT and RELU from the registers on every ``clk`` edge that the stall does not hold, the closing edge of a cell included. A stall then holds the sampled values with the closed sum, and a write during a long stall cannot reach a result that closed before it. RELU (revision 2) is carried beside the rounded values, and the saturate stage writes a channel as 0 when RELU is set and the rounded value's sign bit is set. A rounded value is negative exactly when its sign bit is set, and a -0.5 that rounds to 0 is held as 0, so this is the same function as a clamp after saturation.
 
