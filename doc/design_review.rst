@@ -16,9 +16,9 @@ The plan was reviewed before design work against the requirements and the plan a
    * - R1
      - A depth word holds one pixel's bins, so a depth bank serves one pixel a cycle. A 64-pair cell in one bin needs 65 issue cycles (0.25 pairs per lane), 32 pixels in two bins need 33 (0.48) and 64 random pairs about 22 (0.73). The first plan's 0.94 held only for evenly spread cells.
      - High
-     - No fix within the required banking (bin mod 4). The offline sort packs one pixel's consecutive bins into a word, the model prints each list's bound, and the rate target is measured on far-field cells. Near-field and random lists are run and listed as the known limit.
-     - Bench runs ``workload``, ``nearfield`` and ``random``, each with its rate figure, and the model's bound printout
-     - Passes: 0.932, 0.478 and 0.745 pairs per lane
+     - No fix within the required banking (bin mod 4). The offline sort packs one pixel's consecutive bins into a word, and the model prints each list's bound. The target applies to far-field, random and near-field lists alike, and the bounds of the last two at four lanes (0.780 and 0.485) are below it.
+     - Bench runs ``workload``, ``nearfield`` and ``random``, each with its rate figure and its sign-off goal, and the model's bound printout
+     - Missed: far field 0.932, random 0.745 and near field 0.478 pairs per lane (run ``release-1.4``)
    * - R2
      - With lane = slot mod LANES, LANES = 2 loses a product when slots 0 and 2 both issue, and LANES = 3 runs a 64-pair cell in 33 cycles.
      - High

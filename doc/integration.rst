@@ -273,28 +273,32 @@ Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``sh
 Known limits
 ------------
 
-The rate target of 0.8 pairs per lane per cycle holds for far-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. This is the known limit of the banking by bin, listed as row R1 of the design review. The bench's rates on run ``release-1``:
+The target is a sustained rate of at least 0.8 pairs per lane per cycle on lists of 64-pair cells from the model's offline sort, and the block misses it on random and near-field lists. A depth word holds the bins of one pixel, so a depth bank serves one pixel per cycle, and lists that ask one bank for many pixels run slower. No issue stage can close the gap, because the offline sort's bound of those lists at four lanes is itself below 0.8. This is row R1 of the design review. The bench's rates at four lanes on run ``release-1.4``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 18 18
+   :widths: 20 36 16 14 14
 
    * - Bench run
      - Cells of the list
-     - Bound of such a cell
+     - Bound of the list (``make bound``)
      - Measured
+     - Against 0.8
    * - ``workload``
      - Far field: 16 pixels, four consecutive bins each
-     - 0.94
+     - 0.941
      - 0.932
+     - met
    * - ``random``
      - 64 random pairs
-     - about 0.73
+     - 0.780
      - 0.745
+     - missed by 0.055
    * - ``nearfield``
      - Near field: 32 pixels, the same two bins
-     - 0.48
+     - 0.485
      - 0.478
+     - missed by 0.322
 
 Plan the frame time on the list mix of your cameras, not on the far-field rate. The reference model gives the rate bound of a list, and ``make bound`` prints it for the bench's lists.
 

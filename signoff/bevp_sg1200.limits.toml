@@ -101,9 +101,18 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# sustained rate on 64-pair cells, from the bench's workload run
+# sustained rate on lists of 64-pair cells from the model's offline sort:
+# the bench's far-field workload, random and near-field runs
 [[goal]]
 figure = "bench_pairs_per_lane"
+min = 0.8
+
+[[goal]]
+figure = "bench_random_pairs_per_lane"
+min = 0.8
+
+[[goal]]
+figure = "bench_nearfield_pairs_per_lane"
 min = 0.8
 
 # outline of release 1.0, kept so that the abstract is unchanged: die 216.108 x 167.130 um
