@@ -13,7 +13,7 @@ include flow/views.mk
 # (see ci-flows), and both are waited for, so that one failure does not hide
 # the other.
 .PHONY: ci-checks
-ci: test-model eco1-test-model eco2-test-model
+ci: test-model eco1-test-model r14-test-model
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-flows & flows=$$!; \
 	status=0; \
@@ -22,25 +22,26 @@ ci: test-model eco1-test-model eco2-test-model
 	exit $$status
 
 # The function checks of CI
-ci-checks: functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad
+ci-checks: functions sim-lanes reset-x reset-x-bad issue-latency issue-latency-bad r14-reset-x r14-sim-lanes r14-register-cut-bad
 
-# Run the function checks of release 1.0, change 1.1, release 1.2 and change 1.3.1 side by side
+# Run the function checks of release 1.0, change 1.1, release 1.2 and release 1.4 side by side
 functions:
-	$(MAKE) --no-print-directory -j 4 function eco1-function sg1200-ci-function eco2-function
+	$(MAKE) --no-print-directory -j 4 function eco1-function sg1200-ci-function r14-function
 
-# Run the flows of release 1.0 and release 1.3 through global placement side by side
-# The 1.3 flow is that of 1.2 with the spare clusters, so it stands in for it.
+# Run the flows of release 1.0 and release 1.4 through global placement side by side
+# The 1.4 flow is that of 1.3, which is that of 1.2 with the spare clusters,
+# so it stands in for both.
 # Each runs in a make of its own, because ORFS steps fail when a parallel
 # make's job slots reach them. Their logs are kept in build/.
 ci-flows:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory r13-ci-flow > build/r13-ci-flow.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory r14-ci-flow > build/r14-ci-flow.log 2>&1 & second=$$!; \
 	status=0; \
 	wait $$first || { status=1; echo "ci-flows: the 1.0 flow failed"; }; \
-	wait $$second || { status=1; echo "ci-flows: the 1.3 flow failed"; }; \
+	wait $$second || { status=1; echo "ci-flows: the 1.4 flow failed"; }; \
 	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/ci-flow.log; \
-	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/r13-ci-flow.log; \
+	grep -h '^PASS\|^FAIL\|^NOTE\|^SIGNOFF\|^[a-z0-9-]*bad: \|Error' build/r14-ci-flow.log; \
 	exit $$status
 
 # Test the reference model
@@ -74,9 +75,12 @@ signoff: eco
 	exit $$status
 
 include eco/eco1.mk
-include eco/eco2.mk
+# Change 1.3.1 was a metal-only change on release 1.3. Release 1.4 builds its
+# revision 3 afresh, so eco/eco2.mk and the scripts that it runs stay in the
+# tree outside the build. They run at commit 3356d5c.
 include sg1200/sg1200.mk
 include sg1200/views.mk
 include r13/r13.mk
+include r14/r14.mk
 include scripts/masks.mk
 include tests/formal/formal.mk

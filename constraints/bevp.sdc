@@ -82,13 +82,15 @@ if {$named_mode ne ""} {
     set_case_analysis $scan_value [get_ports scan_en]
 }
 
-# Leave the scan pins' setup to the shift clock
+# Drop the scan pins' setup at the func period
 # The flow names no mode and times scan_mode and scan_en against the func
-# clock. Both are held at 0 in func, and shift times them against its own
-# 10 ns clock, so their setup at the func period exists in no mode. The flow
-# of the speed grade sets BEVP_SCAN_SETUP_SHIFT_ONLY, because at 833 ps that
-# check made hold repair refuse every delay on the scan enable tree. Hold
-# from both pins is still repaired, and sign-off times both named modes.
+# clock, a setup that exists in no mode. The flow of the speed grade sets
+# BEVP_SCAN_SETUP_SHIFT_ONLY, because at 833 ps that check made hold repair
+# refuse every delay on the scan enable tree. Hold from both pins is still
+# repaired. Both named modes hold both pins constant (0 in func, 1 in shift),
+# so no analysis bounds the delay from scan_en to the SE pins of the scan
+# flops and the test enables of the clock gates. That tree is sized only by
+# the flow's slew, capacitance and fanout repair.
 if {$named_mode eq "" && [bevp_setting BEVP_SCAN_SETUP_SHIFT_ONLY] eq "1"} {
     set_false_path -setup -from [get_ports {scan_mode scan_en}]
 }

@@ -3,15 +3,21 @@
 
 set -euo pipefail
 
-lanes=${1:?usage: scripts/sim_lanes.sh LANES [RUN...], with CASES=DIR for another case folder}
+lanes=${1:?usage: scripts/sim_lanes.sh LANES [RUN...], with CASES=DIR for another case folder and SOURCES=DIR for another copy of rtl/ and tests/}
 shift
 case "$lanes" in
   2|3|4) ;;
   *) echo "LANES must be 2, 3 or 4" >&2; exit 2 ;;
 esac
 
+# Take rtl/, tests/bench/ and tests/models/ from SOURCES when it is set, and build there
+src=
+if [ -n "${SOURCES:-}" ]; then
+  src=$(cd "$SOURCES" && pwd)/
+fi
+
 cd "$(dirname "$0")/.."
-work=build/sim-lanes/lanes$lanes
+work=${src}build/sim-lanes/lanes$lanes
 mkdir -p "$work"
 
 # Every run of the bench, and the three cases that the run cases combines
@@ -46,9 +52,9 @@ for ram in fakeram_256x128 fakeram_256x64; do
 done
 
 # Copy the bench with the LANES override
-bench=tests/bench/bevp_tb.sv
+bench=${src}tests/bench/bevp_tb.sv
 if [ "$lanes" != 4 ]; then
-  sed "s/^  bevp dut (/  bevp #(.LANES($lanes)) dut (/" tests/bench/bevp_tb.sv > "$work/bevp_tb.sv"
+  sed "s/^  bevp dut (/  bevp #(.LANES($lanes)) dut (/" "$bench" > "$work/bevp_tb.sv"
   if ! grep -q "bevp #(.LANES($lanes)) dut (" "$work/bevp_tb.sv"; then
     echo "could not set LANES in the bench copy" >&2
     exit 1
@@ -59,8 +65,8 @@ fi
 echo "building the bench at LANES = $lanes in $work"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 3 --top-module bevp_tb -Mdir "$work/obj" -o bench \
-  tests/models/ICGx2_ASAP7_75t_L.sv "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" \
-  rtl/*.sv tests/bench/bevp_tb_pkg.sv "$bench" > "$work/build.log" 2>&1 || {
+  "${src}tests/models/ICGx2_ASAP7_75t_L.sv" "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" \
+  "${src}"rtl/*.sv "${src}tests/bench/bevp_tb_pkg.sv" "$bench" > "$work/build.log" 2>&1 || {
     grep -E '^%Error' "$work/build.log" | head -20
     echo "build failed, see $work/build.log"
     exit 1
@@ -70,6 +76,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 extra=()
 if [ -n "${CASES:-}" ]; then
   extra=("+cases=$CASES")
+elif [ -n "$src" ] && [ -d "${src}tests/cases" ]; then
+  extra=("+cases=${src}tests/cases")
 fi
 
 passed=0
