@@ -327,32 +327,71 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer on [$bterm getName] for [llength $direct] pins"
 }
 
-# Place each far input buffer at its pin
-# The global placer can pull a port's buffer to the middle of its loads. On
-# the routed block of run r14-a the buffer of result_ready stood 136 um from
-# its pin, so the pin's own weak driver drove that wire (73 ps), and the
-# result port missed setup by 17 ps. A buffer more than 40 um from its pin is
-# moved beside it, where its larger drive takes the long wire.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
+# Schedule the result buffer's clocks at the port reference
+# The result_ready paths into the skid buffer are port paths, timed from the
+# mean clock arrival, and on the routed block of run r14-a the skid buffer's
+# registers behind their three gates were clocked about 50 ps before that
+# mean. The input's wire runs to the skid buffer's control logic in the
+# middle of the block and back, so neither sizing nor a buffer at the pin
+# won that time back. Each of these gates whose registers come more than
+# 5 ps before the mean gets enough BUFx2 delay buffers in front of its clock
+# pin to bring them to the mean or just after it. The registers launch only
+# the result port's outputs, whose budget has room for the later clock, and
+# the port registers then lie closer together.
+proc bevp_tree_sinks {net} {
+    set sinks {}
+    if {$net eq "NULL"} {
+        return $sinks
     }
-    set pin [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - 2 * $micron, [$pin xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - $micron, [$pin yMin]))}]
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![bevp_is_buffer $inst]} {
-            continue
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set sinks [concat $sinks [bevp_tree_sinks [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend sinks $iterm
         }
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($micron)}]
-        if {$distance > 40.0} {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            puts [format "eco: buffer %s of %s moved %.1f um to its pin" [$inst getName] [$bterm getName] $distance]
-        }
+    }
+    return $sinks
+}
+if {[info commands at_mean_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+}
+set reference [lindex [at_mean_arrival clk] end]
+set reference_arrival [get_property $reference arrival_max_rise]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_step 25.0
+foreach gate [$block getInsts] {
+    if {![string match {u_result.*u_icg} [$gate getName]]} continue
+    set sum 0.0
+    set count 0
+    foreach iterm [bevp_tree_sinks [[$gate findITerm GCLK] getNet]] {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} continue
+    set early [expr {$reference_arrival - $sum / $count}]
+    set buffers [expr {$early > 5.0 ? int(ceil($early / $delay_step)) : 0}]
+    puts [format "eco: %s registers %.1f ps before the port reference, %d delay buffers" [$gate getName] $early $buffers]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set location [$gate getLocation]
+    for {set i 0} {$i < $buffers} {incr i} {
+        set name [bevp_free_name $block eco_result_delay]
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    if {$buffers > 0} {
+        $clock_pin disconnect
+        $clock_pin connect $net
     }
 }
 
