@@ -173,7 +173,7 @@ The 1.3 flow is ``r13/`` (``make r13-*``, build folder ``build/r13``). It runs t
    * - Command
      - What it does
    * - ``make r13-ci-flow``
-     - Run the 1.3 flow through global placement with the floorplan, spare and scan checks, their ``-bad`` twins and ``signoff run --early``, as CI does
+     - Run the 1.3 flow through global placement with the floorplan, spare and scan checks, their ``-bad`` twins and ``signoff run --early``. CI runs the same on the 1.4 flow (``make r14-ci-flow``)
    * - ``make r13-check-spares``
      - Hold the spares to the plan: count, area and share of the core, clusters on the 20 um grid, every input on its cluster's tie and every output open, and every register within 26 um of a cluster. ``BEVP_R13_USED_SPARES`` names the spares that a fix has put to use
    * - ``make r13-spares-bad``
@@ -184,20 +184,28 @@ The 1.3 flow is ``r13/`` (``make r13-*``, build folder ``build/r13``). It runs t
      - Write the 1.3 views, whose timing models model the ``clk`` pin, into ``build/r13/flow/views``, and copy the timing models, early models and hand-off SDC into ``views/r13/``
    * - ``make r13-check-views``
      - The 1.2 views check with every output held within 2 ps of flat timing (``--output-bar``); ``r13-check-views-bad``, ``r13-check-views-early-bad`` and ``r13-check-views-clock-bad`` show it failing
-   * - ``make eco2-copy``, ``make eco2-function``, ``make eco2-test-model``
-     - Apply both patches to a copy in ``build/eco2`` with ``clk`` at 833 ps, and run the function checks (bench, coverage, mutants) and the model's tests on it
-   * - ``make eco2-patch BEVP_ECO2_TREE=...``
-     - Write ``eco/bevp-1.3.1.patch`` from an edited copy of the 1.1-patched sources
-   * - ``make eco2-synth``
-     - Synthesize the revision 3 copy with the 1.3 settings (flow variant ``eco2`` of ``build/r13``), the reference netlist of the change's equivalence check
-   * - ``make eco2-metal``
-     - The metal-only change on the 1.3 final database: the edit (``eco/eco2_edit.py``), then rounds of scratch routing with every other net held (``eco/eco2_route.tcl``), splice (``eco/eco2_splice.py``) and the router's rule check of the spliced change (``eco/eco2_corners.tcl``) until a round finds no fault, then the final report and GDS
-   * - ``make eco2-views``, ``make eco2-views-update``, ``make eco2-check-views``
-     - Write the 1.3.1 views with the 1.3 generator, copy them into ``views/eco2``, and run the views check on them
-   * - ``make eco2-final-checks``
-     - The own checks of the 1.3.1 final database in turn: views, spares (``eco2-check-spares``), scan shift (``eco2-scan-shift``), the changed paths (``eco2-paths``), the masks against 1.3 (``eco2-masks``) and the edit refusing used spares (``eco2-edit-bad``)
-   * - ``signoff run signoff/bevp_eco2.toml``
-     - Sign-off of 1.3.1 with the ``[frozen]`` base layers, pins and outline of 1.3 and no cell added, removed, moved or resized
+
+Change 1.3.1 was made in the metal and via layers of the 1.3 final database. Release 1.4 builds revision 3 afresh, so the change's targets (``eco/eco2.mk``: ``eco2-copy`` to ``eco2-final-checks``) and the scripts that they run (``eco/eco2_*``) are no longer part of the build or CI. They stay in the tree as the record of 1.3.1 and run at commit 3356d5c, where ``signoff run signoff/bevp_eco2.toml`` signs 1.3.1 off.
+
+Release 1.4
+-----------
+
+The 1.4 flow is ``r14/`` (``make r14-*``, build folder ``build/r14``). It runs the 1.3 flow settings and scripts (``r13/config.mk`` and the hooks in ``r13/``) unchanged on a copy of the sources with ``eco/bevp-1.1.patch``, ``eco/bevp-1.3.1.patch`` and ``eco/bevp-1.4.patch`` applied in that order, so its targets are those of 1.3 with the prefix ``r14-`` (``r14-synth`` to ``r14-finish``, ``r14-eco``, ``r14-ci-flow``, ``r14-check-spares``, ``r14-spares-bad``, ``r14-stage-report``, ``r14-clock-handoff``, ``r14-scan-shift``, ``r14-reset-x``, ``r14-issue-latency``, ``r14-views``, ``r14-views-update``, ``r14-check-views``, ``r14-final-checks``, ``r14-signoff`` and their ``-bad`` twins). The copy is synced by content, so a change of the patch that leaves the RTL as it was does not start the flow again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make r14-copy``, ``make r14-function``, ``make r14-test-model``
+     - Apply the three patches to a copy in ``build/r14/src`` with ``clk`` at 833 ps, and run the function checks (bench, coverage, mutants) and the model's tests on it
+   * - ``make r14-patch BEVP_R14_TREE=...``
+     - Write ``eco/bevp-1.4.patch`` from an edited copy of the revision 3 sources
+   * - ``make r14-eco``
+     - Run the flow to the final database: synthesis to routing, then the two passes of the electrical ECO
+   * - ``make r14-signoff``
+     - Build the views, run ``signoff run signoff/bevp_r14.toml --record`` and then ``make r14-final-checks``
 
 Comparing masks
 ---------------

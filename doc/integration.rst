@@ -268,7 +268,7 @@ Scan is full, in eight chains. ``scan_mode`` is static and high for the whole te
 
 The ASAP7 scan flop has only an inverted output, and a chain inverts at each stitch taken from it, so three chains come out inverted. The ``aclk`` registers share one chain, with a lockup latch where it passes to ``clk`` registers. The shift simulation of the final netlist of run ``release-1`` (``make scan-shift``) shifted a pattern through every chain and saw it after exactly the chain's length.
 
-Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``shift``, with both high and ``clk`` at 10 ns. A capture cycle (``scan_mode`` high, ``scan_en`` low) was not timed as a mode of its own.
+Two modes were timed: ``func``, with ``scan_mode`` and ``scan_en`` low, and ``shift``, with both high and ``clk`` at 10 ns. A capture cycle (``scan_mode`` high, ``scan_en`` low) was not timed as a mode of its own. Because both modes hold ``scan_en`` constant, no analysis times the scan enable tree from the ``scan_en`` pin to the scan flops and the test enables of the clock gates. The flow repairs its slew, capacitance, fanout and hold, but its delay is not bounded, so give ``scan_en`` ample settling time between capture and shift on the tester.
 
 Known limits
 ------------
@@ -556,3 +556,15 @@ If you already hold the 1.3 masks, 1.3.1 needs 11 new ones: M1 to M6 and V1 to V
 Only ``s_axi_rresp[1]``, ``s_axi_bresp[1]`` and the ID read change at the ports. ``s_axi_rresp[1]`` is driven by a spare ``BUFx2`` and ``s_axi_bresp[1]`` by a spare ``INVx2``, where 1.3 had a tie cell. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay tied low. In scan, chain 0 now holds 537 flops with the new ``write_unmapped_q`` flop (``spare_1_sdfhx1``) in its ``aclk`` stretch, and the chains still differ by one flop at most, so your pattern set needs the new chain length.
 
 Revision 3 used 20 spare gates and one spare flop of clusters 0, 1, 2 and 9 at the south edge (``runs/eco2-spares.png``). 603 spares are left for the next fix: 500 gates and 103 flops in 52 clusters, of which clusters 3 to 8 and 10 to 51 are untouched and clusters 0, 1, 2 and 9 keep their XOR2 at least.
+
+Release 1.4 hand-off note
+-------------------------
+
+Release 1.4 is interface revision 3 built afresh with the flow, settings and spare clusters of release 1.3, at the same clocks, in the same outline and with the same pins, so ``views/bevp.lef`` is unchanged. Take ``views/r14/bevp_{ss,tt,ff}.lib`` with their early models, ``views/r14/bevp_func.sdc`` and ``bevp_shift.sdc``, and the GDS, netlist and SPEF that ``make r14-views`` writes into ``build/r14/flow/views``. It is a new layout, so every mask is new against 1.3.1.
+
+Release 1.4 repairs the register port. Release 1.3.1 (and every release before it) treated the edge after its readies rose as a handshake without looking at the valids. A master that is reset by ``s_axi_aresetn`` withdraws its valids, and if that happened after the readies rose, the block still answered with ``s_axi_bvalid`` or ``s_axi_rvalid`` and performed the write, so that a cell closing before the register logic took its reset could use a SHIFT or CONTROL value that was never transferred. Release 1.4 acts only on the handshake. If your system can reset the AXI4-Lite master apart from the block on 1.3.1, write SHIFT and CONTROL again after such a reset.
+
+@@R14FIGURES@@
+
+The block is not signed off, because the rate target is missed on random and near-field lists (Known limits).
+

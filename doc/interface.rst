@@ -1,7 +1,7 @@
 Okra-BEVP interface
 ===================
 
-Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers of revision 3, which answers an access to an unmapped register address with SLVERR. Release 1.0 implements revision 1, releases 1.1 to 1.3 implement revision 2, and release 1.3.1 implements revision 3. The last sections list what each revision changed. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
+Okra-BEVP pools camera features into the bird's-eye-view (BEV) grid. You fill a tile of 256 pixels into its eight banks, then stream a list of (pixel, depth bin) pairs sorted by BEV cell. For each cell and channel group the block sums depth weight times feature exactly, requantizes the sums to INT8 and returns one result of 16 channels. This page gives everything that is seen at the ports and registers of revision 3, which answers an access to an unmapped register address with SLVERR. Release 1.0 implements revision 1, releases 1.1 to 1.3 implement revision 2, and releases 1.3.1 and 1.4 implement revision 3. The last sections list what each revision changed. The plan of the block, its floorplan and its clocking are in the Okra-BEVP specification.
 
 Ports
 -----
@@ -106,7 +106,7 @@ Every port except the two reset pins is synchronous. The AXI4-Lite ports are sam
      - in
      - 1
      - static
-     - Test mode: resets come straight from the pins, clock gates are open in shift
+     - Test mode: resets come straight from the pins, clock gates are open in shift. With ``scan_mode`` high and ``scan_en`` low the block works as in function, but each reset pin reaches the logic without synchronizers from the next ``clk`` edge, so it must meet ``clk`` timing.
    * - ``scan_en``
      - in
      - 1
@@ -127,7 +127,7 @@ Clocks
 
 ``aclk`` is ``clk`` divided by two inside the block, so it rises on every second ``clk`` edge and is synchronous to ``clk``. You see its phase on ``aclk_phase``: the signal is high in the ``clk`` cycle that ends on an ``aclk`` rising edge and low in the other cycle, so it is never high in two cycles in a row. An AXI4-Lite master on ``clk`` must change its outputs only on the edge that ends a cycle with ``aclk_phase`` high, and must sample the block's AXI4-Lite outputs on that edge only.
 
-``aclk_phase`` stays low while the register domain is in reset, during which ``aclk`` runs at the ``clk`` rate to clock the reset into its registers. The first functional ``aclk`` edge comes exactly two ``clk`` cycles after the last edge of register-domain reset.
+``aclk_phase`` stays low while the register domain is in reset, during which ``aclk`` runs at the ``clk`` rate to clock the reset into its registers. The first functional ``aclk`` edge is the sixth ``clk`` edge, counting the first edge that samples ``s_axi_aresetn`` high.
 
 Resets
 ------
@@ -150,11 +150,13 @@ The two resets are separate domains. Both pins are sampled on ``clk`` through sy
    * - Ports during reset
      - ``list_ready``, ``fill_ready`` and ``result_valid`` low
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``aclk_phase`` low
-   * - Counters during reset
+   * - Counters and STATUS error bits during reset
      - Count what still happens at the ports (nothing, since every port is closed)
-     - Held at zero, counting again from the first cycle after release
+     - Held at zero, counting again from the first cycle after release. An error raised while the register domain is in reset is lost.
 
-No port accepts a transfer while the logic behind it is in reset. The compute-domain readies and valids are low from the third ``clk`` edge after ``rst_n`` is first sampled low, and the register-domain readies and valids from the second ``aclk`` edge after ``s_axi_aresetn`` is first sampled low. Both stay low until after release. Each ready and valid of a domain falls one ``clk`` cycle (compute domain) or one ``aclk`` cycle (register domain) before that domain's logic takes its reset, so a transfer that completes on the edge before is accepted and then discarded with the rest of the state in flight. A write response or read data lost this way is not replayed. After release the ports open again within a few cycles. Every port works normally from the first cycle it is ready: an access in the first cycle after a reset ends is served, not lost.
+No port accepts a transfer while the logic behind it is in reset. The compute-domain readies and valids are low from the third ``clk`` edge after ``rst_n`` falls, counting the edge that first samples it low, and the register-domain readies and valids from the second ``aclk`` edge, counting the edge that first samples ``s_axi_aresetn`` low when that is an ``aclk`` edge. Each domain's readies and valids are low after that edge, and a transfer can still complete on it. Both stay low until after release. Each ready and valid of a domain falls one ``clk`` cycle (compute domain) or one ``aclk`` cycle (register domain) before that domain's logic takes its reset, so a transfer that completes on the edge before is accepted and then discarded with the rest of the state in flight. A write response or read data lost this way is not replayed. After release, ``list_ready`` rises again on the fourth ``clk`` edge, counting the first edge that samples ``rst_n`` high, and the first functional ``aclk`` edge is the sixth ``clk`` edge, counting the first edge that samples ``s_axi_aresetn`` high. Every port works normally from the first cycle it is ready: an access in the first cycle after a reset ends is served, not lost.
+
+You may hold ``list_valid`` and ``fill_valid`` through ``rst_n`` or drop them. A word held through the reset is taken after release like any other, so a pair word is then an orphan, and a ``fill_valid`` that is still high starts a new fill.
 
 A reset of the compute domain makes the block forget the open cell. Start the list again from a header. The bank contents survive, but a tile whose fill was cut by the reset must be sent again.
 
@@ -257,7 +259,7 @@ The offline sort must keep two pairs that need the same bank at different addres
 Result interface
 ----------------
 
-Each closed cell gives one result: 16 INT8 channels on ``result_data``, with ``result_cell`` and ``result_group`` copied from its header. Results leave in the order in which their cells close, which is the order of their headers in the list. The block holds a result on the port until you take it. While ``result_ready`` is low the block fills its result buffer of three entries and then stalls the pipeline, so no result is ever dropped.
+Each closed cell gives one result: 16 INT8 channels on ``result_data``, with ``result_cell`` and ``result_group`` copied from its header. Results leave in the order in which their cells close, which is the order of their headers in the list. On an idle pipeline, the result of a cell of one pair word appears on ``result_valid`` 10 ``clk`` cycles after that word is transferred. The block holds a result on the port until you take it. While ``result_ready`` is low the block fills its result buffer of three entries and then stalls the pipeline, so no result is ever dropped.
 
 Arithmetic
 ----------
@@ -330,9 +332,11 @@ The registers sit on the AXI4-Lite port at word-aligned byte addresses from 0x00
      - 0
      - [0] RELU, write negative result channels as 0. Bits [31:1] read 0.
 
-BUSY is high while any list word, pair or result is held anywhere in the block. FILL_OWNED is high while the fill unit owns the banks. The counters are 32 bits wide and wrap, and only the register-domain reset returns them to zero. They count events at the ``clk`` rate, so an event in any ``clk`` cycle is counted. A pair word with three valid slots inside an open cell adds 1 to WORDS and 3 to PAIRS.
+Bits that the table does not list read 0.
 
-The block takes one write and one read at a time. A write needs both its address and its data. They may come in either order or together, and the block raises ``s_axi_awready`` and ``s_axi_wready`` together once it has both. The next write is taken after its response has been accepted. Reads and writes are independent.
+BUSY is high while any list word, pair or result is held anywhere in the block. An open cell that waits for its next list word does not count. FILL_OWNED is high while the fill unit owns the banks. The counters are 32 bits wide and wrap, and only the register-domain reset returns them to zero. They count events at the ``clk`` rate, so an event in any ``clk`` cycle is counted. A pair word with three valid slots inside an open cell adds 1 to WORDS and 3 to PAIRS.
+
+The block takes one write and one read at a time. A write needs both its address and its data. They may come in either order or together, and the block raises ``s_axi_awready`` and ``s_axi_wready`` together once it has both. The next write is taken after its response has been accepted. Reads and writes are independent. A write or read takes effect only on its handshake, the edge on which valid and ready are both high. A master that is reset withdraws its valids, and if it does so after the block has raised its readies, nothing is written or read and no response is given.
 
 Where requests meet
 -------------------
@@ -358,18 +362,18 @@ Where requests meet
    * - ``s_axi_aresetn`` against traffic
      - As in Resets. Compute goes on, and results that close from then on use SHIFT = 0 and RELU = 0.
    * - A SHIFT or CONTROL write against results in flight (CONTROL in revision 2)
-     - SHIFT and RELU are both sampled on every ``clk`` edge that the stall does not hold, so a result uses the values held when its cell closes at the accumulator. Results already past that point keep the old values, and a cell that closes within four ``clk`` cycles of a write may take the old or the new value. Write SHIFT and CONTROL between passes.
+     - SHIFT and RELU are both sampled on every ``clk`` edge that the stall does not hold, so a result uses the values held when its cell closes at the accumulator. Results already past that point keep the old values, and a cell that closes within four ``clk`` cycles of a write may take the old or the new value. When nothing stalls, a cell closes at the accumulator three ``clk`` cycles before its ``result_valid`` rises. Write SHIFT and CONTROL between passes.
    * - A STATUS clear against an error in the same cycle
      - The clear takes effect once, on the ``clk`` edge that is also the ``aclk`` edge of the write. An error on that same edge wins, and the bit stays set.
    * - A read and a write of one register on one ``aclk`` edge
-     - The read returns the value from before the write.
+     - The read returns the value from before the write. A read on any later ``aclk`` edge returns the new value.
    * - A counter read against an event
-     - The read returns the count as it stood at most four ``clk`` cycles before the read is taken.
+     - The read returns the count as it stood at most four ``clk`` cycles before its address handshake.
 
 Throughput
 ----------
 
-The issue stage takes up to LANES pairs of the open cell each cycle, in slot order, from the word at its head and the next word. A header takes one issue cycle of its own. Peak rate is one pair per lane per cycle.
+The issue stage takes up to LANES pairs of the open cell each cycle, in slot order, from the word at its head and the next word. A word has no next word beside it in its first cycle at the head, and at most one word leaves the head each cycle, so a word whose pairs were all taken while it was the next word still takes a cycle at the head. A header takes one issue cycle of its own. Peak rate is one pair per lane per cycle.
 
 A depth word holds the bins of one pixel, so a depth bank serves one pixel in a cycle, and a feature bank likewise serves one address. A cell with P pairs therefore needs at least
 
@@ -400,7 +404,7 @@ issue cycles, where D_b is the number of distinct pixels that the cell asks of d
      - 65
      - 0.25
 
-The rate target of at least 0.8 pairs per lane per cycle applies to far-field lists. Near-field and random lists run at their bound or below it, which is the known limit of banking the depth words by bin.
+The target is a sustained rate of at least 0.8 pairs per lane per cycle (3.2 at four lanes) on lists of 64-pair cells from the model's offline sort. It is missed on two of the bench's three such lists at four lanes: random cells run at 0.745 (0.055 short) and near-field cells at 0.478 (0.322 short), while far-field cells run at 0.932 (run ``release-1.4``). Neither can be met with depth banks that serve one pixel a cycle, because the offline sort's bound of those lists is 0.780 and 0.485 (``make bound``).
 
 Changes in revision 2
 ---------------------

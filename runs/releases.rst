@@ -1,11 +1,11 @@
-Releases 1.0, 1.1, 1.1.1 and 1.2
-================================
+Releases 1.0 to 1.3.1
+=====================
 
 **Released as 1.0 at commit 1b9191e, run ``release-1``.** A fresh clone holds no tags, so if you tag this release, put ``v1.0`` on that commit. In a fresh clone with an empty build folder at that commit, ``make signoff`` built the block to GDS and the views in one run without a stop (2 hours 12 minutes at 8 threads) and its sign-off gave SIGNOFF PASS with the outline goal; every own check of ``make final-checks`` passed; ``make views`` found the views up to date; and ``signoff run signoff/bevp.toml --release`` gave SIGNOFF PASS with nothing open. The sign-off check ``rebuilt`` found the LEF, the three Liberty files and the two hand-off SDC files equal to those committed in ``views/``, which run ``clean-6`` had built from the same files. ``runs/closure.rst`` records the run, with the tool's own lines.
 
 Routing repeats exactly since commit a169e9c. Up to commit 04b48b1 it did not: timing-driven global placement left the database's free lists in an order that changed from run to run, so the next stages' new cells took other slots and the detailed router drew other wires (runs ``clean-4`` and ``clean-5``, both from the same files). ``flow/canon_db.tcl`` now puts the free lists in order after global placement. Six global placements then gave one database, each later stage gave byte-identical databases at 8 and at 4 threads, and ``release-1`` rebuilt ``clean-6``'s routed database and views exactly.
 
-What is open: nothing against the targets. The limits the block carries by design and the weaknesses found are listed in ``doc/integration.rst`` and ``runs/closure.rst``: the near-field and random list rates (review row R1), the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
+What is open: the rate target on random and near-field lists, which every release misses (review row R1 and ``signoff/pending``). The sign-off of releases 1.0 to 1.3.1 judged the rate on the far-field list alone. The limits the block carries by design and the weaknesses found are listed in ``doc/integration.rst`` and ``runs/closure.rst``: the SRAM figures that rest on a typical-only model, and the AXI4-Lite input hold that the Liberty views show with only 1.0 ps of margin at FF.
 
 **Change 1.1 is an ECO on release 1.0.** It adds the RELU clamp of interface revision 2 (register CONTROL at 0x018, ID revision 2) and hold margin at the AXI4-Lite inputs, on the final database of release 1.0, so the abstract ``views/bevp.lef`` stays that of 1.0. The 1.0 RTL and flow scripts are unchanged and ``make signoff`` still rebuilds and signs off 1.0. The RTL, model, cases and bench changes are the patch ``eco/bevp-1.1.patch``, which make applies to a copy in ``build/eco1/src``, and ``make eco1-views`` runs the ECO and writes its views. Its sign-off configuration is ``signoff/bevp_eco1.toml``, with the same locked limits. **Released as 1.1 at commit 6d8c16c, run ``release-1.1``** (its tag, if you make one, is ``v1.1`` on that commit). In a fresh clone with an empty build folder at that commit, at 8 threads, ``make signoff`` rebuilt and signed off 1.0 (SIGNOFF PASS, 29 passed, every own check passed), ``make eco1-views`` ran the ECO and wrote its views, and ``signoff run signoff/bevp_eco1.toml --release`` gave SIGNOFF PASS with nothing open (31 passed): the 1.0 LEF rebuilt byte for byte from the ECO, the ECO's timing models and hand-off SDC equal to those in ``views/eco1/``, and its figures equal to those recorded from run ``eco1-dev-6``. ``make eco1-final-checks`` passed, and a ``--seed 11`` DRC draw on the ECO's GDS passed. The figures are in the table of change 1.1 below. The run before it, ``eco1-rel-1`` (commit 494da1c), missed the AXI4-Lite hold aim with 0.62 ps in the FF view, because the new register ``u_regs.read_select_q[6]`` took its address bits ahead of the delay cells; commit 9e4bb59 adds the delay cells after the cone copy. ``runs/eco1.rst`` records these runs, with the ECO's change log in ``runs/eco1-changes.txt`` and the layout with the added cells highlighted in ``runs/eco1-routed.png``.
 
@@ -55,10 +55,10 @@ Figures from the sign-off run are at the slow corner (SS, 0.63 V, 100 C) for set
      - 60 ps at TT (sign-off)
      - 47.5 ps at TT
      - sign-off
-   * - Sustained rate on 64-pair far-field cells
+   * - Sustained rate on lists of 64-pair cells from the offline sort
      - >= 0.8 pairs per lane per cycle
-     - 0.932
-     - bench ``workload``
+     - far field 0.932; random 0.745 and near field 0.478, both missed
+     - bench ``workload``, ``random``, ``nearfield``
    * - Issue to accumulator
      - <= 9 cycles
      - 5 cycles over 192 pairs, with an add on every cycle
@@ -332,10 +332,10 @@ Release 1.2 is the function of release 1.1.1 (interface revision 2) built afresh
      - one decision every cycle, slack reported on its own
      - +29.7 ps on the 1.0 database at 833 ps, +76.1 ps placed, +68.3 ps routed before the ECO
      - ``make sg1200-stage-report``
-   * - Sustained rate on 64-pair far-field cells
+   * - Sustained rate on lists of 64-pair cells from the offline sort
      - >= 0.8 pairs per lane per cycle
-     - 0.932 on the RTL; the bench also passes on the synthesized and routed netlists
-     - bench ``workload``, sign-off ``gatesim``
+     - far field 0.932 on the RTL, and the bench also passes on the synthesized and routed netlists; random 0.745 and near field 0.478, both missed
+     - bench ``workload``, ``random``, ``nearfield``, sign-off ``gatesim``
    * - Issue to accumulator
      - <= 9 cycles
      - 5 cycles
@@ -386,3 +386,129 @@ Release 1.2 is the function of release 1.1.1 (interface revision 2) built afresh
      - sign-off
 
 The block has no setup margin beyond the specification's uncertainty and OCV, and its timing models read output setup up to 13.8 ps optimistic at SS. The integration notes (section "Release 1.2 hand-off note") give the margins to leave at the top, and ``runs/sg1200.rst`` records every run of release 1.2.
+
+Releases 1.3 and 1.3.1: targets and measured results
+----------------------------------------------------
+
+Release 1.3 is release 1.2 (interface revision 2, ``clk`` 833 ps, ``aclk`` 1,666 ps) built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) designed into its placement. Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made on the 1.3 final database with 20 spare gates and one spare flop, in the metal and via masks alone. Both were built in run ``r13-c``, a fresh clone with an empty build folder at 8 threads, and both are signed off with ``--release``: 1.3 at commit 87fa9ab (``release-1.3``) and again at 3356d5c, and 1.3.1 at 3356d5c (``release-1.3.1``), after its third routing method, the router's rule check in rounds, cleared the corner spacings to held wires that had failed its first two sign-off runs (``runs/eco2.rst``). The figures are at the specification's corners and margins, and those through the SRAMs rest on their typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.3 (run ``release-1.3``)
+     - 1.3.1 (run ``release-1.3.1``, commit 3356d5c)
+     - Source
+   * - Sign-off
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 30 passed, nothing open (commit 87fa9ab)
+     - SIGNOFF PASS, 31 passed, nothing open
+     - ``signoff run signoff/bevp_r13.toml`` or ``bevp_eco2.toml --release``
+   * - Setup slack at SS
+     - >= 0, 10 ps aimed
+     - +6.5 ps (partial sums); the aim is missed after three attempts
+     - +6.5 ps (as 1.3)
+     - sign-off
+   * - Hold slack at FF
+     - >= 0, 10 ps aimed
+     - +14.3 ps
+     - +14.3 ps
+     - sign-off
+   * - Metal-only change
+     - no cell added, removed, moved or resized; base layers kept
+     -
+     - frozen passes (base layers, pins, pin order, outline, ports); 0 cells added, removed, moved or resized
+     - sign-off ``frozen``, ``goals``
+   * - Nets rerouted
+     - only the changed nets
+     -
+     - 49 of the 51 changed nets (the two tie nets have no wire); every other net's wiring identical to 1.3
+     - sign-off goal (bound 51)
+   * - Masks changed
+     - metal and via only
+     -
+     - M1 to M6 and V1 to V5 (11 masks, 5,239 shapes); every layer below M1 unchanged
+     - ``make eco2-masks``
+   * - Insertion delay at SS
+     - ``clk`` <= 350 ps, ``aclk`` <= 420 ps
+     - ``clk`` 256.8 ps, ``aclk`` 231.7 ps
+     - as 1.3
+     - ``make r13-clock-handoff``
+   * - Skew at port registers
+     - within 5% of the period (41.7 ps)
+     - 26.8 ps
+     - 26.8 ps
+     - sign-off ``port_skew_ns``
+   * - Clock pin slew
+     - <= 60 ps at TT
+     - 55.0 ps
+     - 55.0 ps
+     - sign-off
+   * - Timing model optimism on outputs
+     - <= 2 ps against flat timing
+     - at most -0.09 ps (safe side) at SS, TT and FF
+     - at most -0.10 ps (safe side) at SS, TT and FF; ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` now timed
+     - ``make r13-check-views``, ``make eco2-check-views``
+   * - AXI4-Lite input hold in the FF Liberty view
+     - >= 10 ps
+     - 22.95 ps (39.96 ps flat)
+     - 22.79 ps (39.80 ps flat)
+     - the views checks
+   * - Changed paths of revision 3
+     - closed by spare choice and routing
+     -
+     - >= +298.4 ps setup, >= +26.6 ps hold
+     - ``make eco2-paths``
+   * - Scan
+     - chains within one flop, every chain shifts
+     - 536 x 6 and 537 x 2
+     - chain 0 537 with the used spare flop, 536 x 5, 537 x 2
+     - ``make r13-scan-shift``, ``make eco2-scan-shift``
+   * - Spares
+     - about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core; registers within 26 um
+     - 624 cells, 84.2 um², 0.24%; 24.4 um
+     - 21 used, 603 left
+     - ``make r13-check-spares``, ``make eco2-check-spares``
+   * - Sustained rate on lists of 64-pair cells from the offline sort
+     - >= 0.8 pairs per lane per cycle
+     - far field 0.932; random 0.745 and near field 0.478, both missed
+     - as 1.3
+     - bench ``workload``, ``random``, ``nearfield``
+   * - Issue to accumulator
+     - <= 9 cycles
+     - 5 cycles
+     - as 1.3
+     - ``make r13-issue-latency``
+   * - SLVT share
+     - <= 35%
+     - 10.0% (5,929 of 59,124)
+     - as 1.3
+     - own cells check
+   * - Outline and pins
+     - die 36,115 to 36,121 um², ``views/bevp.lef`` unchanged
+     - 36,118 um², LEF byte for byte
+     - LEF byte for byte
+     - sign-off goal and ``rebuilt``
+   * - Static IR drop
+     - <= 3%
+     - 1.30% (estimate)
+     - 1.30% (estimate)
+     - sign-off
+   * - Power on the workload at SS
+     - reported
+     - 44.2 mW, 29.0 mW of it the SRAMs (estimate)
+     - 44.2 mW (estimate)
+     - sign-off
+   * - DRC and LVS
+     - clean
+     - default draw clean, LVS clean
+     - default draw and ``--seed 17`` clean, LVS clean
+     - sign-off
+   * - Bench coverage and mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20
+     - 100%; 30 of 30 and 20 of 20
+     - 100%; 30 of 30 and 20 of 20
+     - sign-off
+
+The 10 ps setup aim at SS is missed: three attempts (a 12 ps margin on every repair, an earlier bank clock aim, a repeated bank clock trunk) left +6.5 ps, limited by the partial sums stage, which sees no SRAM clock pin (``runs/r13.rst``). It stands as a project row in ``signoff/pending``, which sign-off does not judge, since the limit of 0 ps is met. ``runs/eco2.rst`` records the metal change, and the integration notes (sections "Release 1.3 hand-off note" and "Release 1.3.1 hand-off note") say what a chip team takes.

@@ -21,36 +21,7 @@ A fresh clone holds no tags. If you tag a release, put its tag on the commit nam
 
 The records of releases 1.0 to 1.2, with their targets against measured figures, are in `runs/releases.rst`.
 
-## Release 1.3 and change 1.3.1 against their targets
-
-Release 1.3 is release 1.2 (interface revision 2, `clk` 833 ps, `aclk` 1,666 ps) built again with 52 spare clusters (624 cells, 84.2 um², 0.24% of the core) designed into its placement. Release 1.3.1 is interface revision 3 (ID 0x4256_0n03, SLVERR on unmapped AXI4-Lite addresses) made on the 1.3 final database with 20 spare gates and one spare flop, in the metal and via masks alone. Both were built in run `r13-c`, a fresh clone with an empty build folder at 8 threads, and both are signed off with `--release`: 1.3 at commit 87fa9ab (`release-1.3`) and again at 3356d5c, and 1.3.1 at 3356d5c (`release-1.3.1`), after its third routing method, the router's rule check in rounds, cleared the corner spacings to held wires that had failed its first two sign-off runs (`runs/eco2.rst`). The figures are at the specification's corners and margins, and those through the SRAMs rest on their typical-only views, so they are estimates.
-
-| Target | Specification | 1.3 (run `release-1.3`) | 1.3.1 (run `release-1.3.1`, commit 3356d5c) | Source |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, nothing open (commit 87fa9ab) | SIGNOFF PASS, 31 passed, nothing open | `signoff run signoff/bevp_r13.toml` or `bevp_eco2.toml --release` |
-| Setup slack at SS | >= 0, 10 ps aimed | +6.5 ps (partial sums); the aim is missed after three attempts | +6.5 ps (as 1.3) | sign-off |
-| Hold slack at FF | >= 0, 10 ps aimed | +14.3 ps | +14.3 ps | sign-off |
-| Metal-only change | no cell added, removed, moved or resized; base layers kept | | frozen passes (base layers, pins, pin order, outline, ports); 0 cells added, removed, moved or resized | sign-off `frozen`, `goals` |
-| Nets rerouted | only the changed nets | | 49 of the 51 changed nets (the two tie nets have no wire); every other net's wiring identical to 1.3 | sign-off goal (bound 51) |
-| Masks changed | metal and via only | | M1 to M6 and V1 to V5 (11 masks, 5,239 shapes); every layer below M1 unchanged | `make eco2-masks` |
-| Insertion delay at SS | `clk` <= 350 ps, `aclk` <= 420 ps | `clk` 256.8 ps, `aclk` 231.7 ps | as 1.3 | `make r13-clock-handoff` |
-| Skew at port registers | within 5% of the period (41.7 ps) | 26.8 ps | 26.8 ps | sign-off `port_skew_ns` |
-| Clock pin slew | <= 60 ps at TT | 55.0 ps | 55.0 ps | sign-off |
-| Timing model optimism on outputs | <= 2 ps against flat timing | at most -0.09 ps (safe side) at SS, TT and FF | at most -0.10 ps (safe side) at SS, TT and FF; `s_axi_bresp[1]` and `s_axi_rresp[1]` now timed | `make r13-check-views`, `make eco2-check-views` |
-| AXI4-Lite input hold in the FF Liberty view | >= 10 ps | 22.95 ps (39.96 ps flat) | 22.79 ps (39.80 ps flat) | the views checks |
-| Changed paths of revision 3 | closed by spare choice and routing | | >= +298.4 ps setup, >= +26.6 ps hold | `make eco2-paths` |
-| Scan | chains within one flop, every chain shifts | 536 x 6 and 537 x 2 | chain 0 537 with the used spare flop, 536 x 5, 537 x 2 | `make r13-scan-shift`, `make eco2-scan-shift` |
-| Spares | about 590 cells, 75 to 100 um², 0.2 to 0.3% of the core; registers within 26 um | 624 cells, 84.2 um², 0.24%; 24.4 um | 21 used, 603 left | `make r13-check-spares`, `make eco2-check-spares` |
-| Sustained rate on 64-pair far-field cells | >= 0.8 pairs per lane per cycle | 0.932 | 0.932 | bench `workload` |
-| Issue to accumulator | <= 9 cycles | 5 cycles | as 1.3 | `make r13-issue-latency` |
-| SLVT share | <= 35% | 10.0% (5,929 of 59,124) | as 1.3 | own cells check |
-| Outline and pins | die 36,115 to 36,121 um², `views/bevp.lef` unchanged | 36,118 um², LEF byte for byte | LEF byte for byte | sign-off goal and `rebuilt` |
-| Static IR drop | <= 3% | 1.30% (estimate) | 1.30% (estimate) | sign-off |
-| Power on the workload at SS | reported | 44.2 mW, 29.0 mW of it the SRAMs (estimate) | 44.2 mW (estimate) | sign-off |
-| DRC and LVS | clean | default draw clean, LVS clean | default draw and `--seed 17` clean, LVS clean | sign-off |
-| Bench coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%; 30 of 30 and 20 of 20 | 100%; 30 of 30 and 20 of 20 | sign-off |
-
-The 10 ps setup aim at SS is missed: three attempts (a 12 ps margin on every repair, an earlier bank clock aim, a repeated bank clock trunk) left +6.5 ps, limited by the partial sums stage, which sees no SRAM clock pin (`runs/r13.rst`). It stands as a project row in `signoff/pending`, which sign-off does not judge, since the limit of 0 ps is met. `runs/eco2.rst` records the metal change, and the integration notes (sections "Release 1.3 hand-off note" and "Release 1.3.1 hand-off note") say what a chip team takes. The targets of releases 1.0 to 1.2 are in `runs/releases.rst`.
+@@TARGETS@@
 
 ## Continuous integration
 
