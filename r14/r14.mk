@@ -96,19 +96,20 @@ r14-finish: r14-route
 r14-orfs-%:
 	$(BEVP_R14_ORFS) $*
 
-# Run the electrical ECO on the routed block in two passes
+# Run the electrical ECO on the routed block in three passes
 # Each pass is one round of r14/eco.tcl in a session of its own: repair on
 # the extracted wires, incremental routing and extraction, then the final
 # report. The first pass (flow variant eco_pass1) starts from the routed
-# database, and the second from the first pass's final database and
-# parasitics. A second round within one session stopped with RSZ-0074.
-# The final database (flow variant eco) is that of the second pass. A third
-# pass, as release 1.2 runs, stopped in its setup repair with RSZ-0074 in
-# run r13-b and in detailed routing with DRT-1231 in run r13-c of release
-# 1.3, on nets that the pass had not touched, and it is left out.
+# database, and each later pass from the previous pass's final database and
+# parasitics. A second round within one session stopped with RSZ-0074. The
+# third pass takes the slew of the nets that the second pass changed: on
+# run r14-a, its repair left one net of 100 loads at 348 ps against
+# the 320 ps limit. The final database (flow variant eco) is that of the
+# third pass.
 BEVP_R14_ECO = $(BEVP_R14_WORK)/results/asap7/bevp/eco
 BEVP_R14_ECO1 = $(BEVP_R14_WORK)/results/asap7/bevp/eco_pass1
 BEVP_R14_ECO2 = $(BEVP_R14_WORK)/results/asap7/bevp/eco_pass2
+BEVP_R14_ECO3 = $(BEVP_R14_WORK)/results/asap7/bevp/eco_pass3
 BEVP_R14_FINAL = $(BEVP_R14_ECO)/6_final.odb
 BEVP_R14_ECO_SCRIPTS = r14/eco.tcl flow/eco_extract.tcl flow/final_report.tcl
 
@@ -125,7 +126,7 @@ bevp_r14_eco_pass = rm -rf $(BEVP_R14_WORK)/results/asap7/bevp/$(3) $(BEVP_R14_W
 	cp $(BEVP_R14_WORK)/results/asap7/bevp/$(3)/5_9_eco_in.sdc $(BEVP_R14_WORK)/results/asap7/bevp/$(3)/6_1_fill.sdc && \
 	$(BEVP_R14_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
 
-.PHONY: r14-eco r14-eco-pass1 r14-eco-pass2
+.PHONY: r14-eco r14-eco-pass1 r14-eco-pass2 r14-eco-pass3
 r14-eco-pass1: r14-finish
 	$(call bevp_stale,$(BEVP_R14_ECO1)/6_final.gds,$(BEVP_R14_ECO_SCRIPTS) $(BEVP_R14_RESULTS)/6_final.odb $(BEVP_R14_RESULTS)/6_final.spef)
 	if [ ! -e $(BEVP_R14_ECO1)/6_final.gds ]; then \
@@ -138,11 +139,17 @@ r14-eco-pass2: r14-eco-pass1
 		$(call bevp_r14_eco_pass,$(BEVP_R14_ECO1),$(BEVP_R14_ECO1)/6_1_fill.sdc,eco_pass2,); \
 	fi
 
-r14-eco: r14-eco-pass2
-	$(call bevp_stale,$(BEVP_R14_ECO)/6_final.gds,$(BEVP_R14_ECO2)/6_final.gds)
+r14-eco-pass3: r14-eco-pass2
+	$(call bevp_stale,$(BEVP_R14_ECO3)/6_final.gds,$(BEVP_R14_ECO_SCRIPTS) $(BEVP_R14_ECO2)/6_final.odb $(BEVP_R14_ECO2)/6_final.spef)
+	if [ ! -e $(BEVP_R14_ECO3)/6_final.gds ]; then \
+		$(call bevp_r14_eco_pass,$(BEVP_R14_ECO2),$(BEVP_R14_ECO2)/6_1_fill.sdc,eco_pass3,); \
+	fi
+
+r14-eco: r14-eco-pass3
+	$(call bevp_stale,$(BEVP_R14_ECO)/6_final.gds,$(BEVP_R14_ECO3)/6_final.gds)
 	if [ ! -e $(BEVP_R14_ECO)/6_final.gds ]; then \
 		rm -rf $(BEVP_R14_ECO) && mkdir -p $(BEVP_R14_ECO) && \
-		cp -p $(BEVP_R14_ECO2)/6_* $(BEVP_R14_ECO)/; \
+		cp -p $(BEVP_R14_ECO3)/6_* $(BEVP_R14_ECO)/; \
 	fi
 
 # Own checks of the speed grade

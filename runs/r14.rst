@@ -102,4 +102,13 @@ The clock step is the one that stays. The skid buffer's registers launch only th
      - -0.6, +15.0, +10.5
      - 278
 
+Sign-off of the second pass (``signoff run signoff/bevp_r14.toml --record``) gave 27 checks passed, setup +1.70 ps at SS and hold +12.95 ps at FF, the rate goals open, and one failure::
+
+  FAIL  electrical   7 of 13 items passed, 123 s
+  slew/func/SS: 30 pins over; worst _71379_/B 0.3484 ns (at most 0.32), _71341_/A2 0.3483 ns (at most 0.32)
+
+All 30 pins are loads of one net of 100 loads (``net14344``, driven by ``place14347``, a ``BUFx10``) that the second pass's repair left over the limit after its own slew check had run. The flow therefore runs a third pass, whose slew check starts from the second pass's extracted wires.
+
+The third pass (``eco_pass3``) found that net alone over its limit, sized its driver from ``BUFx10`` to ``BUFx24``, repaired setup from +1.7 to +2.3 ps (hold stayed at +10.5 ps), routed 71 nets again and read +1.5 ps of setup and +10.5 ps of hold after extraction. Its database is the final one of release 1.4.
+
 The 10 ps setup aim at SS is missed by this run, and no further attempt was made in this release.
