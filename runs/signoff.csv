@@ -67,6 +67,23 @@ bevp_r13,setup_slack_ns,0.006487
 bevp_r13,synth_cells,53268
 bevp_r13,timed_endpoints,20006
 bevp_r13,wire_length_um,378188
+bevp_r14,bench_latency_cycles,10
+bevp_r14,bench_nearfield_pairs_per_lane,0.478
+bevp_r14,bench_pairs_per_lane,0.932
+bevp_r14,bench_random_pairs_per_lane,0.745
+bevp_r14,cell_area_um2,7472.24
+bevp_r14,core_area_um2,34481.2
+bevp_r14,die_area_um2,36118.1
+bevp_r14,excepted_endpoints,584
+bevp_r14,exceptions,4
+bevp_r14,hold_slack_ns,0.012258
+bevp_r14,max_delays_ns,10.833
+bevp_r14,period_ns,0.833
+bevp_r14,power_mw,44.1026
+bevp_r14,setup_slack_ns,0.001329
+bevp_r14,synth_cells,53092
+bevp_r14,timed_endpoints,20034
+bevp_r14,wire_length_um,376658
 bevp_sg1200,bench_latency_cycles,10
 bevp_sg1200,bench_nearfield_pairs_per_lane,0.478
 bevp_sg1200,bench_pairs_per_lane,0.932
