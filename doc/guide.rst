@@ -190,7 +190,7 @@ Change 1.3.1 was made in the metal and via layers of the 1.3 final database. Rel
 Release 1.4
 -----------
 
-The 1.4 flow is ``r14/`` (``make r14-*``, build folder ``build/r14``). It runs the 1.3 flow settings and scripts (``r13/config.mk`` and the hooks in ``r13/``) unchanged on a copy of the sources with ``eco/bevp-1.1.patch``, ``eco/bevp-1.3.1.patch`` and ``eco/bevp-1.4.patch`` applied in that order, so its targets are those of 1.3 with the prefix ``r14-`` (``r14-synth`` to ``r14-finish``, ``r14-eco``, ``r14-ci-flow``, ``r14-check-spares``, ``r14-spares-bad``, ``r14-stage-report``, ``r14-clock-handoff``, ``r14-scan-shift``, ``r14-reset-x``, ``r14-issue-latency``, ``r14-views``, ``r14-views-update``, ``r14-check-views``, ``r14-final-checks``, ``r14-signoff`` and their ``-bad`` twins). The copy is synced by content, so a change of the patch that leaves the RTL as it was does not start the flow again.
+The 1.4 flow is ``r14/`` (``make r14-*``, build folder ``build/r14``). It runs the 1.3 flow settings and scripts (``r13/config.mk`` and the hooks in ``r13/``) unchanged on a copy of the sources with ``eco/bevp-1.1.patch``, ``eco/bevp-1.3.1.patch`` and ``eco/bevp-1.4.patch`` applied in that order, so its targets are those of 1.3 with the prefix ``r14-`` (``r14-synth`` to ``r14-finish``, ``r14-eco``, ``r14-ci-flow``, ``r14-check-spares``, ``r14-spares-bad``, ``r14-stage-report``, ``r14-clock-handoff``, ``r14-scan-shift``, ``r14-reset-x``, ``r14-issue-latency``, ``r14-views``, ``r14-views-update``, ``r14-check-views``, ``r14-final-checks``, ``r14-signoff``, ``r14-picture`` and their ``-bad`` twins). The copy is synced by content, so a change of the patch that leaves the RTL as it was does not start the flow again.
 
 .. list-table::
    :header-rows: 1

@@ -564,7 +564,7 @@ Release 1.4 is interface revision 3 built afresh with the flow, settings and spa
 
 Release 1.4 repairs the register port. Release 1.3.1 (and every release before it) treated the edge after its readies rose as a handshake without looking at the valids. A master that is reset by ``s_axi_aresetn`` withdraws its valids, and if that happened after the readies rose, the block still answered with ``s_axi_bvalid`` or ``s_axi_rvalid`` and performed the write, so that a cell closing before the register logic took its reset could use a SHIFT or CONTROL value that was never transferred. Release 1.4 acts only on the handshake. If your system can reset the AXI4-Lite master apart from the block on 1.3.1, write SHIFT and CONTROL again after such a reset.
 
-@@R14FIGURES@@
+Release 1.4 is commit e9a791c, judged in the release run ``release-1.4`` on the final database of run ``r14-a`` (``runs/r14.rst``). Setup at SS is +1.3 ps and hold at FF +12.3 ps. Insertion at SS is 262.5 ps on ``clk`` (mean 229.7 ps) and 220.0 ps on ``aclk``, and skew at the port registers is 19.7 ps. The skid buffer's three clock gates each have a delay buffer in front of them, which brings its registers to the port reference. Every AXI4-Lite input shows 23.04 ps of hold in the FF Liberty view (37.52 ps flat), and every output reads within 0.10 ps of flat timing on the safe side. One input reads pessimistic: the SS view gives ``result_ready`` -8.7 ps of setup against its 417 ps budget where flat timing gives +1.3 ps, so take 9 ps more of that budget outside the block or time the result port flat. The spare clusters hold 600 cells (80.9 um²) in 50 clusters, and every scan chain holds 537 flops.
 
 The block is not signed off, because the rate target is missed on random and near-field lists (Known limits).
 

@@ -422,8 +422,26 @@ Every run that decided something is listed here, failed ones too, with the commi
      - 0
      - 0 (default draw and ``--seed 17``)
      - 59,124 cells, none added
+   * - ``r14-a``
+     - 0568b09, 112c0a0, a42292d
+     - Release 1.4 (revision 3 with the register port repaired) in the 1.3 flow at 8 threads: global route repair ended at -50.1 ps, routed -38.9 ps; three ECO passes with the skid buffer's clocks brought to the port reference and detailed routing run again after DRT-1231 (an input buffer moved to its pin gained nothing); ``signoff run signoff/bevp_r14.toml --record``: SIGNOFF FAIL on the second pass (slew of one net), SIGNOFF OPEN on the third, 28 passed, the rate goals open (`record <r14.rst>`__)
+     - +1.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 59,258 cells
+   * - ``release-1.4``
+     - e9a791c
+     - ``signoff run signoff/bevp_r14.toml --release`` on the final database of ``r14-a``: SIGNOFF FAIL, 29 passed, failed: goals (the rate on random and near-field lists); record 19 of 19 against run ``r14-a`` (`record <r14.rst>`__)
+     - +1.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 59,258 cells
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1``, ``sg-a2`` for ``bevp_sg1200``, ``r13-c`` for ``bevp_r13`` and the third 1.3.1 build of ``r13-c`` for ``bevp_eco2``, which the release runs ``release-1.1``, ``release-1.1.1``, ``release-1.2``, ``release-1.3`` and ``release-1.3.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of each configuration: ``release-1`` for ``bevp``, ``eco1-dev-6`` for ``bevp_eco1``, ``sg-a2`` for ``bevp_sg1200``, ``r13-c`` for ``bevp_r13``, the third 1.3.1 build of ``r13-c`` for ``bevp_eco2`` and the third ECO pass of ``r14-a`` for ``bevp_r14``, which the release runs ``release-1.1``, ``release-1.1.1``, ``release-1.2``, ``release-1.3`` and ``release-1.3.1`` matched in their check ``record``. ``make signoff`` writes it through ``signoff run --record``, and the next run's check ``record`` compares against it.
 
 The records below give the reasons and the figures behind each decision.
 

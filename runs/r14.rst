@@ -112,3 +112,16 @@ All 30 pins are loads of one net of 100 loads (``net14344``, driven by ``place14
 The third pass (``eco_pass3``) found that net alone over its limit, sized its driver from ``BUFx10`` to ``BUFx24``, repaired setup from +1.7 to +2.3 ps (hold stayed at +10.5 ps), routed 71 nets again and read +1.5 ps of setup and +10.5 ps of hold after extraction. Its database is the final one of release 1.4.
 
 The 10 ps setup aim at SS is missed by this run, and no further attempt was made in this release.
+
+Release run ``release-1.4``
+---------------------------
+
+``signoff run signoff/bevp_r14.toml --release`` at commit e9a791c on the final database of run ``r14-a`` gave::
+
+  FAIL  goals        3 of 5 items passed, 0 s
+        fail bench_random_pairs_per_lane: 0.745 (at least 0.8) [open: ...]
+        fail bench_nearfield_pairs_per_lane: 0.478 (at least 0.8) [open: ...]
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL bevp_r14 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+Every check but the rate goals passed, among them slack (+1.33 ps setup at SS, +12.26 ps hold at FF), electrical, clocks, DRC on the default draw and LVS, and the record against the run ``r14-a`` sign-off. ``make r14-final-checks`` passed on the same database: floorplan and cells, spares, the hand-off clock figures at SS, TT and FF, scan shift through eight chains of 537 flops, four-state reset, issue latency (5 cycles) and the views check. The release run judged the database built in the development checkout. It was not rebuilt from an empty build folder in a fresh clone, so the flow's repeatability at this commit was not shown in this release; CI rebuilt the 1.4 flow through global placement only. The ``--seed`` DRC draws of earlier releases were not run.
