@@ -421,7 +421,7 @@ Ports, pins and the block's outline are unchanged. With RELU at 0 the block comp
 Changes in revision 3
 ---------------------
 
-Revision 3 answers a read or write of an unmapped address with SLVERR instead of OKAY, so that the bus fabric reports a wrong register address to software instead of returning zero. ID reads revision 3, which is 0x4256_0n03 (0x4256_0403 at four lanes). The places marked (revision 3) above are the ones that differ from revision 2.
+Revision 3 answers a read or write of an unmapped address with SLVERR instead of OKAY, so that the bus fabric reports a wrong register address to software instead of returning zero. ID reads revision 3, which is 0x4256_0n03 (0x4256_0403 at four lanes). The places marked (revision 3) above are the ones that differ from revision 2. Releases 1.0 to 1.3.1 also answered, and performed, a write or read whose master withdrew its valids after the block raised its readies, which a master does only while it is reset. Release 1.4 acts only on the handshake, as Registers states, and is otherwise the same revision 3.
 
 The response depends only on the address that the access carries at its handshake, and address bits [1:0] are ignored as in every revision.
 

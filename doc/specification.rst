@@ -378,3 +378,10 @@ The change uses 20 spare gates and one spare flop of four clusters at the south 
 ``write_start``, the OR4 of the high address bits and the reset term are taken from the 1.3 netlist. The edit checks the master and inputs of each such gate before it connects to it. The spare flop takes the ``aclk`` leaf and the scan enable net of the nearest ``aclk`` register, and it joins chain 0 between two ``u_regs`` registers of its ``aclk`` stretch, which makes chain 0 537 flops long.
 
 Only the changed nets are routed. Every other net keeps the wiring of release 1.3 exactly, held as special wiring in a scratch routing session, and the new wiring is copied back into the database. Since the router keeps corner spacing to regular wiring only, the router's rule check is run on the copied-back change, and a held net found too close to it is held as regular wiring without a route guide when the change is routed again, until the check finds nothing.
+
+Register port of release 1.4
+----------------------------
+
+Release 1.4 builds revision 3 afresh with the flow of release 1.3 and repairs the register port, which in every earlier release acted on the edge after its readies rose whether or not the valids were still high. A write takes effect on ``write_ready_q & s_axi_awvalid & s_axi_wvalid``, so SHIFT, CONTROL and ``s_axi_bvalid`` follow the handshake itself, and a read on ``s_axi_arready & s_axi_arvalid``, which loads ``s_axi_rdata`` and raises ``s_axi_rvalid``. A master withdraws its valids only while it is reset, and the register reset then clears the readies one ``aclk`` edge later.
+
+The STATUS clear lives on ``clk``. Gating it with the valids on the handshake edge would put the AXI4-Lite inputs on a ``clk`` path of one ``clk`` period, of which their 666 ps budget leaves 167 ps. Instead ``status_write_q``, an ``aclk`` register, notes a STATUS write on its handshake edge, and the clear is applied on the next ``clk`` edge, once, with the error events of the handshake edge (``error_event_q``) put back. A read samples STATUS on ``aclk`` edges only, so what a read returns is that of a clear on the handshake edge.
