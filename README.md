@@ -60,7 +60,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the model's tests (also on the copies of change 1.1 and release 1.4), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of release 1.4 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, the four-state reset of 1.4, the register runs of the 1.4 bench at LANES = 2 (`make r14-sim-lanes`) and their failure on revision 3 as release 1.3.1 built it (`make r14-register-cut-bad`), and, beside all of those, the flows of release 1.0 and release 1.4 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.4 the spare check with its `-bad` twins. The 1.4 flow is that of 1.3, which is the 1.2 flow with the spares, so it stands in for both. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. The metal-change targets of release 1.3.1 (`eco/eco2.mk`) are outside the build and CI and run at commit 3356d5c. In a fresh clone with an empty HOME, CI passed in 12 min 27 s at commit 6eed998 with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`), beside the 1.4 ECO and a sign-off run. The mutant proofs (`make mutant-proofs`, about 19 minutes, and `make mutant-proofs-bad`, about 7) are not part of CI.
+It runs the model's tests (also on the copies of change 1.1 and release 1.4), `signoff run signoff/bevp.toml --only lock,design,bench,coverage,mutants`, the same checks of change 1.1 and of release 1.4 on their patched copies and `--only lock,design,bench` of release 1.2 on its copy at 833 ps (side by side), the bench at LANES = 2 and 3 through `scripts/sim_lanes.sh`, the four-state reset and issue latency checks with their `-bad` twins, the four-state reset of 1.4, the register runs of the 1.4 bench at LANES = 2 (`make r14-sim-lanes`) and their failure on revision 3 as release 1.3.1 built it (`make r14-register-cut-bad`), and, beside all of those, the flows of release 1.0 and release 1.4 through global placement (side by side), each followed by the floorplan and scan check, its `-bad` twins and `signoff run --early` on the placed database, and for 1.4 the spare check with its `-bad` twins. The 1.4 flow is that of 1.3, which is the 1.2 flow with the spares, so it stands in for both. The 1.2 RTL equals that of change 1.1, so the 1.1 function checks cover its coverage and mutants. The metal-change targets of release 1.3.1 (`eco/eco2.mk`) are outside the build and CI and run at commit 3356d5c. In a fresh clone with an empty HOME, CI passed in 12 min 9 s at commit 4b67b6c at the default 8 threads on an otherwise idle machine, and in 12 min 27 s at commit 6eed998 with 4 threads (`BEVP_CORES=4 SIGNOFF_CORES=4`) beside the 1.4 ECO and a sign-off run. The mutant proofs (`make mutant-proofs`, about 19 minutes, and `make mutant-proofs-bad`, about 7) are not part of CI.
 
 The [command guide](doc/guide.rst) describes the make targets of every flow and the layout of the repository.
 
