@@ -259,7 +259,7 @@ The offline sort must keep two pairs that need the same bank at different addres
 Result interface
 ----------------
 
-Each closed cell gives one result: 16 INT8 channels on ``result_data``, with ``result_cell`` and ``result_group`` copied from its header. Results leave in the order in which their cells close, which is the order of their headers in the list. On an idle pipeline, the result of a cell of one pair word appears on ``result_valid`` 10 ``clk`` cycles after that word is transferred. The block holds a result on the port until you take it. While ``result_ready`` is low the block fills its result buffer of three entries and then stalls the pipeline, so no result is ever dropped.
+Each closed cell gives one result: 16 INT8 channels on ``result_data``, with ``result_cell`` and ``result_group`` copied from its header. Results leave in the order in which their cells close, which is the order of their headers in the list. On an idle pipeline, the result of a cell of one pair word whose pairs issue in one cycle appears on ``result_valid`` 10 ``clk`` cycles after that word is transferred, and each further issue cycle of that word adds one cycle. Which pairs share an issue cycle is given under "Throughput". The block holds a result on the port until you take it. While ``result_ready`` is low the block fills its result buffer of three entries and then stalls the pipeline, so no result is ever dropped.
 
 Arithmetic
 ----------
